@@ -1,0 +1,217 @@
+.. ============================================================================
+.. design_review.rst : design review findings and their tests
+.. ============================================================================
+
+==============================
+Alabama-DEMOD design review
+==============================
+
+1  Scope
+========
+
+The architecture plan was reviewed by reading before any design work, by
+reviewers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it (area and pins against the floorplan,
+budgets across the boundary and the corners, the clock and power plans, and
+the design's own hazards) and reported only faults they could show. A second
+review of the plan as first written found six more cases. Every finding is
+fixed in the specification (``doc/spec.rst``) and the interface
+(``doc/interface.rst``).
+
+Tests are named by their runs: top testbench runs (``workload``,
+``backpressure``, ``strobe_missing``, ``strobe_early``, ``strobe_late``,
+``lost_sample``, ``extra_sample``, ``reg_traffic``, ``bank_swap``,
+``reset_clk``, ``reset_rclk``), partition testbench runs (``fft``,
+``gather``, ``errors``, ``reset``) and the layout checks. A check marked
+*first full pass* needs the routed layout of the first full pass and cannot
+run before it.
+
+
+2  First review
+===============
+
+The findings of the first review are listed below, the nine serious ones
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The zone ended 16,200 cycles after the last strobe and closed the root
+       gates while the last slot's gather needed until about 19,300, so about
+       243 of 256 tiles were lost and a swap could change the map under the
+       walker.
+     - serious
+     - The gap rule only ends strobe accounting. The gates close, the
+       counters clear and a swap is taken once every slot is decided, every
+       partition is idle and the top's pipeline is empty.
+     - ``workload`` (every tile of the last slot, then the gates closed)
+   * - S2
+     - With ``tile_ready`` low for about 2,500 cycles the walker still issued
+       when the FFT of symbol 3j + 3 started, so both results were corrupt or
+       the FFT overran.
+     - serious
+     - A slot deadline 10,600 cycles after the strobe of 3j + 3, tiles that
+       cannot finish dropped whole with ``OVERRUN``, and an interlock of eight
+       quiet cycles before a transform starts.
+     - ``backpressure`` (next slot exact), ``errors`` (clash)
+   * - S3
+     - Each bin holds a queue credit for at least 13 cycles, so a 12-entry
+       queue gave 13 to 18 cycles per tile with ``tile_ready`` high.
+     - serious
+     - Depth of the credit loop plus 12, whole-tile reservation, and a walker
+       that prefetches the next entry and slope.
+     - ``workload`` (``tile_cycles`` at most 12)
+   * - S4
+     - For a user owning tiles n to n + 2, the update from tile n was written
+       after the slope of tile n + 2 was read, so a stall or a register access
+       changed the bins of tile n + 2.
+     - serious
+     - Pilot sums are added in tile order, slopes are updated in one pass at
+       each slot's start, and host user-table accesses wait during a gather.
+     - ``backpressure``, ``reg_traffic`` (bit-exact)
+   * - S5
+     - The first strobe and sample 0 reached a partition whose clock was still
+       stopped, so the zone's first symbol was captured one sample late.
+     - serious
+     - Samples, valids and strobe pass three free-running registers, and the
+       root gates open from the undelayed strobe.
+     - ``workload`` and ``bank_swap`` (zones started from idle, symbol 0
+       exact)
+   * - S6
+     - An antenna that lost one sample in symbol 3j + 2 never finished that
+       buffer, so the sequencer waited forever or gathered buffers that held
+       other symbols.
+     - serious
+     - Buffer states and exponents are levels, an incomplete capture closes
+       short and bad, and a slot is gathered only when all 12 buffers are
+       ready, otherwise dropped whole.
+     - ``lost_sample``, ``extra_sample``, ``strobe_early``, ``strobe_late``,
+       ``strobe_missing``, ``errors``
+   * - S7
+     - With every flip-flop on a chain, a 0 shifted into a reset
+       synchroniser's last stage reset the partitions and the top in the
+       middle of a shift.
+     - serious
+     - Each reset synchroniser passes its raw input in scan mode, which the
+       tester holds inactive.
+     - scan shift simulation (stitched netlist, first full pass)
+   * - S8
+     - At 52% and 3:2, 230,000 to 270,000 um2 of cells give a partition 1,500
+       to 1,540 um wide, leaving 128 to 167 um beside two SRAMs for a planned
+       gap of 200 um.
+     - serious
+     - The gap is sized from its 132 pins and their registers (100 um), the
+       outline comes from the first synthesis, and the floorplan script
+       checks the width.
+     - floorplan check, utilisation script
+   * - S9
+     - A partition closed at 2.5% from its pins and a top at 1.0% to those
+       pins give 3.5% at a partition cell.
+     - serious
+     - The 3% is shared out as 2% in the partition and 1% in the top.
+     - IR check of both levels and summed IR-drop script (first full pass)
+   * - L1
+     - Tile index, position, exponent and first and last flags needed 18
+       bits of a 16-bit tag.
+     - lesser
+     - First and last are implied by positions 0 and 11.
+     - ``workload`` (every tag)
+   * - L2
+     - The pilot correlation grows with user power and the slot exponent, so
+       the loop speed depended on power, and the 24-bit sums could wrap.
+     - lesser
+     - The slope pass scales the sums to 15 bits before the gain, and the
+       sums saturate.
+     - ``workload`` (slot 1 slopes and the user table)
+   * - L3
+     - A 64-bit user entry crosses the 32-bit port in two transfers, and a
+       gather between them could tear it.
+     - lesser
+     - The low-word read takes a snapshot, the high-word write writes the
+       whole entry.
+     - ``reg_traffic``
+   * - L4
+     - The SRAM data pins need 1.03 ns of hold at the slow corner, more than
+       the 0.85 ns of the address pins.
+     - lesser
+     - Hold is fixed to the data pins' figure, and the SRAM clock may be
+       tapped early.
+     - hold at the slow and fast corners (first full pass)
+   * - L5
+     - The top's grid on TopMetal2 alone could not reach the spine's rails.
+     - lesser
+     - The spine has vertical straps of its own.
+     - power-grid check of the top and summed IR-drop script (first full
+       pass)
+   * - L6
+     - The sign-off utilisation figure counts the SRAMs with the cells, so it
+       cannot show the 52% target.
+     - lesser
+     - The project's own script measures standard-cell area over core area
+       less SRAM area.
+     - utilisation script
+
+
+3  Second review
+================
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A partition kept its own buffer pointer, so one that missed a strobe
+       wrote later symbols into other buffers than the top expected, with
+       nothing to realign it.
+     - serious
+     - The top sends ``ctl_buf`` with each strobe, and capture acts on every
+       strobe even with ``smp_valid`` low.
+     - ``strobe_late``, ``strobe_missing``, ``reset``
+   * - R2
+     - One missing strobe ended the zone early, swapped the tile map and
+       misaligned the later slots.
+     - serious
+     - Symbols per zone are set in ``FRAME_CFG``, and a due timer counts a
+       missing symbol and keeps the grid.
+     - ``strobe_missing``
+   * - R3
+     - A sample lost in a zone's last symbol left its capture open with no
+       next strobe, so the loss was never seen and the zone could stay open.
+     - serious
+     - A capture closes short 10,796 cycles after its strobe.
+     - ``errors`` (time-out). ``lost_sample`` loses a sample in symbol 4 of
+       6, so at the top the case is not yet run.
+   * - R4
+     - Tiles waiting in the queue took the next slot's exponent in their tag.
+     - serious
+     - Each queue entry stores the whole tag.
+     - ``backpressure`` (tags of waiting tiles)
+   * - R5
+     - After a dropped slot the combiner could not tell which slot a tile
+       belonged to.
+     - serious
+     - The tag carries the slot number at position 1 and the frame number at
+       position 2.
+     - ``strobe_missing``, ``lost_sample``, ``bank_swap`` (frame number)
+   * - R6
+     - The last slot's gather had no deadline, so backpressure could hold the
+       zone open and block the register port and the bank swap.
+     - serious
+     - The last slot's deadline is counted from when the next strobe was
+       due, and the zone close does not wait for the output queue.
+     - ``backpressure`` with ``tile_ready`` held low in the last slot,
+       ``reg_traffic``

@@ -1,0 +1,796 @@
+.. ============================================================================
+.. spec.rst : Alabama-DEMOD specification, floorplan and clocking
+.. ============================================================================
+
+=============================
+Alabama-DEMOD specification
+=============================
+
+1  Design
+=========
+
+Alabama-DEMOD is the OFDMA uplink tile demodulator of a four-antenna WiMAX
+base-station receiver, built in IHP SG13G2 and clocked at 105 MHz. Each
+receive antenna has a partition (``demod_ant``) that drops the cyclic prefix of
+every uplink symbol and transforms it with a 1,024-point radix-4 FFT in block
+floating point. A spine between the partitions (``demod_top``) walks the uplink
+tile permutation, has every partition rotate the requested bin by a timing
+correction phasor, assembles each tile from the four antennas, tracks each
+user's phase slope from the tile's corner pilots, and streams the tiles to the
+MIMO combiner.
+
+One partition database is placed four times about an east-west spine. The
+instances are ``u_ant0`` (north-west), ``u_ant1`` (north-east), ``u_ant2``
+(south-west) and ``u_ant3`` (south-east). The ports of both levels, the
+register map and the outcome of every abnormal event are given in
+``doc/interface.rst``.
+
+1.1  Main figures
+-----------------
+
+The main figures of the design are listed below. Figures marked *planned* are
+estimates that the first synthesis and layout replace.
+
+============================  =======================================
+Item                          Value
+============================  =======================================
+Core clock ``clk``            105 MHz, period 9.523 ns
+Register port clock ``rclk``  25 MHz, period 40 ns, asynchronous
+Scan shift                    25 MHz on every clock
+Sample rate                   11.2 Msps per antenna, 32-bit complex
+Symbol                        1,024 useful samples plus 128 of prefix
+Cells                         82,000 planned (4 x 17,000 and 14,000)
+SRAMs                         19 (16 in the partitions, 3 in the top)
+Tiles per slot                1 to 256, 12 bins each
+Output                        one bin per antenna per cycle
+============================  =======================================
+
+1.2  Reference model
+--------------------
+
+The Python model ``model/demod_model.py`` implements the arithmetic of
+section 4 and the slot decisions of section 3.2 in plain integers. The
+vectors in ``tests/cases/`` are written by ``model/gen_cases.py`` from it, and
+both testbenches compare the RTL against them word for word.
+
+
+2  Antenna partition (demod_ant)
+================================
+
+The partition is planned at 17,000 cells. Every input and output is
+registered next to its pin, so every path across the boundary is register to
+register in one cycle.
+
+2.1  Capture
+------------
+
+Capture registers the sample port and opens a capture into buffer
+``ctl_buf`` whenever ``smp_sym`` is high, whether or not ``smp_valid`` is
+high in that cycle. Valid samples are counted from the strobe cycle, so the
+first valid sample at or after the strobe is n = 0. The first 128 (the
+cyclic prefix of one eighth) are dropped. Useful sample u = n - 128 is written through port B of the buffer's
+SRAM at ``digrev(u)``, the address whose five base-4 digits are those of u in
+reverse order. A radix-4 FFT with digit-reversed input then writes its output
+in natural order, as the block-switching address generators of [RingFFT]_
+(section 2.4) do for their atoms.
+
+While it writes, capture forms the OR of ``norm(I)`` and ``norm(Q)`` over the
+1,024 useful samples (section 4.2), which sets the first stage's shift.
+
+A capture closes good at n = 1,151. It closes short, and its buffer becomes
+bad, when a new strobe arrives while it is open or when the capture limit
+has passed since its strobe. A valid sample that arrives after a good close
+and before the extra-sample limit makes the buffer bad. Any other valid
+sample with no capture open is ignored without a flag, for example one from a
+symbol whose strobe was missing or from the gap after a zone. Both limits are
+given in section 5.4.
+
+2.2  Buffers
+------------
+
+Four 1024x32 two-port SRAMs hold one symbol each, and symbol k uses buffer
+k mod 4. A buffer is captured, then transformed, then kept until the top has
+gathered or dropped its slot. This is the continuous mode of [RingFFT]_
+(section 2.3), in which new input, the transform and the output of earlier
+results proceed at once in separate memories. The buffer control shows each buffer's state to the
+top as levels (``ctl_full``, ``ctl_ready``, ``ctl_bad``) with its block
+exponent on ``ctl_exp``. Errors leave the partition as one-cycle pulses and
+are held sticky only in the top.
+
+2.3  FFT engine
+---------------
+
+The FFT is an in-place radix-4 decimation in time of five stages of 256
+atoms. The choice of radix-4 atoms follows the atom-FFT decomposition of
+[RingFFT]_ (sections 2 and 2.1), which favours higher radices because they
+need fewer operations than radix 2. The engine reads one word a cycle on
+port A and writes one a cycle on port B of the buffer's SRAM.
+
+Twiddles multiply the atom inputs on the read side. They come from an
+octant-folded table of 129 cosine and sine pairs, the eightfold reduction of
+the sine table by quarter-wave symmetry described in [RingFFT]_ (section 2.2).
+
+Scaling is input-side block floating point as in [RingFFT]_ (section 2.5). A
+stage writes its results unshifted except for saturation, the largest
+magnitude written sets the next stage's shift, and the shift is applied as the
+next stage reads its inputs. Every word of a stage must therefore be written
+before the next stage starts reading. The sum of the five shifts is the
+buffer's exponent.
+
+The engine takes a full buffer only after eight consecutive cycles with no
+gather request at the partition's input register, so that the gather
+pipeline is empty when it starts. A gather request that arrives while the
+engine runs is not served and pulses ``ctl_err_clash``.
+
+2.4  Shared read datapath
+-------------------------
+
+The FFT and the gather share one read datapath. It contains a read register
+at each SRAM's data pins, a 4:1 buffer select with the shifter, the complex
+multiplier and the rounding with saturation to 16 plus 16 bits. The number of
+real multipliers, ``CMUL_MULTS``, is 3 or 4 at the same throughput and the
+same integer result. It is the partition's sizing parameter, set after the
+first synthesis to come nearest the planned cell count.
+
+2.5  Gather pipeline
+--------------------
+
+A gather request carries a buffer, a bin address in natural order, a phasor
+and the slot's common exponent. The partition shifts the bin to the slot
+exponent, rotates it by the phasor and returns it. The register stages are
+counted from the edge at which the top's issue register launches the request
+(edge 0), as listed below.
+
+====  =======================================================
+Edge  Register
+====  =======================================================
+1     partition input register
+2     SRAM address latch (port A of the selected buffer)
+3     read register at the SRAM pins
+4     buffer select and shift
+5     multiplier, first stage
+6     multiplier, second stage
+7     rounding and saturation
+8     partition output register (``gth_data``, ``gth_valid``)
+9     top return register
+====  =======================================================
+
+The round trip is therefore 9 cycles in every instance, by construction and
+not by wire length, so mirrored instances with different wire loads still
+return their bins in the same cycle.
+
+2.6  Memories and wrappers
+--------------------------
+
+Each buffer is an RM_IHPSG13_2P_1024x32_c2_bm_bist behind the wrapper
+``sram_2p_1024x32`` (instances ``u_buf0`` to ``u_buf3``). Port A is used only
+for reads and port B only for writes. The BIST inputs are inactive, A_DLY and
+B_DLY are tied high, the bit masks are all ones, and writes are blocked while
+``scan_mode`` is high. Read data appears after the edge that takes the
+address and holds until the next read.
+
+The SRAM read sets the partition's critical path. Its clock-to-output is
+7.41 ns at the slow corner (1.08 V, 125 C) with a light load, or 7.78 ns with
+the 5% late derate. In a 9.523 ns cycle with 0.3 ns of uncertainty this leaves
+1.44 ns, and about 1.3 ns once the read register's setup is taken off. Each
+read register is therefore placed at its SRAM's pins with no logic ahead of
+it. The SRAM inputs need up to 1.03 ns of hold at the slow corner on the data
+pins (0.85 ns on the address), so the SRAM clock may be tapped ahead of the
+logic's clock, which helps the read path and the input hold together.
+
+
+3  Top level (demod_top)
+========================
+
+The top is planned at 14,000 cells of its own, a figure that the first
+synthesis corrects once the output queue is sized (section 3.7).
+
+3.1  Register port
+------------------
+
+The register port is a four-phase request and acknowledge port on ``rclk``.
+The request is registered in ``rclk`` and synchronised into ``clk`` by two
+flip-flops, the access is done in ``clk``, and the acknowledge level is
+synchronised back into ``rclk`` by two flip-flops. Address, write enable and
+write data cross as data held stable by the handshake, and the read data is
+held in a ``clk`` register that does not change while the acknowledge
+crosses. The register file in ``clk`` holds the control, frame configuration,
+loop gain, status, sticky errors and measurements, with windows onto the
+next bank of the tile map and onto the user table.
+
+3.2  Sequencer
+--------------
+
+The sequencer keeps nested frame, slot and symbol counters. Each level
+advances when the level below completes a block, which is the structure of the
+sequencing levels in [Owall1991]_ (section 3), where every level is a counter
+stepped by the end-of-block signal of the level below and the highest level
+waits for an external start. Here the external start is a strobe with
+``ENABLE`` set, the symbol counter is stepped by the strobes and the due
+timer, a slot is three symbols, and the frame counter is stepped when a zone
+closes.
+
+Zone start
+   A strobe seen by the sequencer while ``ENABLE`` is set and no zone is
+   active starts an uplink zone. The sequencer sees the strobe at the top's
+   input register, ahead of the partitions, and opens the four root clock gates
+   in the next cycle. Samples, valids and the strobe reach the partitions
+   through three free-running registers each, so every partition is clocked
+   before its first strobe and sample arrive. ``FRAME_CFG`` is copied into a
+   shadow register at this point.
+
+Symbols
+   The symbol counter k runs from 0 to NZ - 1 within the zone. Slot j holds
+   symbols 3j to 3j + 2, and a trailing partial slot is dropped with
+   ``SLOT_DROPPED``. At each strobe the top drives ``ctl_buf`` = k mod 4 to
+   every partition. A due timer counts the cycles since the last symbol's due
+   time. A strobe counts as the next symbol and restarts the timer. When no strobe has come by the
+   missing-strobe limit, the next symbol is counted as missing, the sticky flag
+   ``MISSING_STROBE`` is set, and one symbol period is subtracted from the
+   timer so that later due times stay on the symbol grid. After symbol NZ - 1
+   the strobe accounting stops. A later strobe in the same zone is not
+   counted and sets ``EXTRA_STROBE``. The partitions still capture it, but the
+   top advances ``ctl_buf`` by one for each such strobe, so the capture goes
+   to a buffer that holds no symbol of the last slot and is never gathered.
+
+Slot decision
+   Slot j is decided once each of its 12 buffers (four partitions, three
+   symbols) is ready or bad or belongs to a missing symbol, or once its
+   deadline has passed. The slot is gathered only if all 12 buffers are ready,
+   and otherwise it is dropped whole with the sticky flag ``SLOT_DROPPED``.
+   Slots are decided in order. When a slot's gather or drop ends, the top
+   pulses ``ctl_release`` for its three buffers in every partition.
+
+Deadline
+   The deadline of slot j is counted from the strobe of symbol 3j + 3. When
+   that strobe is missing or lies beyond the zone, it is counted from the due
+   time of symbol 3j + 2 instead, so that the last slot of a zone has a
+   deadline too. A tile is started only if it can issue and return by the
+   deadline, counting the walker's own latency, 12 issue cycles and the
+   9-cycle round trip. Tiles not started are dropped whole, make no pilot
+   update, and set the sticky flag ``OVERRUN``. The values are derived in
+   section 5.3.
+
+Zone close
+   The zone closes when the strobe accounting has ended, every slot has been
+   gathered or dropped, every partition shows ``ctl_idle``, and the gather
+   pipeline and the pilot engine are empty. The output queue is not waited
+   for, so a stalled combiner cannot hold a zone open. At the close the root
+   gates close, the counters clear, the frame counter is incremented, and an
+   armed bank swap is taken.
+
+3.3  Tile walker
+----------------
+
+The walker reads tile-map entry t from the current bank (user in bits 15 to
+10, first bin f0 in bits 9 to 0) and issues 12 requests for the tile, one a
+cycle in position order. Position p is symbol p div 4 of the slot and
+subcarrier f0 + (p mod 4), taken modulo 1,024 as a bin address. Positions 0,
+3, 8 and 11 are the corner pilots. The walker prefetches the next tile's
+entry and the user's slope, so there is no idle cycle between tiles. It
+starts a tile only when 12 queue entries have been reserved for it
+(section 3.7) and when the tile can finish by the slot's deadline.
+
+3.4  Phasor generator
+---------------------
+
+The phasor generator turns the user's slope and the signed subcarrier index
+into a Q1.15 phasor every cycle. It folds the phase to one octant, looks up
+a 128-entry coarse table and applies a fine rotation, the coarse-plus-fine
+angle rotation of [RingFFT]_ (section 2.2). The paper follows its coarse
+stage with a cascade of fixed sub-rotators. Here the residual angle is at most
+32 steps of 2 pi / 65,536, or 3.1 mrad, so a single first-order fine step is
+enough, with a second-order error of 0.15 LSB of a Q1.15 value. The octant fold
+uses the same symmetry as the twiddle table. The arithmetic is given in
+section 4.7.
+
+3.5  Gather issue, return and tile assembler
+--------------------------------------------
+
+The issue registers at the spine centre broadcast ``gth_req``, ``gth_buf``,
+``gth_bin``, ``gth_phasor`` and ``gth_exp`` to the four partitions. The return
+registers take the four ``gth_data`` words in the same cycle (edge 9), and all
+four ``gth_valid`` are expected together. The assembler joins them into one
+128-bit tile word, antenna a in bits 32a + 31 to 32a, and adds the tag.
+
+3.6  Pilot engine and slope pass
+--------------------------------
+
+The pilot engine correlates each tile's corner pilots across frequency over
+the four antennas and symbols 0 and 2 of the slot, and adds the result to
+the user's pilot sums by read-modify-write of the user table, in tile order
+and within 12 cycles, so that consecutive tiles of one user lose no update.
+Only tiles issued whole are counted.
+
+At the start of each gathered slot, before its first tile, a slope pass
+visits users 0 to 63, updates each slope from its pilot sums with the loop
+gain, and clears the sums. Every tile of a slot therefore uses slopes fixed
+at the start of that slot, whatever the backpressure. The walker's slope
+reads, the pilot engine and the slope pass share the single-port user table
+under a fixed priority that does not change any result. Host accesses to the
+user table wait while a gather runs, from its slope pass to its last pilot
+update.
+
+3.7  Output queue
+-----------------
+
+The output queue stores 144 bits per entry (the tile word and its whole
+tag), so a tile that waits in the queue keeps its own exponent, slot and frame
+numbers. Entries are reserved a whole tile (12 entries) at a time when the
+walker starts a tile, so a tile is never cut.
+
+The depth is the credit loop plus 12. The credit loop L is the number of
+cycles from a tile's start to the return of the credit of its first word with
+``tile_ready`` high. It is planned at about 17 cycles (walker and prefetch 2,
+phasor generator 3, round trip 9, assembler and queue write 1, output register
+1, credit return 1). With tiles starting every 12 cycles, earlier tiles still
+hold at most L - 1 entries when a new tile asks for its 12, so L + 12 entries
+(planned 28 to 32) sustain 12 cycles per tile with one to spare. The RTL fixes
+the exact depth.
+The queue alone holds about 4,300 flip-flops at that depth, which is why the
+top's cell estimate is corrected after the first synthesis.
+
+3.8  Memories
+-------------
+
+The tile map has two banks, each an RM_IHPSG13_1P_256x16_c2_bm_bist behind
+``sram_1p_256x16`` (instances ``u_map0`` and ``u_map1``). The walker reads the
+current bank and the register port reaches the next one, so they never meet
+on one macro. The user table is an RM_IHPSG13_1P_64x64_c2_bm_bist behind
+``sram_1p_64x64`` (instance ``u_users``). An entry holds the slope in bits 63
+to 48, the pilot sum I in bits 47 to 24 and the pilot sum Q in bits 23 to 0.
+
+3.9  Clock gates
+----------------
+
+Each partition's clock passes through a root gate at the spine centre
+(``u_root_gate0`` to ``u_root_gate3``, each a ``clock_gate`` wrapping
+sg13g2_slgcp_1). The gates are opened at a zone start and closed at its close.
+The top's own units may use local clock gates. Every gate is opened by
+``scan_en`` for shift.
+
+
+4  Arithmetic
+=============
+
+The RTL and the reference model must agree bit for bit on everything in this
+section. In the formulas, ``>>>`` is an arithmetic shift right (rounding
+towards minus infinity), and every product and sum is an exact integer.
+
+4.1  Notation
+-------------
+
+The functions used below are defined as follows::
+
+    sat16(x)  = min(max(x, -32768), 32767)
+    norm(v)   = v XOR (v >>> 15)            for a 16-bit signed v (a 15-bit magnitude code)
+    bitlen(m) = number of bits needed for m, with bitlen(0) = 0
+
+4.2  Block floating point
+-------------------------
+
+For a block of words, M is the OR of ``norm(I)`` and ``norm(Q)`` over all the
+words, and b = ``bitlen(M)`` (0 to 15). A stage reads its inputs shifted by
+sh = max(0, b - 12), so sh is 0 to 3. Stage 0 uses b of the 1,024 captured
+useful samples. Stage s + 1 uses b of the words written by stage s, after
+saturation. The buffer exponent is the sum of the five shifts (0 to 15) and is
+shown on ``ctl_exp``. The engine reads a word, shifts both components by sh
+with ``>>>``, multiplies by the twiddle with the rounding of section 4.4, and
+feeds the atom.
+
+4.3  Radix-4 stage
+------------------
+
+Stage s = 0 to 4 has Q = 4^s and L = 4Q. For each group g (a multiple of L)
+and each j = 0 to Q - 1 the atom takes its inputs from addresses
+a_m = g + j + m Q (m = 0 to 3), and writes its outputs y_k back to a_k
+(k = 0 to 3). With -j (a + jb) = b - ja::
+
+    e   = m * j * 4^(4 - s)                       (0 to 767)
+    x_m = round_mul(shift(buf[a_m]), W^e)
+
+    y0 = x0 +   x1 + x2 +   x3
+    y1 = x0 - j x1 - x2 + j x3
+    y2 = x0 -   x1 + x2 -   x3
+    y3 = x0 + j x1 - x2 - j x3
+
+Each component of each output is saturated with ``sat16``. The order of reads
+and writes inside a stage is free (one read and one write a cycle), but all
+writes of a stage complete before the next stage reads, and the next stage's
+shift is formed from all of them. The result is buf[k] close to
+DFT(x)[k] / 2^exp, with k in natural order.
+
+4.4  Complex multiply and rounding
+----------------------------------
+
+The FFT twiddles and the gather phasors use the same multiplier and
+rounding::
+
+    Pr = xr*wr - xi*wi
+    Pi = xr*wi + xi*wr
+    round_mul = ( sat16((Pr + 2^14) >>> 15), sat16((Pi + 2^14) >>> 15) )
+
+The three-multiplier form gives the same integers as the four-multiplier
+form, so ``CMUL_MULTS`` selects the structure and never the result.
+
+4.5  Twiddle table
+------------------
+
+The table holds 129 pairs, c[k] = round(32767 cos(2 pi k / 1024)) and
+s[k] = round(32767 sin(2 pi k / 1024)) for k = 0 to 128 (no exact halves
+occur). For an exponent e of 0 to 1,023, o = e >> 7 and r = e & 127 select the
+octant and the offset, and (C, S) = (cos, sin) of 2 pi e / 1024 is unfolded
+as follows.
+
+======  =====================  ======  ======================
+Octant  (C, S)                 Octant  (C, S)
+======  =====================  ======  ======================
+0       (c[r], s[r])           4       (-c[r], -s[r])
+1       (s[128-r], c[128-r])   5       (-s[128-r], -c[128-r])
+2       (-s[r], c[r])          6       (s[r], -c[r])
+3       (-c[128-r], s[128-r])  7       (c[128-r], -s[128-r])
+======  =====================  ======  ======================
+
+The twiddle is W^e = (wr, wi) = (C, -S).
+
+4.6  Gather correction
+----------------------
+
+For a request on buffer ``gth_buf`` with bin ``gth_bin``::
+
+    sh        = max(0, gth_exp - exp[gth_buf])        (0 to 15)
+    x         = buf[gth_bin], both components >>> sh
+    gth_data  = round_mul(x, (gth_phasor[31:16], gth_phasor[15:0]))
+
+4.7  Phasor
+-----------
+
+For a tile bin the subcarrier index is sc = bin when bin < 512, and
+bin - 1024 otherwise. With the user's signed 16-bit slope::
+
+    p   = (slope * sc) mod 2^16                 phase word, phi = 2 pi p / 65536
+    o   = p[15:13]
+    r   = p[12:0]
+    r'  = o[0] ? (8191 - r) : r
+    ci  = r'[12:6]                              (0 to 127)
+    f   = r'[5:0]
+    Cc[ci] = round(32767 cos(2 pi (64 ci + 32) / 65536))
+    Sc[ci] = round(32767 sin(2 pi (64 ci + 32) / 65536))
+    d   = f - 32                                (-32 to 31)
+    c   = Cc - ((d * Sc * 6434 + 2^25) >>> 26)
+    s   = Sc + ((d * Cc * 6434 + 2^25) >>> 26)
+    c, s clamped to [-32767, 32767]
+
+The constant 6,434 is 2 pi / 65,536 scaled by 2^26. The pair (c, s) is
+unfolded into (cos phi, sin phi) by octant o as follows.
+
+======  ==========  ======  ==========
+Octant  (cos, sin)  Octant  (cos, sin)
+======  ==========  ======  ==========
+0       (c, s)      4       (-c, -s)
+1       (s, c)      5       (-s, -c)
+2       (-s, c)     6       (s, -c)
+3       (-c, s)     7       (c, -s)
+======  ==========  ======  ==========
+
+The phasor sent is ``gth_phasor`` = {cos phi, -sin phi}, so the partition
+multiplies the bin by exp(-j phi).
+
+4.8  Pilot correlation and slope pass
+-------------------------------------
+
+The tile correlation T is summed over the antennas a = 0 to 3 and the pilot
+pairs (0, 3) and (8, 11) of the corrected bins, eight terms for each
+component. For a pair with x = X[a][p0] and y = X[a][p3]::
+
+    re = xr*yr + xi*yi
+    im = xr*yi - xi*yr
+    T.re += (re + 2^15) >>> 16
+    T.im += (im + 2^15) >>> 16
+
+The user's 24-bit signed pilot sums are updated as sum += T, each component
+saturated to [-2^23, 2^23 - 1], in tile order and only for tiles issued whole.
+
+The slope pass at the start of every gathered slot treats users 0 to 63 in
+turn. A user whose sums are both 0 is left unchanged. Otherwise::
+
+    m      = max(|sumI|, |sumQ|)
+    n      = max(0, bitlen(m) - 15)
+    qn     = sumQ >>> n
+    delta  = (qn * gain) >>> 16                 gain = LOOP_GAIN[15:0], unsigned
+    slope  = sat16(slope + delta)
+    sumI   = sumQ = 0
+
+The gain is copied from ``LOOP_GAIN`` when the pass starts. The shift by n
+keeps the step independent of the user's power and of the slot exponent once
+the sums exceed 15 bits, and the saturating 24-bit sums never wrap.
+
+4.9  Slot exponent
+------------------
+
+``gth_exp`` of slot j is the largest ``ctl_exp`` of its 12 buffers (four
+antennas, three symbols), so every bin of a slot is returned at one scale.
+
+
+5  Schedule
+===========
+
+5.1  Symbol period
+------------------
+
+At 105 MHz and 11.2 Msps a sample arrives every 105 / 11.2 = 9.375 cycles,
+in practice every 9 or 10 cycles. A symbol of 1,152 samples therefore lasts
+T = 1,152 x 9.375 = 10,800 cycles. In the testbenches sample n of a symbol is
+sent floor(75 n / 8) cycles after its strobe, so the last useful sample
+(n = 1,151) comes 10,790 cycles after the strobe, 10 cycles before the next
+one.
+
+5.2  FFT
+--------
+
+Capture of symbol k runs through its own period, and its FFT starts at its
+last useful sample. Because a stage's shift depends on every word of the
+previous stage, each stage takes its 1,024 reads plus the drain of the
+pipeline P from read address to write. Five stages then take
+5 x (1,024 + P) cycles plus the pin registers, the last capture write and the
+interlock, and the whole must fit in 5,400 cycles. With P planned at 24 the
+stages take 5,240 cycles, leaving 160 cycles. The bound allows P of up to
+about 52.
+
+5.3  Slot gather and deadline
+-----------------------------
+
+The gather of slot j can start once the FFT of symbol 3j + 2 is done, at most
+10,790 + 5,400 - 10,800 = 5,390 cycles after the strobe of symbol 3j + 3. It
+must end before the FFT of symbol 3j + 3 needs the shared datapath, which
+happens at that symbol's last useful sample, 10,790 cycles after its strobe.
+The deadline is set 10,600 cycles after the strobe of 3j + 3. This leaves 190
+cycles for the pin registers and the partition's interlock, and a window of
+at least 5,210 cycles (about 5,350 with the planned FFT). A full slot needs the slope pass (about 130 cycles, planned),
+256 x 12 = 3,072 issue cycles and the 9-cycle round trip, so about 2,000
+cycles of ``tile_ready`` low can be absorbed before tiles are dropped.
+
+When the strobe of 3j + 3 is missing or beyond the zone, the deadline is
+21,400 cycles after the due time of 3j + 2, which is 10,800 + 10,600, the
+same instant as if the strobe had come on time.
+
+5.4  Timing constants
+---------------------
+
+The constants below are counted in ``clk`` cycles. Partition limits are
+counted from the strobe as the partition sees it, and top limits from the
+strobe or due time as the sequencer sees it.
+
+==========================  ======  =========================================================
+Constant                    Cycles  Reason
+==========================  ======  =========================================================
+Symbol period T             10,800  1,152 samples at 9.375 cycles
+FFT bound (``fft_cycles``)  5,400   last useful sample at the pin to ``ctl_ready`` at the pin
+FFT interlock               8       cycles without a gather request before a transform starts
+Capture limit               10,796  after the last sample at 10,790, before the next strobe
+Extra-sample limit          10,798  later samples with no capture open are ignored
+Missing-strobe limit        16,200  1.5 T after the last due time
+Slot deadline               10,600  after the strobe of symbol 3j + 3
+Last-slot deadline          21,400  after the due time of symbol 3j + 2
+Gather round trip           9       issue edge 0 to the top's return register
+Tile                        12      one bin position per cycle
+==========================  ======  =========================================================
+
+
+6  Clocks, resets and scan
+==========================
+
+``clk`` runs at 105 MHz and ``rclk`` at 25 MHz, asynchronous to it. The only
+paths between them are the register port's request and acknowledge
+synchronisers and the held address, data and read-data buses. In ``shift``
+mode every clock runs at 25 MHz.
+
+Each reset is asserted asynchronously and released through a ``reset_sync``
+(two flip-flops) in its own domain at the top. The partitions receive the
+top's synchronised core reset on their ``rst_n`` pins. The root gates are
+closed after a reset, and the partitions' registers are reset without a
+clock. In ``scan_mode`` every reset synchroniser passes its raw reset input,
+which the tester holds inactive, so that shifting never resets a register.
+
+Every flip-flop is a scan flip-flop. Each partition has four chains, the
+top's ``clk`` registers have four and its ``rclk`` registers one, 21 in all.
+Chains are stitched by location after the first global placement, never mix
+clock domains, and never end on a synchroniser's first stage. The partitions'
+chains pass through top ports. Shift runs with every clock gate open
+(``scan_en`` drives each gate's test enable), and SRAM writes are blocked
+while ``scan_mode`` is high.
+
+
+7  Power
+========
+
+Uplink fills about a third of the TDD frame. Outside a zone the four root
+gates are closed, so the partitions, which hold about 83% of the cells,
+receive no clock. What still runs is the top's clock trunk, the free-running
+sample registers, the sequencer and the register file. Standard-cell power
+while idle must be at most 15% of that at full load. Both are measured on the
+final netlist with extracted parasitics, over the idle and full-load windows
+that the workload run of the top testbench marks.
+
+The sample registers are left free-running on purpose. They carry the first
+strobe and samples of a zone while the gates open, so that the first symbol
+is captured from its first sample.
+
+
+8  Floorplan
+============
+
+8.1  Partition outline
+----------------------
+
+The partition is a 3:2 rectangle whose outline is fixed at RTL freeze so
+that its utilisation (standard-cell area over core area less SRAM area) is
+52%. For a cell area A_c the core must hold the four SRAMs of 685.49 x
+385.37 um (1,056,669 um2 together) and A_c / 0.52. The outline adds core
+margins of 3.84 um at the sides and 3.78 um at the top and bottom (one site
+group and one row). Each SRAM has a halo of 10 um towards the gap and 20 um
+towards the logic band.
+
+The trial outline is 1,522.5 x 1,015 um, which holds 244,100 um2 of cells at
+52% (about 14 um2 for each of 17,000 cells). The figures below show how the
+outline, the gap between the halos of the spine-side strip and the height of
+the logic band move with the cell area.
+
+===============  =================  ========  ==========
+Cell area (um2)  Outline (um)       Gap (um)  Band (um)
+===============  =================  ========  ==========
+219,300          1,498.7 x 999.1    100.0     180.8
+230,000          1,509.0 x 1,006.0  110.3     187.7
+244,100 (trial)  1,522.5 x 1,015.0  123.8     196.7
+270,000          1,547.0 x 1,031.3  148.3     213.0
+===============  =================  ========  ==========
+
+The gap must be at least 100 um, so a 3:2 outline at 52% holds both SRAMs
+and the gap from about 219,300 um2 of cells upwards. Below that the outline
+would have to be wider than 52% allows. The floorplan script reports the gap
+and the band for the outline it is given and fails below the minimum.
+
+8.2  Partition placement and pins
+---------------------------------
+
+Two strips of two SRAMs lie along the long edges, oriented so that their pins
+face the logic band between them. Capture sits at the west end of the band
+beside the sample pins, the read registers line both strips, and the FFT and
+gather datapath fill the middle of the band.
+
+The spine-side strip leaves the gap at the middle of the long edge. It
+carries the gather, control, clock, reset and scan pins (132 in all: 82 for
+the gather, 38 for control, 12 for clock, reset and scan) and their port
+registers. The pins lie on Metal2 and Metal4, 66 a layer at three tracks
+(1.44 um) apart, which takes 95 um. The 132 port registers take about
+8,400 um2, well within the 20,000 um2 of cells that even the narrowest gap
+(100 x 385 um) holds at 52%. The wires from these pins run through the gap
+on Metal2 to Metal5, because over the SRAMs only Metal5 (horizontal) is
+free. The sample pins (34) lie on the west short edge
+at the height of the logic band.
+
+8.3  Top and die
+----------------
+
+The four partitions lie about an east-west spine. The south pair is mirrored
+about the spine (MX), so every partition faces the spine with its long edge
+and keeps its samples on its west edge. The gaps of the west and east
+partitions lie about 781 um from the spine centre on either side, so the
+gather wires of all four instances are of similar length.
+
+The spine is planned at 80 rows (302.4 um). The sample delay registers, the
+clock port and the reset synchronisers are at its west end. The register port block is
+at the centre, below the north channel through which the register port comes
+down from the north edge. The walker, phasor generator, issue and return
+registers, pilot engine and user table are at the centre, with the tile-map
+SRAMs beside the walker. The user table (784.48 x 64.36 um) lies along the
+spine. The output queue and the tile ports are at the east end.
+
+Channels between partitions are at most 50 um wide and planned at 40 um.
+The die is planned from the partition outline as follows.
+
+=========  =========================================================  ==========
+Dimension  Made of                                                    Size (um)
+=========  =========================================================  ==========
+Width      40 west margin + 1,522.5 + 40 channel + 1,522.5 + 20 east  3,145
+Height     20 + 1,015 + 302.4 spine + 1,015 + 20                      2,372.4
+=========  =========================================================  ==========
+
+The die is therefore about 3,145 x 2,372 um (7.46 mm2, planned). The west
+margin carries the sample wires from the spine's west end to the partitions'
+west pins, and the 20 um margins hold the edge of the top's grid. The top
+reads the final outline from the partition's LEF, so a new outline moves the
+whole plan.
+
+8.4  Layers
+-----------
+
+Partition signals use Metal1 to Metal5. Top signals use layers up to
+TopMetal1 and pass over a partition only between its TopMetal1 straps. Pins
+on a horizontal edge are on the vertical layers (Metal2, Metal4) and pins on
+a vertical edge on the horizontal ones (Metal3, Metal5).
+
+8.5  Power grids and IR drop
+----------------------------
+
+The partition's grid uses Metal5 straps, which cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps, which are its supply pins at the top
+level. The top's grid is on TopMetal2 and is joined to the partitions'
+TopMetal1 pins. The spine has vertical straps of its own, because TopMetal2
+alone cannot reach the spine's rails. The SRAMs' array supply is joined to
+``VDD``.
+
+Static IR drop is limited to 3% per rail at a partition cell. Because the
+drops of the two levels add, the limit is shared out as 2% inside the
+partition (from its own pins) and 1% in the top (to the partition pins and to
+the top's own cells). The summed IR-drop script adds, per rail, the worst
+drop in each partition to the top's drop at that partition's pins.
+
+
+9  Budgets
+==========
+
+9.1  Port budgets of the top
+----------------------------
+
+The top's ports are budgeted as follows, counted from the mean clock
+arrival. Uncertainty is 0.3 ns for setup and 50 ps for hold, with a 5% derate,
+at the slow corner (1.08 V, 125 C) and for hold also at the fast corner.
+
+===========================================  ========  ======================
+Ports                                        Clock     Budget outside
+===========================================  ========  ======================
+``smp*_data``, ``smp*_valid``, ``smp_sym``   ``clk``   3.8 ns input
+``tile_data``, ``tile_tag``, ``tile_valid``  ``clk``   4.8 ns output
+``tile_ready``                               ``clk``   4.8 ns input
+``reg_*``                                    ``rclk``  18 ns input and output
+===========================================  ========  ======================
+
+9.2  Partition boundary
+-----------------------
+
+One partition constraint set serves all four placed contexts. Its first
+budget gives every register-to-register boundary path 60% of the period
+outside the partition (5.71 ns) and 40% inside (3.81 ns), counted from the
+mean clock arrival. The outside share is the larger because it holds the wire
+to the spine centre. Each budget is reset once from flat timing with extracted
+parasitics of both levels, and closed again. A per-port table gives both
+budgets and the flat slack in each instance.
+
+9.3  Clock insertion
+--------------------
+
+Clock insertion is at most 5.1 ns from the ``clk`` port to every register,
+flat, to balance with the neighbouring blocks. The planned split is listed
+below. The top's registers are balanced to the partitions' registers.
+
+====================================  ==========
+Segment                               Planned
+====================================  ==========
+Trunk, west port to the spine centre  1.0 ns
+Root gate                             0.3 ns
+Branch to the partition's clock pin   0.6 ns
+Partition tree                        2.2 ns
+Margin                                1.0 ns
+Total                                 5.1 ns
+====================================  ==========
+
+9.4  Figures measured
+---------------------
+
+The testbenches print three figures against their targets: ``fft_cycles``
+(at most 5,400), ``gather_round_trip_cycles`` (at most 9) and
+``tile_cycles`` (average cycles per tile with ``tile_ready`` high, at most
+12). The project's own scripts measure the partition utilisation, channel
+widths, flat insertion delay and skew, the round trip in the layout, the
+summed IR drop, and idle over full-load power.
+
+
+10  References
+==============
+
+.. [Owall1991] Owall and Torkelson, "Controller synthesis for application
+   specific digital signal processors", 1991.
+
+.. [RingFFT] The paper on a single-chip reconfigurable FFT/IFFT processor
+   built on a ring-structured multiprocessor, in 0.25 um CMOS.
