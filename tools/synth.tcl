@@ -1,0 +1,124 @@
+# ============================================================================
+# synth.tcl : synthesis of one level from its file list
+# ============================================================================
+# Run from the repository root: gatesyn tools/synth.tcl LEVEL FILE_LIST OUT_DIR
+
+lassign $argv level file_list out_dir
+source flow/$level/setup.tcl
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Kit and macros
+# ----------------------------------------------------------------------------
+# Cell views come from the kit's flow platform, as sign-off reads them. SRAM
+# views come from the platform where it has them, else from the kit itself.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+proc macro_view {macro kind suffix} {
+    foreach folder [list $::platform/$kind $::srams/$kind] {
+        if {[file exists $folder/$macro$suffix]} {
+            return $folder/$macro$suffix
+        }
+    }
+    error "no $kind view of $macro"
+}
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty [macro_view $macro lib _slow_1p08V_125C.lib]
+}
+
+# The technology LEF gives the wire model; without it the library's wire
+# load model more than doubles the wires of a large IHP block.
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef [macro_view $macro lef .lef]
+}
+
+# Scan twins stay out so that the scan swap after the floorplan sees plain
+# flip-flops only. Clock gates come from the RTL's own wrapper.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+# Every register of the RTL keeps its own flip-flop and polarity, so that
+# the sign-off RTL check and the equivalence check can pair them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units keep their borders only for the count by unit. Logic is still
+# optimised across them, and the netlist is written flat.
+set_keep_hierarchy -all -across
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+proc read_file_list {list_file} {
+    set base [file dirname $list_file]
+    set sources {}
+    set fh [open $list_file]
+    foreach line [split [read $fh] \n] {
+        regsub {(//|#).*$} $line {} line
+        foreach word $line {
+            if {[file exists $word]} {
+                lappend sources $word
+            } elseif {[file exists $base/$word]} {
+                lappend sources $base/$word
+            } else {
+                error "file list $list_file names a missing source: $word"
+            }
+        }
+    }
+    close $fh
+    return $sources
+}
+
+read_rtl -top $level {*}[read_file_list $file_list]
+set_reset_inputs $resets
+read_sdc -read_dir /opt/signoff $synth_sdc
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+set_thread_count $::env(THREADS)
+synthesize -stages $out_dir/stages
+
+write_netlist -flat -paths $out_dir/synth.v
+report_results > $out_dir/results.rpt
+report_checks -path_count 10 > $out_dir/timing.rpt
+
+# ----------------------------------------------------------------------------
+# Cell count by unit
+# ----------------------------------------------------------------------------
+# Flat names keep the path of their unit (u_capture/count_reg), so the first
+# level of the instance name gives the unit.
+set counts [dict create]
+set areas  [dict create]
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit [lindex [split $name ./] 0]
+    if {$unit eq $name} {
+        set unit "(top)"
+    }
+    dict incr counts $unit
+    if {![dict exists $areas $unit]} {
+        dict set areas $unit 0.0
+    }
+    dict set areas $unit [expr {[dict get $areas $unit] + [get_property [get_lib_cells -of_objects $cell] area]}]
+}
+
+set fh [open $out_dir/cells_by_unit.rpt w]
+puts $fh [format "%-24s %8s %12s" unit cells area_um2]
+foreach unit [lsort [dict keys $counts]] {
+    puts $fh [format "%-24s %8d %12.1f" $unit [dict get $counts $unit] [dict get $areas $unit]]
+}
+set total 0
+foreach count [dict values $counts] {
+    incr total $count
+}
+puts $fh [format "%-24s %8d" total $total]
+close $fh
