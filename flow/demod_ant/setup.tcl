@@ -1,0 +1,55 @@
+# ============================================================================
+# setup.tcl : antenna partition settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set macros    {RM_IHPSG13_2P_1024x32_c2_bm_bist}
+set synth_sdc constraints/demod_ant.func.sdc
+set resets    {rst_n}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilisation      0.52
+set aspect           1.5
+set core_margin      {3.84 3.78}
+set sram_halo        {10.0 20.0}
+set spine_gap_min    100.0
+set route_layers     Metal2-Metal5
+
+# The outline is derived from the synthesised area unless it is written
+# here as {width height} in um. At the RTL's present size the derived core
+# is too narrow for the spine gap (floorplan/outline.rpt), so the trial
+# outline holds until the RTL reaches its planned size.
+set outline          {1522.5 1015.0}
+
+# Pin groups by edge. The spine-facing edge is the south edge, since the
+# south pair of partitions is placed mirrored.
+set spine_pins       {clk rst_n scan_en scan_mode scan_in* scan_out* gth_* ctl_*}
+set sample_pins      {smp_*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.44
+set top_strap_width  4.0
+set top_strap_pitch  75.6
+set strap_layer      Metal5
+set sram_strap_width 2.8
+set sram_strap_pitch 40.32
+set supply_voltage   1.08
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.65
+set scan_chains      4
+set target_slack     -0.48
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_cluster_size 8
+set hold_margin        0.1

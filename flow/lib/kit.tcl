@@ -1,0 +1,51 @@
+# ============================================================================
+# kit.tcl : IHP SG13G2 views and parasitic estimates
+# ============================================================================
+
+# Cells come from the kit's flow platform, as sign-off reads them. SRAM views
+# come from the platform where it has them, else from the kit itself.
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_srams    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+proc macro_view {macro kind suffix} {
+    foreach folder [list $::kit_platform/$kind $::kit_srams/$kind] {
+        if {[file exists $folder/$macro$suffix]} {
+            return $folder/$macro$suffix
+        }
+    }
+    error "no $kind view of $macro"
+}
+
+proc read_kit_lef {macros} {
+    read_lef $::kit_platform/lef/sg13g2_tech.lef
+    read_lef $::kit_platform/lef/sg13g2_stdcell.lef
+    foreach macro $macros {
+        read_lef [macro_view $macro lef .lef]
+    }
+}
+
+proc read_kit_liberty {macros {corner slow_1p08V_125C}} {
+    read_liberty $::kit_platform/lib/sg13g2_stdcell_$corner.lib
+    foreach macro $macros {
+        read_liberty [macro_view $macro lib _$corner.lib]
+    }
+}
+
+# Layer resistance and capacitance of the kit's flow, for estimates
+proc read_kit_rc {} {
+    source $::kit_platform/setRC.tcl
+}
+
+# Tracks on the cells' own grid; the tracks of the technology LEF miss it.
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+}
+
+proc dont_use_cells {} {
+    set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+        sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+}
