@@ -207,7 +207,7 @@ def check_pins(report, design, boxes, strips, halo, spine_patterns, sample_patte
     halo_x, halo_y = halo
     south = sorted((boxes[name] for name in strips["south"]), key=lambda box: box[0])
     north = sorted((boxes[name] for name in strips["north"]), key=lambda box: box[0])
-    gap = (south[0][2] + halo_x, south[1][0] - halo_x) if len(south) == 2 else (0, 0)
+    gap = (south[0][2], south[1][0]) if len(south) == 2 else (0, 0)
     band = (max(box[3] for box in south) + halo_y, min(box[1] for box in north) - halo_y) \
         if south and north else (0, 0)
     die_x0, die_y0, die_x1, die_y1 = design["die"]

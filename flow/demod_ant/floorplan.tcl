@@ -24,6 +24,16 @@ dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return [lsort -dictionary -unique $names]
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -80,7 +90,7 @@ proc outline_figures {width height} {
         core_width  $core_width \
         core_height $core_height \
         utilisation [expr {100 * $cell_area / ($core_width * $core_height - $sram_area)}] \
-        gap         [expr {$core_width - 2 * $sram_width - 2 * $halo_x}] \
+        gap         [expr {$core_width - 2 * $sram_width}] \
         band        [expr {$core_height - 2 * $sram_height - 2 * $halo_y}]
 }
 
@@ -105,17 +115,18 @@ foreach {key label unit} {
     core_width  "core width"                 um
     core_height "core height"                um
     utilisation "utilisation"                %
-    gap         "spine gap between halos"    um
+    gap         "spine gap between SRAMs"    um
     band        "logic band between halos"   um
 } {
     puts $fh [format "%-34s %12.2f %12.2f %s" $label [dict get $derived $key] [dict get $used $key] $unit]
 }
-puts $fh [format "%-34s %12.2f %12.2f um" "least spine gap" $spine_gap_min $spine_gap_min]
+set spine_gap_min [expr {[llength [port_names $spine_pins]] * $pin_track_pitch}]
+puts $fh [format "%-34s %12.2f %12.2f um" "least spine gap for its pins" $spine_gap_min $spine_gap_min]
 close $fh
 puts [exec cat $dir/outline.rpt]
 
 if {[dict get $used gap] < $spine_gap_min} {
-    error "a core [dict get $used core_width] um wide cannot hold two SRAMs, their halos and a spine gap of $spine_gap_min um"
+    error "a core [dict get $used core_width] um wide leaves less than the $spine_gap_min um that the spine pins need between the SRAMs"
 }
 
 set width       [dict get $used width]
@@ -178,20 +189,11 @@ check_macros
 # ----------------------------------------------------------------------------
 # Gather, control, clock, reset and scan pins lie in the spine gap of the
 # south edge. Samples enter on the west edge at the height of the band.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return [lsort -dictionary -unique $names]
-}
 
 set spine_names  [port_names $spine_pins]
 set sample_names [port_names $sample_pins]
-set gap_x0  [expr {$west_x + $sram_width + $halo_x}]
-set gap_x1  [expr {$east_x - $halo_x}]
+set gap_x0  [expr {$west_x + $sram_width}]
+set gap_x1  [expr {$east_x}]
 set band_y0 [expr {$south_y + $sram_height + $halo_y}]
 set band_y1 [expr {$north_y - $halo_y}]
 

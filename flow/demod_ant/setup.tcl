@@ -15,15 +15,17 @@ set resets    {rst_n}
 set utilisation      0.52
 set aspect           1.5
 set core_margin      {3.84 3.78}
-set sram_halo        {10.0 20.0}
-set spine_gap_min    100.0
+set sram_halo        {5.0 10.0}
 set route_layers     Metal2-Metal5
 
-# The outline is derived from the synthesised area unless it is written
-# here as {width height} in um. At the RTL's present size the derived core
-# is too narrow for the spine gap (floorplan/outline.rpt), so the trial
-# outline holds until the RTL reaches its planned size.
-set outline          {1522.5 1015.0}
+# The pins of the spine gap sit on the two vertical layers at two tracks'
+# pitch, so the gap between the spine-side SRAMs must be at least
+# pins x track pitch wide.
+set pin_track_pitch  0.48
+
+# The outline is derived from the synthesised area (52% utilisation, 3:2)
+# unless it is written here as {width height} in um.
+set outline          {}
 
 # Pin groups by edge. The spine-facing edge is the south edge, since the
 # south pair of partitions is placed mirrored.
