@@ -1,0 +1,104 @@
+// -----------------------------------------------------------------------------
+// top_measure.sv    Transform time and gather round-trip counters
+// -----------------------------------------------------------------------------
+
+module top_measure (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] full_seen,
+  input  logic [15:0] ready_seen,
+  input  logic        slot_start,
+  input  logic        issue_valid,
+  input  logic [3:0]  return_valid,
+  output logic [12:0] fft_cycles,
+  output logic [3:0]  round_trip
+);
+
+  localparam logic [12:0] COUNT_LIMIT = 13'h1fff;
+
+  logic [15:0] full_last;
+  logic [15:0] ready_last;
+  logic [12:0] count [4];
+  logic [12:0] last [4];
+  logic [3:0]  full_rise;
+  logic [3:0]  ready_rise;
+
+  // ---------------------------------------------------------------------------
+  // Transform time per antenna
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      full_rise[a] = |(full_seen[4 * a +: 4] & ~full_last[4 * a +: 4]);
+      ready_rise[a] = |(ready_seen[4 * a +: 4] & ~ready_last[4 * a +: 4]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_last <= '0;
+      ready_last <= '0;
+      for (int a = 0; a < 4; a++) begin
+        count[a] <= '0;
+        last[a] <= '0;
+      end
+    end else begin
+      full_last <= full_seen;
+      ready_last <= ready_seen;
+      for (int a = 0; a < 4; a++) begin
+        if (full_rise[a]) begin
+          count[a] <= '0;
+        end else if (count[a] != COUNT_LIMIT) begin
+          count[a] <= count[a] + 13'd1;
+        end
+        if (ready_rise[a]) begin
+          last[a] <= (count[a] == COUNT_LIMIT) ? COUNT_LIMIT : count[a] + 13'd1;
+        end
+      end
+    end
+  end
+
+  // Largest of the four
+  always_comb begin
+    fft_cycles = last[0];
+    for (int a = 1; a < 4; a++) begin
+      if (last[a] > fft_cycles) begin
+        fft_cycles = last[a];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Round trip of the first request of each gathered slot
+  // ---------------------------------------------------------------------------
+
+  logic       armed;
+  logic       running;
+  logic [3:0] trip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      running <= 1'b0;
+      trip <= '0;
+      round_trip <= '0;
+    end else begin
+      if (slot_start) begin
+        armed <= 1'b1;
+      end else if (armed && issue_valid) begin
+        armed <= 1'b0;
+        running <= 1'b1;
+        trip <= '0;
+      end else if (running && (&return_valid)) begin
+        running <= 1'b0;
+        round_trip <= trip + 4'd1;
+      end else if (running && trip == 4'hf) begin
+        running <= 1'b0;
+        round_trip <= 4'hf;
+      end else if (running) begin
+        trip <= trip + 4'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// -----------------------------------------------------------------------------
+// top_sample_delay.sv    Free-running delay of samples and symbol strobe
+// -----------------------------------------------------------------------------
+
+module top_sample_delay (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] smp_data,
+  input  logic [3:0]   smp_valid,
+  input  logic         smp_sym,
+  output logic         strobe,
+  output logic         strobe_pending,
+  output logic [127:0] ant_data,
+  output logic [3:0]   ant_valid,
+  output logic         ant_sym
+);
+
+  logic [127:0] input_data;
+  logic [3:0]   input_valid;
+  logic         input_sym;
+  logic [127:0] delay_data;
+  logic [3:0]   delay_valid;
+  logic         delay_sym;
+
+  // Input, delay and launch stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_data <= '0;
+      input_valid <= '0;
+      input_sym <= 1'b0;
+      delay_data <= '0;
+      delay_valid <= '0;
+      delay_sym <= 1'b0;
+      ant_data <= '0;
+      ant_valid <= '0;
+      ant_sym <= 1'b0;
+    end else begin
+      input_data <= smp_data;
+      input_valid <= smp_valid;
+      input_sym <= smp_sym;
+      delay_data <= input_data;
+      delay_valid <= input_valid;
+      delay_sym <= input_sym;
+      ant_data <= delay_data;
+      ant_valid <= delay_valid;
+      ant_sym <= delay_sym;
+    end
+  end
+
+  // The sequencer acts on the strobe two cycles ahead of the partitions.
+  assign strobe = input_sym;
+  assign strobe_pending = input_sym | delay_sym | ant_sym;
+
+endmodule
