@@ -1,0 +1,70 @@
+# ============================================================================
+# setup.tcl : top-level settings by flow stage
+# ============================================================================
+
+set partition  demod_ant
+set views      build/$partition/views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set views $::env(PARTITION_VIEWS)
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set macros     {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set synth_sdc  constraints/demod_top.func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_margin     10.0
+set edge_margin     20.0
+set sample_margin   40.0
+set channel         40.0
+set spine_height    300.0
+set spine_use       0.55
+set partition_halo  3.78
+set sram_halo       10.0
+set sram_level      0.45
+set sram_gap        20.0
+set centre_gap      40.0
+set signal_layers   Metal2-TopMetal1
+set pin_hor_layers  {Metal3}
+set pin_ver_layers  {Metal2 Metal4}
+
+# Pin groups by die edge
+set west_pins       {smp* clk rst_n scan_*}
+set east_pins       {tile_*}
+set north_pins      {rclk rrst_n reg_*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width        0.44
+set spine_strap_width 2.2
+set spine_strap_pitch 75.6
+set top_strap_width   10.0
+set top_strap_pitch   50.0
+set sram_strap_width  2.8
+set sram_strap_pitch  20.16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.60
+set target_slack  -0.48
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_cluster_size 8
+set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_margin        0.03
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains of the top's own flip-flops: scan_in[16] to [19] in clk, and
+# scan_in[20] in rclk.
+set core_chains     {16 17 18 19}
+set register_chains {20}

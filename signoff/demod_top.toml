@@ -1,0 +1,109 @@
+# ============================================================================
+# demod_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/demod_top.limits.toml"
+design = "designs/demod_top.json"
+
+[vars]
+views = "build/demod_ant/views"
+
+[files]
+synth = "build/demod_top/synth/synth.v"
+def = "build/demod_top/route/final.def"
+gds = "build/demod_top/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "demod_ant"
+lef = "$views/demod_ant.lef"
+gds = "build/demod_ant/final/final.gds"
+lib = { slow = "$views/demod_ant_slow.lib", fast = "$views/demod_ant_fast.lib", typical = "$views/demod_ant_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demod_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demod_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port environment and shift-mode budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "smp*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "tile_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# ----------------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from = ["*req_level"]
+reason = "request level, registered in rclk, enters clk through the two-flop synchroniser u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ack_level"]
+reason = "acknowledge level, registered in clk, returns to rclk through the two-flop synchroniser u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*req_we", "*req_addr", "*req_wdata"]
+reason = "command held in rclk from the edge that raises the request level; clk takes it only once u_req_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_rdata"]
+reason = "read data held in clk from the edge that raises the acknowledge level; rclk takes it only once u_ack_sync shows the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "rrst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in its own clock"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops become scan flip-flops after the floorplan and are stitched into chains 16 to 20 after global placement"
