@@ -50,8 +50,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Units keep their borders only for the count by unit. Logic is still
-# optimised across them, and the netlist is written flat.
+# Units keep their borders, and logic is optimised across them. A level
+# whose setup asks for it gets a netlist with its units as modules, so that
+# its constraints name registers by the same path here and in layout.
+# Otherwise the netlist is one module whose cell names begin with their
+# unit's path (u_capture.count_reg). A hardened partition stays an instance
+# of its macro either way, and layout and sign-off read the result flat.
 set_keep_hierarchy -all -across
 
 # ----------------------------------------------------------------------------
@@ -77,7 +81,25 @@ proc read_file_list {list_file} {
     return $sources
 }
 
-read_rtl -top $level {*}[read_file_list $file_list]
+# ----------------------------------------------------------------------------
+# Hardened partitions
+# ----------------------------------------------------------------------------
+# A partition is a macro of this level, timed by the slow view that its own
+# flow writes. Until that view exists it is a black box with the ports of
+# its source, and its paths are guessed.
+if {[info exists partition]} {
+    set partition_lef $views/$partition.lef
+    set partition_lib $views/${partition}_slow.lib
+    if {[file exists $partition_lib]} {
+        read_liberty $partition_lib
+        read_lef $partition_lef
+    } else {
+        read_rtl -blackbox $partition $partition_source
+    }
+}
+
+# Wrappers that the file list leaves out are taken from the common folder.
+read_rtl -top $level -library_dir rtl/common {*}[read_file_list $file_list]
 set_reset_inputs $resets
 read_sdc -read_dir /opt/signoff $synth_sdc
 
@@ -87,14 +109,18 @@ read_sdc -read_dir /opt/signoff $synth_sdc
 set_thread_count $::env(THREADS)
 synthesize -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/synth.v
+if {[info exists netlist_units] && $netlist_units} {
+    write_netlist $out_dir/synth.v
+} else {
+    write_netlist -flat -paths $out_dir/synth.v
+}
 report_results > $out_dir/results.rpt
 report_checks -path_count 10 > $out_dir/timing.rpt
 
 # ----------------------------------------------------------------------------
 # Cell count by unit
 # ----------------------------------------------------------------------------
-# Flat names keep the path of their unit (u_capture/count_reg), so the first
+# Cell names keep the path of their unit (u_capture/count_reg), so the first
 # level of the instance name gives the unit.
 set counts [dict create]
 set areas  [dict create]
@@ -108,7 +134,10 @@ foreach cell [get_cells *] {
     if {![dict exists $areas $unit]} {
         dict set areas $unit 0.0
     }
-    dict set areas $unit [expr {[dict get $areas $unit] + [get_property [get_lib_cells -of_objects $cell] area]}]
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    if {[llength $lib_cell] == 1} {
+        dict set areas $unit [expr {[dict get $areas $unit] + [get_property $lib_cell area]}]
+    }
 }
 
 set fh [open $out_dir/cells_by_unit.rpt w]

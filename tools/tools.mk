@@ -26,6 +26,11 @@ lay_out = BUILD_DIR=$(BUILD)/$(1) OUTLINE='$(OUTLINE)' \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/$(2)/$(2).log \
 	flow/$(1)/$(2).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; false; }
 
+# $(call write_views,LEVEL,CORNER)
+write_views = BUILD_DIR=$(BUILD)/$(1) VIEWS_FROM=$(VIEWS_FROM) VIEW_CORNER=$(2) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(BUILD)/$(1)/views/$(2).log \
+	flow/$(1)/views.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/views/$(2).log; false; }
+
 # A constraint that names nothing is only a warning of the timer; these are
 # the warnings that it leaves in a layout log.
 unmatched_sdc = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
