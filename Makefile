@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, floorplan and placement of each level
+# Makefile : synthesis, layout stages, views and pictures by level
 # ============================================================================
 
 BUILD   ?= build
@@ -9,27 +9,40 @@ LEVEL   ?= demod_ant
 # Die {width height} in um, in place of the one that setup.tcl gives or derives
 OUTLINE ?=
 
+# Saved partition database (STAGE/NAME) that the partition's views come from
+VIEWS_FROM ?= place/placed
+
 include tools/tools.mk
+
+OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
+PICTURE_WIDTH ?= 800
 
 STAGES := synth floorplan global place clock
 
-.PHONY: $(STAGES) ci-flow check-floorplan early FORCE
+# Corners of the partition's timing views, each written in a session of its own
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: $(STAGES) views picture ci-flow check-floorplan early FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage)/inputs.sha) \
 	$(BUILD)/%/synth/synth.v $(BUILD)/%/floorplan/floorplan.def \
-	$(BUILD)/%/global/global.def $(BUILD)/%/place/placed.def $(BUILD)/%/clock/clock.def
+	$(BUILD)/%/global/global.def $(BUILD)/%/place/placed.def $(BUILD)/%/clock/clock.def \
+	$(BUILD)/%/views/inputs.sha $(BUILD)/%/picture.png
 .SECONDEXPANSION:
 
 # ----------------------------------------------------------------------------
 # Stage targets
 # ----------------------------------------------------------------------------
-$(STAGES): %: %-$(LEVEL)
+$(STAGES) views picture: %: %-$(LEVEL)
 
 synth-%:     $(BUILD)/%/synth/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan/floorplan.def ;
 global-%:    $(BUILD)/%/global/global.def ;
 place-%:     $(BUILD)/%/place/placed.def ;
 clock-%:     $(BUILD)/%/clock/clock.def ;
+views-%:     $$(call view_files,$$*) ;
+picture-%:   $(BUILD)/%/picture.png ;
 
 # ----------------------------------------------------------------------------
 # Inputs of each stage
@@ -42,7 +55,13 @@ rtl_sources = $(foreach word,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(call rtl_
 setup_value = $(shell printf 'source flow/%s/setup.tcl\nputs $$%s\n' $(1) $(2) | tclsh)
 
 layout_inputs = flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard flow/lib/*.tcl) \
-	$(wildcard constraints/$(1).*.sdc)
+	$(wildcard constraints/$(1).*.sdc) $(partition_views_$(1))
+
+# The top holds the antenna partition as a macro, by its abstract and its
+# timing views, from synthesis on.
+view_files = $(addprefix $(BUILD)/$(1)/views/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(firstword $(subst _, ,$(corner))).lib))
+partition_views_demod_top = $(call view_files,demod_ant)
+export PARTITION_VIEWS = $(BUILD)/demod_ant/views
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksums, and settings from the command line, and is rewritten
@@ -53,8 +72,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-$(BUILD)/%/synth/inputs.sha: $$(call rtl_list,$$*) $$(call rtl_sources,$$*) \
-		tools/synth.tcl flow/%/setup.tcl constraints/%.func.sdc FORCE
+$(BUILD)/%/synth/inputs.sha: $$(call rtl_list,$$*) $$(call rtl_sources,$$*) $(wildcard rtl/common/*.sv) \
+		tools/synth.tcl flow/%/setup.tcl constraints/%.func.sdc $$(partition_views_$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/floorplan/inputs.sha: $(BUILD)/%/synth/synth.v \
@@ -72,6 +91,10 @@ $(BUILD)/%/place/inputs.sha: $(BUILD)/%/global/global.def \
 $(BUILD)/%/clock/inputs.sha: $(BUILD)/%/place/placed.def \
 		$$(call layout_inputs,$$*,clock) FORCE
 	$(stamp)
+
+$(BUILD)/%/views/inputs.sha: $(BUILD)/%/$(VIEWS_FROM).def flow/%/views.tcl flow/%/setup.tcl \
+		flow/lib/kit.tcl flow/lib/stage.tcl constraints/%.func.sdc FORCE
+	$(call stamp,VIEWS_FROM=$(VIEWS_FROM))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -94,6 +117,27 @@ $(BUILD)/%/clock/clock.def: $(BUILD)/%/clock/inputs.sha
 	$(call lay_out,$*,clock)
 	$(call unmatched_sdc,$(@D)/clock.log)
 
+# One session a corner: with several corners loaded, every timing view gets
+# the slow corner's clock-to-output.
+$(call view_files,demod_ant) &: $(BUILD)/demod_ant/views/inputs.sha
+	$(foreach corner,$(VIEW_CORNERS),$(call write_views,demod_ant,$(corner)) && ) true
+	$(call unmatched_sdc,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/demod_ant/views/$(corner).log))
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The picture tool needs no display, but Qt stops without one unless it is
+# told to draw off screen. The picture is drawn large enough for the cells to
+# show and then scaled down.
+$(BUILD)/%/picture.png: $(BUILD)/%/place/placed.def flow/lib/picture.tcl flow/lib/picture_scale.py \
+		$$(partition_views_$$*)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$* PICTURE_DEF=$< PICTURE_PNG=$(@D)/picture_full.png \
+		PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/lib/picture.tcl \
+		> $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/picture_scale.py -rd source=$(@D)/picture_full.png \
+		-rd target=$@ -rd width=$(PICTURE_WIDTH) >> $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
+	test -s $@
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -102,6 +146,9 @@ check-floorplan: $(BUILD)/demod_ant/place/placed.def
 
 early: $(BUILD)/demod_ant/place/placed.def
 	signoff run signoff/demod_ant.toml --early $<
+
+early-%: $(BUILD)/%/place/placed.def
+	signoff run signoff/$*.toml --early $<
 
 # Synthesis and the flow of the partition through global placement, whose
 # stage stops on untimed endpoints, illegal macros and open supplies, then

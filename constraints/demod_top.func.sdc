@@ -97,13 +97,13 @@ set_false_path -hold -from [get_ports rrst_n]
 # The request level enters clk through a two-flop synchroniser. Its first
 # stage is bounded by one clk period so that it keeps its resolution time,
 # and has no hold check.
-set request_sync [get_cells *u_regport_clk?u_req_sync?first*]
+set request_sync [get_cells u_regport_clk/u_req_sync/first*]
 set_max_delay $period -ignore_clock_latency -from [get_clocks rclk] -to $request_sync
 set_false_path -hold -from [get_clocks rclk] -to $request_sync
 
 # The acknowledge level returns to rclk through a two-flop synchroniser,
 # bounded and freed of hold in the same way.
-set acknowledge_sync [get_cells *u_regport_rclk?u_ack_sync?first*]
+set acknowledge_sync [get_cells u_regport_rclk/u_ack_sync/first*]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
@@ -111,13 +111,13 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 # raises the request level. The core takes them two clk edges after the
 # request's first stage, so the same bound as the request keeps them ahead
 # of it. They have no hold check.
-set held_command [get_cells {*u_regport_clk?access_we* *u_regport_clk?access_addr* *u_regport_clk?access_wdata*}]
+set held_command [get_cells {u_regport_clk/access_we* u_regport_clk/access_addr* u_regport_clk/access_wdata*}]
 set_max_delay $period -ignore_clock_latency -from [get_clocks rclk] -to $held_command
 set_false_path -hold -from [get_clocks rclk] -to $held_command
 
 # Read data is held in clk from the edge that raises the acknowledge level,
 # and rclk takes it one edge after the acknowledge's second stage. The same
 # bound keeps it ahead, with no hold check.
-set held_read_data [get_cells *u_regport_rclk?reg_rdata*]
+set held_read_data [get_cells u_regport_rclk/reg_rdata*]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to $held_read_data
 set_false_path -hold -from [get_clocks clk] -to $held_read_data

@@ -89,21 +89,21 @@ set_output_delay {*}$register_clock -min 0.0  $register_outputs
 # asynchronous while shifting, each bounded by one shift period.
 
 # Request synchroniser, first stage, no hold check
-set request_sync [get_cells *u_regport_clk?u_req_sync?first*]
+set request_sync [get_cells u_regport_clk/u_req_sync/first*]
 set_max_delay $period -ignore_clock_latency -from [get_clocks rclk] -to $request_sync
 set_false_path -hold -from [get_clocks rclk] -to $request_sync
 
 # Acknowledge synchroniser, first stage, no hold check
-set acknowledge_sync [get_cells *u_regport_rclk?u_ack_sync?first*]
+set acknowledge_sync [get_cells u_regport_rclk/u_ack_sync/first*]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # Command held in rclk behind the request, no hold check
-set held_command [get_cells {*u_regport_clk?access_we* *u_regport_clk?access_addr* *u_regport_clk?access_wdata*}]
+set held_command [get_cells {u_regport_clk/access_we* u_regport_clk/access_addr* u_regport_clk/access_wdata*}]
 set_max_delay $period -ignore_clock_latency -from [get_clocks rclk] -to $held_command
 set_false_path -hold -from [get_clocks rclk] -to $held_command
 
 # Read data held in clk behind the acknowledge, no hold check
-set held_read_data [get_cells *u_regport_rclk?reg_rdata*]
+set held_read_data [get_cells u_regport_rclk/reg_rdata*]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to $held_read_data
 set_false_path -hold -from [get_clocks clk] -to $held_read_data

@@ -28,7 +28,6 @@ check_supplies {VDD VSS}
 estimate_parasitics -placement
 report_stage $dir placed
 puts [format "setup slack %.3f ns against the stage target of %.2f ns" [sta::worst_slack -max] $target_slack]
-report_failing_paths -format tsv -max_count 200 -file $dir/placed.failing.tsv
 
 # Static drop on the block's own grid, fed at its TopMetal1 pins, against
 # the partition's share of 2%

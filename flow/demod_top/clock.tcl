@@ -41,7 +41,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 check_constraints
-report_stage $dir clocked
-report_clock_skew > $dir/clocked.skew.rpt
+report_stage $dir clock
+report_clock_skew > $dir/clock.skew.rpt
 
-save_stage clock clocked
+save_stage clock clock

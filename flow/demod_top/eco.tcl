@@ -11,7 +11,7 @@ source flow/demod_top/setup.tcl
 set dir [stage_dir eco]
 
 read_liberty $views/${partition}_slow.lib
-load_stage clock clocked $macros $synth_sdc
+load_stage clock clock $macros $synth_sdc
 set ::clock_tree_built 1
 read_sdc $synth_sdc
 set_propagated_clock [all_clocks]

@@ -33,7 +33,6 @@ check_supplies {VDD VSS}
 # Reports
 # ----------------------------------------------------------------------------
 report_stage $dir placed
-report_failing_paths -format tsv -max_count 200 -file $dir/placed.failing.tsv
 puts [format "place: worst setup slack %.3f ns against a target of %.2f ns" [sta::worst_slack -max] $target_slack]
 
 save_stage place placed

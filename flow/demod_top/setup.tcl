@@ -11,8 +11,15 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-set macros     {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set synth_sdc  constraints/demod_top.func.sdc
+set macros           {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set synth_sdc        constraints/demod_top.func.sdc
+set resets           {rst_n rrst_n}
+set partition_source rtl/ant/demod_ant.sv
+
+# The netlist keeps the units as modules, because the crossing exceptions
+# name synchroniser registers by their path (u_regport_clk/u_req_sync/first),
+# which synthesis resolves only in kept modules.
+set netlist_units    1
 
 # ----------------------------------------------------------------------------
 # Floorplan

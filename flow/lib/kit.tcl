@@ -24,11 +24,24 @@ proc read_kit_lef {macros} {
     }
 }
 
+# The SRAMs' fast corner is characterised at -55 C, the cells' at -40 C, so
+# a macro's view is found by process and voltage alone.
 proc read_kit_liberty {macros {corner slow_1p08V_125C}} {
     read_liberty $::kit_platform/lib/sg13g2_stdcell_$corner.lib
+    lassign [split $corner _] process voltage
     foreach macro $macros {
-        read_liberty [macro_view $macro lib _$corner.lib]
+        read_liberty [macro_corner_view $macro ${process}_$voltage]
     }
+}
+
+proc macro_corner_view {macro prefix} {
+    foreach folder [list $::kit_platform/lib $::kit_srams/lib] {
+        set found [glob -nocomplain $folder/${macro}_${prefix}_*.lib]
+        if {[llength $found] == 1} {
+            return [lindex $found 0]
+        }
+    }
+    error "no Liberty view of $macro at $prefix"
 }
 
 # Layer resistance and capacitance of the kit's flow, for estimates

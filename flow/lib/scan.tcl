@@ -137,21 +137,32 @@ proc remove_unloaded_net {net} {
 # synchroniser's first stage, or its scan output would cross clock domains
 # unsynchronised in the layout's timing view.
 proc stitch_scan_chains {chains in_format out_format {band 50.0} {avoid_last {*sync*first*}}} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set flops {}
-    foreach inst [scan_flops $block] {
-        lassign [$inst getLocation] x y
-        lappend flops [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+    set indexes {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend indexes $chain
     }
-    set flops [lsort -real -index 0 $flops]
-    set total [llength $flops]
+    stitch_flops [scan_flops [ord::get_db_block]] $indexes $in_format $out_format $band $avoid_last
+}
+
+# The same for a given set of flip-flops, whose chains take the scan ports
+# of the given indexes in turn.
+proc stitch_flops {flops indexes in_format out_format {band 50.0} {avoid_last {*sync*first*}}} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set placed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend placed [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+    }
+    set placed [lsort -real -index 0 $placed]
+    set total  [llength $placed]
+    set chains [llength $indexes]
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last  [expr {($chain + 1) * $total / $chains - 1}]
         set order {}
-        foreach flop [lrange $flops $first $last] {
+        foreach flop [lrange $placed $first $last] {
             lassign $flop x y inst
             set row [expr {int($y / $band)}]
             set key [expr {$row % 2 ? -$x : $x}]
@@ -166,12 +177,13 @@ proc stitch_scan_chains {chains in_format out_format {band 50.0} {avoid_last {*s
             set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
         }
 
-        set previous [port_net $block [format $in_format $chain]]
+        set index    [lindex $indexes $chain]
+        set previous [port_net $block [format $in_format $index]]
         foreach inst $order {
             [$inst findITerm SCD] connect $previous
             set previous [output_net $inst Q]
         }
-        move_port_to_net $block [format $out_format $chain] $previous
-        puts "scan: chain $chain holds [llength $order] flip-flops"
+        move_port_to_net $block [format $out_format $index] $previous
+        puts "scan: chain $index holds [llength $order] flip-flops"
     }
 }
