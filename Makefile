@@ -23,7 +23,7 @@ STAGES := synth floorplan global place clock
 # Corners of the partition's timing views, each written in a session of its own
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: $(STAGES) views picture ci-flow check-floorplan early FORCE
+.PHONY: $(STAGES) views picture ci ci-flow check-floorplan early FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage)/inputs.sha) \
 	$(BUILD)/%/synth/synth.v $(BUILD)/%/floorplan/floorplan.def \
@@ -157,3 +157,9 @@ early-%: $(BUILD)/%/place/placed.def
 ci-flow: check-floorplan
 	$(call prove,demod_ant,$(BUILD)/demod_ant/place/placed.v,$(call rtl_sources,demod_ant),\
 		$(call setup_value,demod_ant,macros),$(BUILD)/demod_ant/proof)
+
+# Continuous integration: model tests, function checks of both levels, the
+# partition's flow with its checks and proof, and the constraints of both
+# levels before routing.
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) bash checks/ci.sh
