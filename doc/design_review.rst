@@ -215,3 +215,40 @@ The cases of the second review are listed below.
        due, and the zone close does not wait for the output queue.
      - ``backpressure`` with ``tile_ready`` held low in the last slot,
        ``reg_traffic``
+
+
+4  Changes after the reviews
+============================
+
+Changes to the architecture after the reviews were worked through in the
+same way, with concrete figures, before they were made. They are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first synthesis gave 166,455 um2 of partition cells, not about
+       244,000. A 52% outline at 3:2 is then 1,446.72 um wide and leaves
+       68 um between the spine-side SRAMs, so the plan's least gap of 100 um
+       could only be kept at 35% utilisation.
+     - serious
+     - The specification binds utilisation and aspect, so the outline is
+       derived from the synthesised area. The gap is held to what its 132
+       pins need on two vertical layers at two tracks' pitch (63.4 um), and
+       the SRAM halos are cut to 5 x 10 um on their inner edges.
+     - floorplan check (utilisation, pin sides), run R02; routing through
+       the gap in the first full pass
+   * - C2
+     - The top synthesises to 25,231 cells of its own, not 14,000, so a
+       302 um spine would be 85% full.
+     - lesser
+     - The spine height is derived from the top's cell area (446 um at
+       about 60% row utilisation), and the die with it.
+     - run R04

@@ -628,27 +628,27 @@ that its utilisation (standard-cell area over core area less SRAM area) is
 52%. For a cell area A_c the core must hold the four SRAMs of 685.49 x
 385.37 um (1,056,669 um2 together) and A_c / 0.52. The outline adds core
 margins of 3.84 um at the sides and 3.78 um at the top and bottom (one site
-group and one row). Each SRAM has a halo of 10 um towards the gap and 20 um
-towards the logic band.
+group and one row). The floorplan script derives the outline from the
+synthesised area, counted with scan flip-flops, and reports it.
 
-The trial outline is 1,522.5 x 1,015 um, which holds 244,100 um2 of cells at
-52% (about 14 um2 for each of 17,000 cells). The figures below show how the
-outline, the gap between the halos of the spine-side strip and the height of
-the logic band move with the cell area.
+The first synthesis gave 166,455 um2 of cells after the scan swap, far less
+than the 244,100 um2 that the plan expected from 17,000 cells. The derived
+outline is therefore smaller than the trial outline of 1,522.5 x 1,015 um.
 
-===============  =================  ========  ==========
-Cell area (um2)  Outline (um)       Gap (um)  Band (um)
-===============  =================  ========  ==========
-219,300          1,498.7 x 999.1    100.0     180.8
-230,000          1,509.0 x 1,006.0  110.3     187.7
-244,100 (trial)  1,522.5 x 1,015.0  123.8     196.7
-270,000          1,547.0 x 1,031.3  148.3     213.0
-===============  =================  ========  ==========
+=========================  ==================  ==================
+Figure                     Trial outline       Derived (R02)
+=========================  ==================  ==================
+Outline (um)               1,522.56 x 1,016.82  1,446.72 x 963.90
+Utilisation                35.3%               52.1%
+Gap between spine SRAMs    143.9 um            68.1 um
+Band between halos         198.5 um            165.6 um
+=========================  ==================  ==================
 
-The gap must be at least 100 um, so a 3:2 outline at 52% holds both SRAMs
-and the gap from about 219,300 um2 of cells upwards. Below that the outline
-would have to be wider than 52% allows. The floorplan script reports the gap
-and the band for the outline it is given and fails below the minimum.
+Each SRAM sits in a corner of the core with a halo of 5 um towards the gap
+and 10 um towards the logic band. Its outer edges lie on the core edge and
+need no halo. The gap must hold the spine pins and nothing else passes
+through it, so its least width is set by the pins (8.2), not by a fixed
+figure. The floorplan script fails if the derived outline leaves less.
 
 8.2  Partition placement and pins
 ---------------------------------
@@ -661,10 +661,10 @@ gather datapath fill the middle of the band.
 The spine-side strip leaves the gap at the middle of the long edge. It
 carries the gather, control, clock, reset and scan pins (132 in all: 82 for
 the gather, 38 for control, 12 for clock, reset and scan) and their port
-registers. The pins lie on Metal2 and Metal4, 66 a layer at three tracks
-(1.44 um) apart, which takes 95 um. The 132 port registers take about
-8,400 um2, well within the 20,000 um2 of cells that even the narrowest gap
-(100 x 385 um) holds at 52%. The wires from these pins run through the gap
+registers. The pins lie on Metal2 and Metal4, 66 a layer at two tracks
+(0.96 um) apart, which takes 63.4 um of the 68.1 um gap. The 132 port
+registers take about 8,400 um2 and are placed at the band's edge above the
+gap. The wires from these pins run through the gap
 on Metal2 to Metal5, because over the SRAMs only Metal5 (horizontal) is
 free. The sample pins (34) lie on the west short edge
 at the height of the logic band.
@@ -678,29 +678,32 @@ and keeps its samples on its west edge. The gaps of the west and east
 partitions lie about 781 um from the spine centre on either side, so the
 gather wires of all four instances are of similar length.
 
-The spine is planned at 80 rows (302.4 um). The sample delay registers, the
-clock port and the reset synchronisers are at its west end. The register port block is
-at the centre, below the north channel through which the register port comes
-down from the north edge. The walker, phasor generator, issue and return
-registers, pilot engine and user table are at the centre, with the tile-map
-SRAMs beside the walker. The user table (784.48 x 64.36 um) lies along the
-spine. The output queue and the tile ports are at the east end.
+The sample delay registers, the clock port and the reset synchronisers are
+at the spine's west end. The register port block is at the centre, below the
+north channel through which the register port comes down from the north
+edge. The walker, phasor generator, issue and return registers, pilot
+engine and user table are at the centre, with the tile-map SRAMs beside the
+walker. The user table (784.48 x 64.36 um) lies along the spine. The output
+queue and the tile ports are at the east end.
 
-Channels between partitions are at most 50 um wide and planned at 40 um.
-The die is planned from the partition outline as follows.
+The plan set the spine at 80 rows (302.4 um) for 14,000 cells of its own. The
+top synthesises to 25,231 cells, most of them in the 29-entry output queue
+of 144-bit words and in the pilot engine, so the spine is derived from its
+cell area at about 60% row utilisation and comes to 118 rows. Channels between
+partitions are at most 50 um wide and are 40.32 um. The die is derived from
+the partition outline as follows (run R04).
 
-=========  =========================================================  ==========
-Dimension  Made of                                                    Size (um)
-=========  =========================================================  ==========
-Width      40 west margin + 1,522.5 + 40 channel + 1,522.5 + 20 east  3,145
-Height     20 + 1,015 + 302.4 spine + 1,015 + 20                      2,372.4
-=========  =========================================================  ==========
+=========  ==========================================================  ==========
+Dimension  Made of                                                     Size (um)
+=========  ==========================================================  ==========
+Width      west margin + 1,446.72 + 40.32 channel + 1,446.72 + east    2,994.24
+Height     margin + 963.90 + 446.04 spine + 963.90 + margin            2,419.20
+=========  ==========================================================  ==========
 
-The die is therefore about 3,145 x 2,372 um (7.46 mm2, planned). The west
-margin carries the sample wires from the spine's west end to the partitions'
-west pins, and the 20 um margins hold the edge of the top's grid. The top
-reads the final outline from the partition's LEF, so a new outline moves the
-whole plan.
+The die is therefore 2,994.24 x 2,419.20 um (7.24 mm2). The west margin
+carries the sample wires from the spine's west end to the partitions' west
+pins, and the outer margins hold the edge of the top's grid. The top reads
+the partition's outline from its LEF, so a new outline moves the whole plan.
 
 8.4  Layers
 -----------
