@@ -79,7 +79,8 @@
       "+test=reg_traffic",
       "+test=bank_swap",
       "+test=reset_clk",
-      "+test=reset_rclk"
+      "+test=reset_rclk",
+      "+test=stall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,7 @@ fixed in the specification (``doc/spec.rst``) and the interface
 Tests are named by their runs: top testbench runs (``workload``,
 ``backpressure``, ``strobe_missing``, ``strobe_early``, ``strobe_late``,
 ``lost_sample``, ``extra_sample``, ``reg_traffic``, ``bank_swap``,
-``reset_clk``, ``reset_rclk``), partition testbench runs (``fft``,
+``reset_clk``, ``reset_rclk``, ``stall``), partition testbench runs (``fft``,
 ``gather``, ``errors``, ``reset``) and the layout checks. A check marked
 *first full pass* needs the routed layout of the first full pass and cannot
 run before it.
@@ -193,13 +193,15 @@ The cases of the second review are listed below.
        next strobe, so the loss was never seen and the zone could stay open.
      - serious
      - A capture closes short 10,796 cycles after its strobe.
-     - ``errors`` (time-out). ``lost_sample`` loses a sample in symbol 4 of
-       6, so at the top the case is not yet run.
+     - ``errors`` (time-out), ``lost_sample`` (a sample lost in the zone's
+       last symbol with no valids after it: the zone closes and the armed
+       swap is taken)
    * - R4
      - Tiles waiting in the queue took the next slot's exponent in their tag.
      - serious
      - Each queue entry stores the whole tag.
-     - ``backpressure`` (tags of waiting tiles)
+     - ``stall`` (slot 0's words wait in the queue while slot 1 gathers,
+       with exponents 7 and 5)
    * - R5
      - After a dropped slot the combiner could not tell which slot a tile
        belonged to.
@@ -213,8 +215,9 @@ The cases of the second review are listed below.
      - serious
      - The last slot's deadline is counted from when the next strobe was
        due, and the zone close does not wait for the output queue.
-     - ``backpressure`` with ``tile_ready`` held low in the last slot,
-       ``reg_traffic``
+     - ``stall`` (``tile_ready`` held low through the last slot's
+       deadline: OVERRUN, a user-table read answered after the deadline,
+       the zone closed and the swap taken with the queue not empty)
 
 
 4  Changes after the reviews

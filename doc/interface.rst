@@ -249,7 +249,7 @@ Register       Bits   Field           Access  Meaning
 =============  =====  ==============  ======  ======================================================================================
 
 Values of NT or NZ outside the ranges given are not supported. A slot counts
-as gathered when its gather starts, even if tiles are dropped at its
+as gathered when its gather ends, even if tiles were dropped at its
 deadline. An error that occurs in the cycle in which a write clears its flag
 leaves the flag set.
 
@@ -447,8 +447,9 @@ that was done before a ``clk`` reset and is done again afterwards meets the
 reset state, so a high-word ``USER`` write then uses a staged low word of 0.
 
 At the partition, ``rst_n`` is released synchronously with ``clk`` by the
-top's synchroniser. While it is low every output is low, and ``ctl_idle``
-rises at the partition's first clock edge after the release. Because the root
-gates are closed after a reset, that edge comes when the next zone opens them,
-so ``STATUS.IDLE`` reads 0 until then. A strobe in the first cycle after the
-release starts a capture normally, with every buffer empty.
+top's synchroniser. While it is low every output is low. The root gates are
+held open while the core reset is asserted and close one cycle after its
+release, so each partition sees that edge and ``ctl_idle`` rises then.
+``STATUS.IDLE`` therefore reads 0xF from a few cycles after a core reset. A
+strobe in the first cycle after the release starts a capture normally, with
+every buffer empty.

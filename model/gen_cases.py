@@ -163,12 +163,13 @@ def make_users(rng):
     return users, true_slopes
 
 
-def make_samples(rng, zone_maps, tiles, true_slopes, rms, pilot_boost, noise=6):
-    """zone_maps[symbol] is the tile map in force for that symbol."""
-    amplitude = math.isqrt(rms * rms * model.FFT_SIZE * model.FFT_SIZE * 2 // (4 * tiles))
-    diagonal = math.isqrt(amplitude * amplitude // 2)
+def make_samples(rng, zone_maps, tiles, true_slopes, levels, pilot_boost, gains=ANTENNA_GAIN, noise=6):
+    """zone_maps[symbol] is the tile map in force for that symbol, levels[symbol] its rms."""
     samples = []
     for symbol, tile_map in enumerate(zone_maps):
+        rms = levels[symbol]
+        amplitude = math.isqrt(rms * rms * model.FFT_SIZE * model.FFT_SIZE * 2 // (4 * tiles))
+        diagonal = math.isqrt(amplitude * amplitude // 2)
         per_antenna = [[(0, 0)] * model.FFT_SIZE for _ in range(model.ANTENNAS)]
         for tile in range(tiles):
             entry = tile_map[tile]
@@ -182,7 +183,7 @@ def make_samples(rng, zone_maps, tiles, true_slopes, rms, pilot_boost, noise=6):
                     value = (diagonal if rng.below(2) else -diagonal, diagonal if rng.below(2) else -diagonal)
                 ramp = true_slopes[owner] * model.subcarrier(bin_index)
                 for antenna in range(model.ANTENNAS):
-                    gain = ANTENNA_GAIN[antenna] * 4096
+                    gain = gains[antenna] * 4096
                     per_antenna[antenna][bin_index] = rotate(value, ramp + ANTENNA_PHASE[antenna], gain)
         samples.append([symbol_words(spectrum, rng, noise) for spectrum in per_antenna])
     return samples
@@ -196,20 +197,23 @@ TOP_CASES = {
     "workload":       dict(seed=0x3A11, tiles=64,  symbols=6, gain=0xA000, slots=(True, True)),
     "backpressure":   dict(seed=0x3A12, tiles=256, symbols=6, gain=0, heavy=True, boost=2,
                            event=(model.EVENT_BACKPRESSURE, 0, 0, 4000), slots=(True, True)),
-    "strobe_missing": dict(seed=0x3A13, tiles=64,  symbols=6, gain=0xA000,
-                           event=(model.EVENT_MISSING_STROBE, 0, 2, 0), slots=(False, True)),
+    "strobe_missing": dict(seed=0x3A13, tiles=64,  symbols=9, gain=0xA000,
+                           event=(model.EVENT_MISSING_STROBE, 0, 4, 0), slots=(True, False, True)),
     "strobe_early":   dict(seed=0x3A14, tiles=64,  symbols=6, gain=0xA000,
                            event=(model.EVENT_EARLY_STROBE, 0, 4, 8), slots=(True, False)),
     "strobe_late":    dict(seed=0x3A15, tiles=64,  symbols=6, gain=0xA000,
                            event=(model.EVENT_LATE_STROBE, 0, 1, 5), slots=(False, True)),
     "lost_sample":    dict(seed=0x3A16, tiles=64,  symbols=6, gain=0xA000,
-                           event=(model.EVENT_LOST_SAMPLE, 2, 4, 700), slots=(True, False)),
+                           event=(model.EVENT_LOST_SAMPLE, 2, 5, 700), slots=(True, False)),
     "extra_sample":   dict(seed=0x3A17, tiles=64,  symbols=6, gain=0xA000,
                            event=(model.EVENT_EXTRA_SAMPLE, 1, 1, 300), slots=(False, True)),
     "reg_traffic":    dict(seed=0x3A18, tiles=128, symbols=6, gain=0xC000, slots=(True, True)),
     "bank_swap":      dict(seed=0x3A19, tiles=64,  symbols=3, gain=0xA000, zones=2, slots=(True,)),
     "reset_clk":      dict(seed=0x3A1A, tiles=64,  symbols=6, gain=0xA000, slots=(True, True)),
     "reset_rclk":     dict(seed=0x3A1B, tiles=64,  symbols=6, gain=0xA000, slots=(True, True)),
+    "stall":          dict(seed=0x3A1C, tiles=16,  symbols=6, gain=0, gains=(4, 5, 8, 6),
+                           levels=(1500, 1500, 3000, 500, 900, 500),
+                           event=(model.EVENT_BACKPRESSURE, 0, 0, 0), slots=(True, True)),
 }
 
 ANT_CASES = {
@@ -234,6 +238,17 @@ def tile_word(tile):
     return (tag << 128) | data
 
 
+def check_exponents(name, result):
+    """Slots must differ in exponent, each taking it from one buffer of antenna 2."""
+    common = [result.slot_exponents[slot] for slot in sorted(result.slot_exponents)]
+    if len(set(common)) != len(common):
+        raise RuntimeError(f"{name}: slot exponents {common} repeat")
+    for slot, exponent in result.slot_exponents.items():
+        holders = [key for key in result.exponents if key[1] // 3 == slot and result.exponents[key] == exponent]
+        if len(holders) != 1 or holders[0][0] != 2:
+            raise RuntimeError(f"{name}: slot {slot} takes its exponent {exponent} from {holders}")
+
+
 def build_top_case(name, spec, folder):
     rng = Lcg(spec["seed"])
     tiles = spec["tiles"]
@@ -245,7 +260,9 @@ def build_top_case(name, spec, folder):
     users, true_slopes = make_users(rng)
     users_in = [user.pack() for user in users]
     zone_maps = [maps[zone] for zone in range(zones) for _ in range(symbols)]
-    samples = make_samples(rng, zone_maps, tiles, true_slopes, 3000, spec.get("boost", 1))
+    levels = list(spec.get("levels", (3000,) * symbols)) * zones
+    samples = make_samples(rng, zone_maps, tiles, true_slopes, levels, spec.get("boost", 1),
+                           spec.get("gains", ANTENNA_GAIN))
 
     kind, antenna, symbol, value = spec.get("event", (model.EVENT_NONE, 0, 0, 0))
     event = Event(kind, antenna, symbol, value)
@@ -256,6 +273,8 @@ def build_top_case(name, spec, folder):
         result = model.run_zone(config, zone_samples, users, event)
         if tuple(result.slots) != spec["slots"]:
             raise RuntimeError(f"{name}: slots {result.slots}, expected {spec['slots']}")
+        if "levels" in spec:
+            check_exponents(name, result)
         tile_words += [tile_word(tile) for tile in result.tiles]
 
     params = [tiles, symbols, spec["gain"], len(tile_words), kind, antenna, symbol, value, model.USERS, spec["seed"]]
