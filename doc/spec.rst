@@ -635,14 +635,14 @@ The first synthesis gave 166,455 um2 of cells after the scan swap, far less
 than the 244,100 um2 that the plan expected from 17,000 cells. The derived
 outline is therefore smaller than the trial outline of 1,522.5 x 1,015 um.
 
-=========================  ==================  ==================
-Figure                     Trial outline       Derived (R02)
-=========================  ==================  ==================
+=========================  ===================  ===================
+Figure                     Trial outline        Derived (R02)
+=========================  ===================  ===================
 Outline (um)               1,522.56 x 1,016.82  1,446.72 x 963.90
-Utilisation                35.3%               52.1%
-Gap between spine SRAMs    143.9 um            68.1 um
-Band between halos         198.5 um            165.6 um
-=========================  ==================  ==================
+Utilisation                35.3%                52.1%
+Gap between spine SRAMs    143.9 um             68.1 um
+Band between halos         198.5 um             165.6 um
+=========================  ===================  ===================
 
 Each SRAM sits in a corner of the core with a halo of 5 um towards the gap
 and 10 um towards the logic band. Its outer edges lie on the core edge and

@@ -34,5 +34,32 @@ The survivors point at behaviour that no run looked at closely enough:
   saturation constant (the stage shift bounds every atom output below
   23,170, so the saturation is never reached).
 
-Each of the others gets a directed check in the benches; the result is
-recorded in the next function run.
+Run F02 (commit 93af4f6) repeated the checks after directed checks were
+added for the survivors and for the second review's cases (the new ``stall``
+run, nine symbols in ``strobe_missing``, a lost sample in the zone's last
+symbol).
+
+==========  ===============  ================  ===============  ================
+Level       F01 all          F01 control       F02 all          F02 control
+==========  ===============  ================  ===============  ================
+demod_ant   24 of 30         17 of 20          26 of 30         18 of 20
+demod_top   25 of 30         13 of 20          28 of 30         14 of 20
+==========  ===============  ================  ===============  ================
+
+Both bars are now met at both levels. The survivors left in F02 change no
+behaviour that the ports show, or only behaviour that the specification
+leaves open:
+
+- the capture's buffer register on the time-out and useful-sample cycles,
+  where it already holds the same buffer,
+- ``state == DRAIN`` in the magnitude logic, since the stage's last write
+  only happens while draining,
+- the atom's saturation constant, never reached (see above), and the
+  datapath clock-gate enable, which only costs power,
+- ``gth_data`` loading while ``gth_valid`` is low, which the interface
+  does not forbid,
+- at the top, ``gth_req`` and the FFT counter's reset (the clock runs
+  during reset and loads 0), the first synchroniser stage's reset (one
+  cycle of release latency that the register port leaves open), the
+  MEASURE maximum, a repeated extra-sample pulse, and second extra
+  strobes, whose outcome the specification leaves open.

@@ -32,17 +32,16 @@ corners and only their inner edges need room.
 
 Run R02 (commit b10943e) placed the partition in the derived outline.
 
-=========================  =========  =========
-Figure                     R01        R02
-=========================  =========  =========
-Outline (um)               1,522.56   1,446.72
-                           x 1,016.82 x 963.90
-Spine gap between SRAMs    143.9      68.1
-Utilisation, floorplan     35.3%      52.1%
-Utilisation, placed        37.9%      55.9%
-Setup WNS (ns)             +0.444     +0.783
-Hold WNS (ns), ideal       +0.013     -0.094
-=========================  =========  =========
+=========================  ===================  ===================
+Figure                     R01                  R02
+=========================  ===================  ===================
+Outline (um)               1,522.56 x 1,016.82  1,446.72 x 963.90
+Spine gap between SRAMs    143.9                68.1
+Utilisation, floorplan     35.3%                52.1%
+Utilisation, placed        37.9%                55.9%
+Setup WNS (ns)             +0.444               +0.783
+Hold WNS (ns), ideal       +0.013               -0.094
+=========================  ===================  ===================
 
 The worst setup paths of R02 are the reset's recovery paths to the read
 registers (+0.88 ns) and the twiddle table. No path called for an RTL change.

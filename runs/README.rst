@@ -25,6 +25,7 @@ R02    demod_ant  b10943e  placed     +0.783    0         -0.094   --        -- 
 R03    demod_top  1fe6109  placed     +0.059    0         -0.533   --        --   671,170      `R03 <R03-top-placement.rst>`_
 R04    demod_top  e44a4a4  placed     +0.332    0         -0.623   --        --   676,786      `R03 <R03-top-placement.rst>`_
 F01    both       a853bb0  function   --        --        --       --        --   --           `F01 <F01-function.rst>`_
+F02    both       93af4f6  function   --        --        --       --        --   --           `F01 <F01-function.rst>`_
 =====  =========  =======  =========  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
