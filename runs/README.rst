@@ -20,6 +20,7 @@ routing.
 Run    Level      Commit   Stage      WNS (ns)  TNS (ns)  Hold     Overflow  DRC  Cell area    Record
                                                           (ns)                    (um2)
 =====  =========  =======  =========  ========  ========  =======  ========  ===  ===========  ======================
+S00    both       93af4f6  synthesis  --        --        --       --        --   --           `S00 <S00-synthesis.rst>`_
 R01    demod_ant  0b3e21d  placed     +0.444    0         +0.013   --        --   166,455 (1)  `R01 <R01-ant-outline.rst>`_
 R02    demod_ant  b10943e  placed     +0.783    0         -0.094   --        --   178,651      `R01 <R01-ant-outline.rst>`_
 R03    demod_top  1fe6109  placed     +0.059    0         -0.533   --        --   671,170      `R03 <R03-top-placement.rst>`_
