@@ -18,7 +18,7 @@ OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 PICTURE_WIDTH ?= 800
 
-STAGES := synth floorplan global place clock
+STAGES := synth floorplan global place clock route eco gds
 
 # Corners of the partition's timing views, each written in a session of its own
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -28,6 +28,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 .PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage)/inputs.sha) \
 	$(BUILD)/%/synth/synth.v $(BUILD)/%/floorplan/floorplan.def \
 	$(BUILD)/%/global/global.def $(BUILD)/%/place/placed.def $(BUILD)/%/clock/clock.def \
+	$(BUILD)/%/route/final.def $(BUILD)/%/eco/final.def $(BUILD)/%/final/final.gds \
 	$(BUILD)/%/views/inputs.sha $(BUILD)/%/picture.png
 .SECONDEXPANSION:
 
@@ -41,6 +42,9 @@ floorplan-%: $(BUILD)/%/floorplan/floorplan.def ;
 global-%:    $(BUILD)/%/global/global.def ;
 place-%:     $(BUILD)/%/place/placed.def ;
 clock-%:     $(BUILD)/%/clock/clock.def ;
+route-%:     $(BUILD)/%/route/final.def ;
+eco-%:       $(BUILD)/%/eco/final.def ;
+gds-%:       $(BUILD)/%/final/final.gds ;
 views-%:     $$(call view_files,$$*) ;
 picture-%:   $(BUILD)/%/picture.png ;
 
@@ -92,6 +96,14 @@ $(BUILD)/%/clock/inputs.sha: $(BUILD)/%/place/placed.def \
 		$$(call layout_inputs,$$*,clock) FORCE
 	$(stamp)
 
+$(BUILD)/%/route/inputs.sha: $(BUILD)/%/clock/clock.def \
+		$$(call layout_inputs,$$*,route) FORCE
+	$(stamp)
+
+$(BUILD)/%/eco/inputs.sha: $(BUILD)/%/route/final.def \
+		$$(call layout_inputs,$$*,eco) FORCE
+	$(stamp)
+
 $(BUILD)/%/views/inputs.sha: $(BUILD)/%/$(VIEWS_FROM).def flow/%/views.tcl flow/%/setup.tcl \
 		flow/lib/kit.tcl flow/lib/stage.tcl constraints/%.func.sdc FORCE
 	$(call stamp,VIEWS_FROM=$(VIEWS_FROM))
@@ -116,6 +128,32 @@ $(BUILD)/%/place/placed.def: $(BUILD)/%/place/inputs.sha
 $(BUILD)/%/clock/clock.def: $(BUILD)/%/clock/inputs.sha
 	$(call lay_out,$*,clock)
 	$(call unmatched_sdc,$(@D)/clock.log)
+
+$(BUILD)/%/route/final.def: $(BUILD)/%/route/inputs.sha
+	$(call lay_out,$*,route)
+	$(call unmatched_sdc,$(@D)/route.log)
+
+$(BUILD)/%/eco/final.def: $(BUILD)/%/eco/inputs.sha
+	$(call lay_out,$*,eco)
+	$(call unmatched_sdc,$(@D)/eco.log)
+
+# The layout after the ECO, with the kit's cells and the SRAMs from their own
+# GDS in place of their abstracts
+$(BUILD)/%/final/final.gds: $(BUILD)/%/eco/final.def flow/lib/stream_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd source=$< -rd target=$@ \
+		-rd macros='$(call setup_value,$*,macros)' > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
+	test -s $@
+
+# The top also takes each partition's own layout in place of its abstract.
+$(BUILD)/demod_top/final/final.gds: $(BUILD)/demod_top/eco/final.def flow/lib/stream_blocks.py \
+		$(partition_views_demod_top) $(BUILD)/demod_ant/final/final.gds
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ \
+		-rd macros='$(call setup_value,demod_top,macros)' \
+		-rd blocks='$(BUILD)/demod_ant/views/demod_ant.lef:$(BUILD)/demod_ant/final/final.gds' \
+		> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
+	test -s $@
 
 # One session a corner: with several corners loaded, every timing view gets
 # the slow corner's clock-to-output.
@@ -144,11 +182,28 @@ $(BUILD)/%/picture.png: $(BUILD)/%/place/placed.def flow/lib/picture.tcl flow/li
 check-floorplan: $(BUILD)/demod_ant/place/placed.def
 	python3 checks/floorplan_check.py --def $< --setup flow/demod_ant/setup.tcl
 
+# Own checks of the layout and netlists. CHECK_STAGE=route/final (or
+# clock/clock) lets a level without sign-off's export be checked on its own
+# database, which the checks then report as a failure.
+CHECK_STAGE ?=
+CHECKS := flat_timing clock_tree channels gather_round_trip ir_sum idle_power scan_shift xprop
+
+.PHONY: checks $(addprefix check-,$(CHECKS))
+$(addprefix check-,$(CHECKS)): check-%:
+	$(check_tools) BUILD=$(BUILD) CHECK_STAGE='$(CHECK_STAGE)' python3 checks/$*.py
+
+checks:
+	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
+
 early: $(BUILD)/demod_ant/place/placed.def
 	signoff run signoff/demod_ant.toml --early $<
 
 early-%: $(BUILD)/%/place/placed.def
 	signoff run signoff/$*.toml --early $<
+
+# Whole sign-off of a level, on its database after the ECO and its GDS
+signoff-%: $(BUILD)/%/final/final.gds
+	signoff run signoff/$*.toml -j 8 --out $(BUILD)/signoff/$*
 
 # Synthesis and the flow of the partition through global placement, whose
 # stage stops on untimed endpoints, illegal macros and open supplies, then

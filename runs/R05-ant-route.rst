@@ -3,7 +3,7 @@
    R05-ant-route.rst : partition clock tree and first routing
    ===========================================================================
 
-R05 to R07: partition clock tree and routing
+R05 to R08: partition clock tree and routing
 ============================================
 
 1. Clock tree
@@ -79,21 +79,30 @@ failed two items:
   a buffer on every output before repair.
 
 Run R07 carries both fixes. Its quick groups (parasitics, electrical, slack,
-clocks, routing) passed, and it went on to the whole sign-off of run S01.
+clocks, routing) passed, and it went on to the whole sign-off of runs S01
+and S02.
 
-The figures of the three runs follow.
+Run R08 keeps the layout scripts to OpenROAD's own commands. Extraction now
+reaches the timer through ``write_spef`` and ``read_spef``, placement
+estimates no longer read the extraction rules, and detailed routing is
+bounded by 32 passes in place of a time limit. The estimates on global
+routes changed, so repair placed a slightly different set of cells. Global
+routing still ended with no overflow, and detailed routing with no
+violation.
 
-===========================  ===========  ===========  ===========
-Figure                       R05          R06          R07
-===========================  ===========  ===========  ===========
-Stage reached                global route ECO         ECO
-Overflow (tracks)            517          0            0
-Router violations            --           0            0
-Setup WNS (ns), extracted    --           +1.143       +1.217
-Hold WNS (ns), extracted     --           +0.095       +0.093
-Hold WNS (ns), after ECO     --           +0.130       +0.105
-Cell area, no fill (um2)     184,524      185,602      185,586
-===========================  ===========  ===========  ===========
+The figures of the four runs follow.
+
+===========================  ============  =======  =======  =======
+Figure                       R05           R06      R07      R08
+===========================  ============  =======  =======  =======
+Stage reached                global route  ECO      ECO      ECO
+Overflow (tracks)            517           0        0        0
+Router violations            --            0        0        0
+Setup WNS (ns), extracted    --            +1.143   +1.217   +0.992
+Hold WNS (ns), extracted     --            +0.095   +0.093   +0.080
+Hold WNS (ns), after ECO     --            +0.130   +0.105   +0.113
+Cell area, no fill (um2)     184,524       185,602  185,586  185,709
+===========================  ============  =======  =======  =======
 
 Not checked in these runs: the decks, power and the logic checks, which the
 whole sign-off run covers.

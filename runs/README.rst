@@ -16,20 +16,33 @@ are estimated from placement, so hold figures are before hold repair.
 Overflow and DRC counts stay empty until a run reaches global and detailed
 routing.
 
-=====  =========  =======  =========  ========  ========  =======  ========  ===  ===========  ======================
-Run    Level      Commit   Stage      WNS (ns)  TNS (ns)  Hold     Overflow  DRC  Cell area    Record
-                                                          (ns)                    (um2)
-=====  =========  =======  =========  ========  ========  =======  ========  ===  ===========  ======================
-S00    both       93af4f6  synthesis  --        --        --       --        --   --           `S00 <S00-synthesis.rst>`_
-R01    demod_ant  0b3e21d  placed     +0.444    0         +0.013   --        --   166,455 (1)  `R01 <R01-ant-outline.rst>`_
-R02    demod_ant  b10943e  placed     +0.783    0         -0.094   --        --   178,651      `R01 <R01-ant-outline.rst>`_
-R03    demod_top  1fe6109  placed     +0.059    0         -0.533   --        --   671,170      `R03 <R03-top-placement.rst>`_
-R04    demod_top  e44a4a4  placed     +0.332    0         -0.623   --        --   676,786      `R03 <R03-top-placement.rst>`_
-F01    both       a853bb0  function   --        --        --       --        --   --           `F01 <F01-function.rst>`_
-F02    both       93af4f6  function   --        --        --       --        --   --           `F01 <F01-function.rst>`_
-=====  =========  =======  =========  ========  ========  =======  ========  ===  ===========  ======================
+=====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
+Run    Level      Commit   Stage         WNS (ns)  TNS (ns)  Hold     Overflow  DRC  Cell area    Record
+                                                             (ns)                    (um2)
+=====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
+S00    both       93af4f6  synthesis     --        --        --       --        --   --           `S00 <S00-synthesis.rst>`_
+R01    demod_ant  0b3e21d  placed        +0.444    0         +0.013   --        --   166,455 (1)  `R01 <R01-ant-outline.rst>`_
+R02    demod_ant  b10943e  placed        +0.783    0         -0.094   --        --   178,651      `R01 <R01-ant-outline.rst>`_
+R03    demod_top  1fe6109  placed        +0.059    0         -0.533   --        --   671,170      `R03 <R03-top-placement.rst>`_
+R04    demod_top  e44a4a4  placed        +0.332    0         -0.623   --        --   676,786      `R03 <R03-top-placement.rst>`_
+F01    both       a853bb0  function      --        --        --       --        --   --           `F01 <F01-function.rst>`_
+F02    both       93af4f6  function      --        --        --       --        --   --           `F01 <F01-function.rst>`_
+R05    demod_ant  (2)      global route  +0.758    0         +0.074   517       --   184,524      `R05 <R05-ant-route.rst>`_
+R06    demod_ant  (2)      ECO           +1.143    0         +0.130   0         0    185,602      `R05 <R05-ant-route.rst>`_
+R07    demod_ant  (2)      ECO           +1.217    0         +0.105   0         0    185,586      `R05 <R05-ant-route.rst>`_
+R08    demod_ant  (2)      ECO           +0.991    0         +0.113   0         0    185,709      `R05 <R05-ant-route.rst>`_
+S01    demod_ant  (2)      sign-off      +1.138    0         +0.125   0         0    185,586      `S01 <S01-demod_ant-signoff.rst>`_
+S02    demod_ant  (2)      sign-off      +1.138    0         +0.125   0         0    185,586      `S01 <S01-demod_ant-signoff.rst>`_
+S03    demod_ant  (2)      sign-off      +0.942    0         +0.124   0         0    185,709      `S01 <S01-demod_ant-signoff.rst>`_
+=====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
+
+(2) Run on flow changes that the next commit adds. The partition's cell area
+from R05 on leaves out fill cells, and the slack of R05 is estimated on
+global routes before repair. S01 to S03 give sign-off's own slack, at the
+slow corner for setup and the fast corner for hold, and DRC counts both the
+router's checker and the kit's deck.
 
 2. Pictures
 -----------

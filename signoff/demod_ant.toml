@@ -6,7 +6,7 @@ design = "designs/demod_ant.json"
 
 [files]
 synth = "build/demod_ant/synth/synth.v"
-def = "build/demod_ant/route/final.def"
+def = "build/demod_ant/eco/final.def"
 gds = "build/demod_ant/final/final.gds"
 
 # Port budgets: every boundary path runs register to register in one cycle,
@@ -38,3 +38,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added in layout, after synthesis"
+
+# Activity for power and IR drop from the bench's FFT run, which captures,
+# transforms and gathers four symbols back to back.
+[power]
+workload = "test=fft"

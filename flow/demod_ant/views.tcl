@@ -33,7 +33,7 @@ close $fh
 # A database with a clock tree is timed with propagated clocks, and port
 # budgets then count from the tree's mean arrival.
 set clocked [expr {$from_stage ni {floorplan global place}}]
-set routed  [expr {$from_stage in {route final}}]
+set routed  [expr {$from_stage in {route eco final}}]
 
 read_db $::env(BUILD_DIR)/$from_stage/$from_name.odb
 read_kit_liberty $macros $corner
@@ -45,6 +45,8 @@ if {$clocked} {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    write_spef $dir/$corner.spef
+    read_spef $dir/$corner.spef
 } else {
     estimate_parasitics -placement
 }

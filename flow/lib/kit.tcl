@@ -62,3 +62,19 @@ proc dont_use_cells {} {
     set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
         sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 }
+
+# Slow and fast views together, so that one repair sees setup at the slow
+# corner and hold at both. Corners take the first word of their names.
+proc read_kit_corners {macros {corners {slow_1p08V_125C fast_1p32V_m40C}}} {
+    define_corners {*}[lmap corner $corners {lindex [split $corner _] 0}]
+    foreach corner $corners {
+        lassign [split $corner _] process voltage
+        read_liberty -corner $process $::kit_platform/lib/sg13g2_stdcell_$corner.lib
+        foreach macro $macros {
+            read_liberty -corner $process [macro_corner_view $macro ${process}_$voltage]
+        }
+    }
+}
+
+# Fillers without decap, which breaks M1.b next to some cells
+set kit_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

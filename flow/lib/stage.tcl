@@ -24,3 +24,12 @@ proc stage_dir {stage} {
     file mkdir $dir
     return $dir
 }
+
+# The same with the slow and fast corners loaded together
+proc load_stage_corners {stage name macros sdc} {
+    read_db $::env(BUILD_DIR)/$stage/$name.odb
+    read_kit_corners $macros
+    read_sdc $sdc
+    read_kit_rc
+    dont_use_cells
+}
