@@ -66,3 +66,15 @@ prove = rm -rf $(5) && mkdir -p $(5)/in && \
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(5)/job.yaml && \
 	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# The check scripts take their tool commands from these variables. Gate-level
+# runs use the kit's cell models without their specify blocks.
+CHECK_TIMER          ?= $(LAYPNR) -exit -no_init -threads $(THREADS)
+CHECK_SIMULATOR      ?= $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS)
+CHECK_GATE_SIMULATOR ?= $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY=
+
+check_tools = CHECK_TIMER='$(CHECK_TIMER)' CHECK_SIMULATOR='$(CHECK_SIMULATOR)' \
+	CHECK_GATE_SIMULATOR='$(CHECK_GATE_SIMULATOR)'
