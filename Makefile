@@ -161,6 +161,16 @@ $(call view_files,demod_ant) &: $(BUILD)/demod_ant/views/inputs.sha
 	$(foreach corner,$(VIEW_CORNERS),$(call write_views,demod_ant,$(corner)) && ) true
 	$(call unmatched_sdc,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/demod_ant/views/$(corner).log))
 
+# The top's own views for the chip, always from its database after the ECO
+$(BUILD)/demod_top/views/inputs.sha: $(BUILD)/demod_top/eco/final.def flow/demod_top/views.tcl \
+		flow/demod_top/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl constraints/demod_top.func.sdc \
+		$(partition_views_demod_top) FORCE
+	$(stamp)
+
+$(call view_files,demod_top) &: $(BUILD)/demod_top/views/inputs.sha
+	$(foreach corner,$(VIEW_CORNERS),$(call write_views,demod_top,$(corner)) && ) true
+	$(call unmatched_sdc,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/demod_top/views/$(corner).log))
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
@@ -218,3 +228,33 @@ ci-flow: check-floorplan
 # levels before routing.
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) bash checks/ci.sh
+
+# ----------------------------------------------------------------------------
+# Whole build and hand-off
+# ----------------------------------------------------------------------------
+# Every level from its sources to GDS, ECOs included, then the sign-off of
+# each level, the partition first because the top's sign-off needs its
+# verdict, and the project's own checks.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) signoff-demod_ant
+	$(MAKE) signoff-demod_top
+	$(MAKE) checks
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, and the
+# netlist, parasitics and constraints that sign-off judged.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
+		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds
+	@mkdir -p $(HANDOFF)
+	for level in demod_ant demod_top; do \
+		test -s $(BUILD)/signoff/$$level/layout/final.v || { echo "no sign-off of $$level"; exit 1; }; \
+		cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level.gds && \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_*.lib $(HANDOFF)/ && \
+		cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v && \
+		for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+			cp $$spef $(HANDOFF)/$$level.$$(basename $$spef); done && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
+	done
+	ls -l $(HANDOFF)

@@ -39,6 +39,11 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The flow platform's Liberty of the user table SRAM gives its read data
+# pins a capacitance limit of 6.4e-14 pF, which no wire meets. The kit's own
+# Liberty of the same SRAM gives 0.064 pF, which is set here in its place.
+set_max_capacitance 0.064 [get_pins {u_users/u_mem/A_DOUT[*]}]
+
 source /opt/signoff/sdc.tcl
 set core_clock     [at_mean_arrival clk]
 set register_clock [at_mean_arrival rclk]

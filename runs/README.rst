@@ -34,6 +34,13 @@ R08    demod_ant  (2)      ECO           +0.991    0         +0.113   0         
 S01    demod_ant  (2)      sign-off      +1.138    0         +0.125   0         0    185,586      `S01 <S01-demod_ant-signoff.rst>`_
 S02    demod_ant  (2)      sign-off      +1.138    0         +0.125   0         0    185,586      `S01 <S01-demod_ant-signoff.rst>`_
 S03    demod_ant  (2)      sign-off      +0.942    0         +0.124   0         0    185,709      `S01 <S01-demod_ant-signoff.rst>`_
+R09    demod_top  (2)      route (3)     +0.481    0         +0.041   1,967     0    --           `R09 <R09-top-route.rst>`_
+R10    demod_top  (2)      GDS           +0.905    0         +0.085   0         0    709,626      `R09 <R09-top-route.rst>`_
+R11    demod_top  (2)      GDS           +0.890    0         +0.066   0         0    --           `R09 <R09-top-route.rst>`_
+R12    demod_top  (2)      GDS           +0.632    0         +0.078   0         0    706,337      `R09 <R09-top-route.rst>`_
+R13    demod_top  (2)      GDS           +0.542    0         +0.072   0         0    707,055      `R09 <R09-top-route.rst>`_
+S04    demod_top  (2)      sign-off      +0.519    0         +0.050   0         0    706,337      `S04 <S04-demod_top-signoff.rst>`_
+S05    demod_top  (2)      sign-off      +0.318    0         +0.053   0         0    707,055      `S04 <S04-demod_top-signoff.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -43,6 +50,12 @@ from R05 on leaves out fill cells, and the slack of R05 is estimated on
 global routes before repair. S01 to S03 give sign-off's own slack, at the
 slow corner for setup and the fast corner for hold, and DRC counts both the
 router's checker and the kit's deck.
+
+(3) The overflow of R09 is counted against the capacity that its cuts of
+0.65, 0.50 and 0.15 left, and every gcell edge still had free tracks. The
+top's slack from R09 to R13 is the flow's own, from nominal extraction with
+both corners loaded, and its cell area is sign-off's. S04 and S05 give
+sign-off's own slack, as S01 to S03 do.
 
 2. Pictures
 -----------

@@ -9,7 +9,7 @@ views = "build/demod_ant/views"
 
 [files]
 synth = "build/demod_top/synth/synth.v"
-def = "build/demod_top/route/final.def"
+def = "build/demod_top/eco/final.def"
 gds = "build/demod_top/final/final.gds"
 
 [[macro]]
@@ -34,6 +34,14 @@ sdc = ["constraints/demod_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/demod_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power over the full-load window of the workload
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
 
 # ----------------------------------------------------------------------------
 # Port environment and shift-mode budgets
@@ -69,6 +77,13 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
+
+# ----------------------------------------------------------------------------
+# Macro pins
+# ----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name = ["u_users/u_mem/A_DOUT[*]"]
+reason = "the flow platform's Liberty of RM_IHPSG13_1P_64x64_c2_bm_bist gives A_DOUT a max_capacitance of 6.4e-14 pF, where the kit's own Liberty of the same SRAM gives 0.064 pF, which the SDC sets on these pins"
 
 # ----------------------------------------------------------------------------
 # Register port crossings

@@ -1,35 +1,114 @@
 # ============================================================================
-# eco.tcl : top-level timing repair on the clocked database
+# eco.tcl : top-level timing and limit repair on the routed database
 # ============================================================================
 
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/levels.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/demod_top/setup.tcl
 
 set dir [stage_dir eco]
 
-read_liberty $views/${partition}_slow.lib
-load_stage clock clock $macros $synth_sdc
+load_top_stage route final $macros $partition $views $synth_sdc
 set ::clock_tree_built 1
 read_sdc $synth_sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Repair round
+# Parasitics
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $dir/before.spef
+read_spef $dir/before.spef
+report_stage $dir before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Every cell is recorded with its master and place, so that the nets of new,
+# resized and moved cells can be found afterwards and rerouted.
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalised, so that the rest of the routing stands.
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]
+        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
 detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]
+        && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Reports
+# Route, antennas and fill
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
-report_stage $dir eco
+detailed_route -output_drc $dir/final.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-save_stage eco eco
+set antennas [check_antennas -report_file $dir/final.antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $dir/final.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set antennas [check_antennas -report_file $dir/final.antenna.rpt]
+}
+if {$antennas > 0} {
+    error "$antennas nets break the antenna rules after the ECO"
+}
+
+filler_placement $kit_fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Saved layout and timing
+# ----------------------------------------------------------------------------
+save_stage eco final
+
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $dir/final.spef
+read_spef $dir/final.spef
+report_stage $dir final

@@ -19,6 +19,7 @@ set_routing_layers -signal $signal_layers
 # Global placement
 # ----------------------------------------------------------------------------
 buffer_ports
+
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
@@ -41,6 +42,49 @@ foreach inst [scan_flops $block] {
 }
 stitch_flops $core_flops $core_chains {scan_in[%d]} {scan_out[%d]}
 stitch_flops $register_flops $register_chains {scan_in[%d]} {scan_out[%d]}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port but the clocks gets a buffer of its own, which later repairs
+# keep. buffer_ports leaves out inputs under case analysis, the chains take
+# over the scan outputs, and timing-driven placement took 32 of the register
+# port's input buffers out again, so the missing ones are added here.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        return NULL
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
+set added 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in {clk rclk}
+        || [llength [[$bterm getNet] getITerms]] == 0 || [port_buffer $bterm] ne "NULL"} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell \
+            -buffer_name port_buffer -net_name port_net
+    } else {
+        insert_buffer -load_pins [get_ports $name] -buffer_cell $port_buffer_cell \
+            -buffer_name port_buffer -net_name port_net
+    }
+    incr added
+}
+foreach bterm [$block getBTerms] {
+    set inst [port_buffer $bterm]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "global: $added port buffers added after placement"
 
 # ----------------------------------------------------------------------------
 # Gates

@@ -58,15 +58,30 @@ set sram_strap_pitch  20.16
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density 0.60
-set target_slack  -0.48
+set place_density    0.60
+set port_buffer_cell sg13g2_buf_1
+set target_slack     -0.48
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 set clock_cluster_size 8
 set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_layers       Metal4-TopMetal1
 set hold_margin        0.03
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Worst setup or hold slack at global route below which detailed routing is
+# not started, and the most passes of detailed routing
+set route_slack_floor -0.10
+set route_iterations  32
+
+# Margin in percent that limit repair keeps below the slew and capacitance
+# limits. Sign-off's slow corner takes the nominal extraction's capacitance
+# times 1.12, which these stages do not see.
+set limit_margin      20
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ============================================================================
+# idle_power.py : standard-cell idle power over full-load power
+# ============================================================================
+
+import json
+import os
+import re
+
+import common
+from common import CheckError
+
+IDLE_LIMIT_PCT = 15.0
+MARGIN_NS = 100
+WINDOWS = {"full": ("full_start_ns", "full_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+SCOPE = "power_dump/bench/dut"
+
+
+# ----------------------------------------------------------------------------
+# Workload runs
+# ----------------------------------------------------------------------------
+def figures(log):
+    with open(common.need(log)) as handle:
+        text = handle.read()
+    if not re.search(r"^BENCH PASS", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
+        raise CheckError(f"the workload did not pass, see {log}")
+    found = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (\d+)", text, re.M)}
+    missing = [name for pair in WINDOWS.values() for name in pair if name not in found]
+    if missing:
+        raise CheckError(f"{log} gives no {', '.join(missing)}")
+    return found
+
+
+def design_json():
+    with open(common.need("designs/demod_top.json")) as handle:
+        return json.load(handle)
+
+
+def period_plusarg():
+    return f"+period_ns={design_json()['clocks'][0]['period_ns']}"
+
+
+def workload_rtl(folder):
+    """Window times from the workload on the RTL, which runs in seconds."""
+    design = design_json()
+    files = common.write_list(os.path.join(folder, "rtl.f"),
+                              common.kit_models() + design["files"] + design["bench"]["files"])
+    log = common.run(common.tool("CHECK_SIMULATOR") + ["-f", files, "--top", design["bench"]["top"],
+                                                       "+test=workload", period_plusarg()],
+                     os.path.join(folder, "rtl.log"))
+    return figures(log)
+
+
+def workload_netlist(inputs, folder, windows, dump):
+    files = common.write_list(os.path.join(folder, "netlist.f"),
+                              common.kit_models() + [inputs["demod_ant"]["netlist"], inputs["demod_top"]["netlist"],
+                                                     "tb/demod_top_tb.sv", "checks/power_dump.sv"])
+    spans = []
+    for start, end in WINDOWS.values():
+        spans += [f"+{start}={windows[start] - MARGIN_NS}", f"+{end}={windows[end] + MARGIN_NS}"]
+    log = common.run(common.tool("CHECK_GATE_SIMULATOR") + ["-f", files, "--top", "power_dump", "+test=workload",
+                                                            period_plusarg(), f"+dump={dump}"] + spans,
+                     os.path.join(folder, "netlist.log"))
+    return figures(log)
+
+
+# ----------------------------------------------------------------------------
+# Power of each window
+# ----------------------------------------------------------------------------
+def dump_scale(dump):
+    """VCD time steps in a nanosecond."""
+    with open(common.need(dump)) as handle:
+        head = handle.read(4096)
+    match = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end", head)
+    if not match:
+        raise CheckError(f"{dump} has no timescale")
+    steps = {"s": 1e-9, "ms": 1e-6, "us": 1e-3, "ns": 1.0, "ps": 1e3, "fs": 1e6}
+    return steps[match.group(2)] / int(match.group(1))
+
+
+def window_power(inputs, folder, dump, name, begin_ns, end_ns):
+    out_dir = os.path.join(folder, name)
+    for report in ("power.json", "annotation.rpt"):
+        if os.path.exists(os.path.join(out_dir, report)):
+            os.remove(os.path.join(out_dir, report))
+    scale = dump_scale(dump)
+    env = common.flat_env(inputs, "func", common.POWER_CORNER, out_dir)
+    env.update({"CHECK_VCD": dump, "CHECK_VCD_SCOPE": SCOPE,
+                "CHECK_BEGIN": str(round(begin_ns * scale)), "CHECK_END": str(round(end_ns * scale))})
+    common.run(common.tool("CHECK_TIMER") + ["checks/idle_power.tcl"], os.path.join(out_dir, "session.log"), env)
+    with open(common.need(os.path.join(out_dir, "power.json"))) as handle:
+        groups = json.load(handle)
+    with open(common.need(os.path.join(out_dir, "annotation.rpt"))) as handle:
+        text = handle.read()
+    read = re.search(r"^vcd\s+(\d+)", text, re.M)
+    unread = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if not read or not unread:
+        raise CheckError(f"{out_dir}/annotation.rpt can't be read")
+    share = 100.0 * int(read.group(1)) / max(1, int(read.group(1)) + int(unread.group(1)))
+    cells = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
+    return cells, groups, share
+
+
+def body(tally):
+    inputs = common.layout_inputs(tally, (common.POWER_CORNER,))
+    folder = os.path.join(common.OUT, "idle_power")
+    os.makedirs(folder, exist_ok=True)
+    dump = os.path.abspath(os.path.join(folder, "workload.vcd"))
+
+    windows = workload_rtl(folder)
+    gate = workload_netlist(inputs, folder, windows, dump)
+    moved = [name for pair in WINDOWS.values() for name in pair if gate[name] != windows[name]]
+    tally.item("workload", not moved,
+               "passes on the netlists with the RTL's windows" if not moved
+               else f"the netlists move {', '.join(moved)}, so the dump misses part of a window")
+
+    power = {}
+    for name, (start, end) in WINDOWS.items():
+        cells, groups, share = window_power(inputs, folder, dump, name, gate[start], gate[end])
+        power[name] = cells
+        tally.item(f"activity/{name}", share >= 95.0, f"{share:.1f}% of pins annotated from the dump")
+        tally.note(f"{name:<4} {gate[start]}-{gate[end]} ns: cells {1e3 * cells:.3f} mW "
+                   f"(sequential {1e3 * groups['Sequential']['total']:.3f}, combinational "
+                   f"{1e3 * groups['Combinational']['total']:.3f}, clock {1e3 * groups['Clock']['total']:.3f}), "
+                   f"macros {1e3 * groups['Macro']['total']:.3f} mW left out")
+    if power["full"] <= 0:
+        raise CheckError("full-load power is not above zero")
+    ratio = 100.0 * power["idle"] / power["full"]
+    tally.item("idle/full", ratio <= IDLE_LIMIT_PCT,
+               f"{ratio:.1f}% (limit {IDLE_LIMIT_PCT:.0f}): idle {1e3 * power['idle']:.3f} mW over full load "
+               f"{1e3 * power['full']:.3f} mW, standard cells at {common.POWER_CORNER}")
+    os.remove(dump)
+
+
+if __name__ == "__main__":
+    common.main("idle_power", body)

@@ -1,0 +1,12 @@
+# ============================================================================
+# idle_power.tcl : flat power of one window of the workload dump
+# ============================================================================
+
+source checks/flat_design.tcl
+
+read_vcd -scope $::env(CHECK_VCD_SCOPE) -nets \
+    -begin_time $::env(CHECK_BEGIN) -end_time $::env(CHECK_END) $::env(CHECK_VCD)
+report_activity_annotation > $out_dir/annotation.rpt
+report_power > $out_dir/power.rpt
+report_power -format json > $out_dir/power.json
+report_power -highest_power_instances 40 > $out_dir/instances.rpt
