@@ -10,7 +10,7 @@ LEVEL   ?= demod_ant
 OUTLINE ?=
 
 # Saved partition database (STAGE/NAME) that the partition's views come from
-VIEWS_FROM ?= place/placed
+VIEWS_FROM ?= eco/final
 
 include tools/tools.mk
 

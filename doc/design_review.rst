@@ -80,8 +80,8 @@ first.
      - The first strobe and sample 0 reached a partition whose clock was still
        stopped, so the zone's first symbol was captured one sample late.
      - serious
-     - Samples, valids and strobe pass three free-running registers, and the
-       root gates open from the undelayed strobe.
+     - Samples, valids and strobe pass three registers that do not hang on
+       the root gates, and the root gates open from the undelayed strobe.
      - ``workload`` and ``bank_swap`` (zones started from idle, symbol 0
        exact)
    * - S6
@@ -255,3 +255,14 @@ below.
      - The spine height is derived from the top's cell area (446 um at
        about 60% row utilisation), and the die with it.
      - run R04
+   * - C3
+     - The project's idle-power check gave 15.2% of full-load power on the
+       signed-off layout of run S05, over the limit of 15%. Between zones the
+       top's sample delay line (399 flip-flops) and its clock tree kept
+       running, with 3.0 mW of clock power out of 6.0 mW.
+     - serious
+     - The middle stage of the delay line gets a clock gate that opens only
+       while a valid sample or a strobe is in the input or middle stage. The
+       input and launch stages stay on the free clock, so the first strobe of
+       a zone is still taken, and the gate's enable comes from registers only.
+     - idle-power check: 13.8% on run R14; top testbench, all runs

@@ -129,7 +129,7 @@ Each antenna's sample port carries one 32-bit sample per valid cycle, on
 average every 9.375 cycles. ``smp_sym`` is shared by the four antennas and is
 high for one cycle with the valid of the first cyclic-prefix sample of each
 uplink symbol. The top passes samples, valids and strobe to the partitions
-through three free-running registers each. The first strobe seen while
+through three registers each, which run whether or not a zone is active. The first strobe seen while
 ``ENABLE`` is set and no zone is active starts a zone. The first strobe of a
 zone is not checked, so the zone starts at whichever strobe comes first.
 

@@ -215,8 +215,8 @@ Zone start
    active starts an uplink zone. The sequencer sees the strobe at the top's
    input register, ahead of the partitions, and opens the four root clock gates
    in the next cycle. Samples, valids and the strobe reach the partitions
-   through three free-running registers each, so every partition is clocked
-   before its first strobe and sample arrive. ``FRAME_CFG`` is copied into a
+   through three registers each that do not hang on the root gates, so every
+   partition is clocked before its first strobe and sample arrive. ``FRAME_CFG`` is copied into a
    shadow register at this point.
 
 Symbols
@@ -606,15 +606,18 @@ while ``scan_mode`` is high.
 
 Uplink fills about a third of the TDD frame. Outside a zone the four root
 gates are closed, so the partitions, which hold about 83% of the cells,
-receive no clock. What still runs is the top's clock trunk, the free-running
-sample registers, the sequencer and the register file. Standard-cell power
+receive no clock. What still runs is the top's clock trunk, the input and
+launch stages of the sample registers, the sequencer and the register file. Standard-cell power
 while idle must be at most 15% of that at full load. Both are measured on the
 final netlist with extracted parasitics, over the idle and full-load windows
 that the workload run of the top testbench marks.
 
-The sample registers are left free-running on purpose. They carry the first
-strobe and samples of a zone while the gates open, so that the first symbol
-is captured from its first sample.
+The sample registers do not hang on the root gates, on purpose. They carry
+the first strobe and samples of a zone while the gates open, so that the
+first symbol is captured from its first sample. The input and launch stages
+run on the free clock. The middle stage has a clock gate of its own, opened
+only while a valid sample or a strobe is in the input or middle stage, so it
+stops between zones.
 
 
 8  Floorplan
@@ -764,19 +767,25 @@ budgets and the flat slack in each instance.
 --------------------
 
 Clock insertion is at most 5.1 ns from the ``clk`` port to every register,
-flat, to balance with the neighbouring blocks. The planned split is listed
-below. The top's registers are balanced to the partitions' registers.
+flat, to balance with the neighbouring blocks. The planned split and the
+figures of the routed layout (slow corner, run R13 of the top on the
+partition's tree of run R08) are listed below. The top's registers are
+balanced to the partitions' registers.
 
-====================================  ==========
-Segment                               Planned
-====================================  ==========
-Trunk, west port to the spine centre  1.0 ns
-Root gate                             0.3 ns
-Branch to the partition's clock pin   0.6 ns
-Partition tree                        2.2 ns
-Margin                                1.0 ns
-Total                                 5.1 ns
-====================================  ==========
+====================================  ==========  ============
+Segment                               Planned     Measured
+====================================  ==========  ============
+Trunk, west port to the spine centre  1.0 ns      0.47 ns
+Root gate                             0.3 ns      0.15-0.19 ns
+Branch to the partition's clock pin   0.6 ns      0.40-0.49 ns
+Partition tree                        2.2 ns      0.93 ns
+Margin                                1.0 ns      2.55 ns
+Total                                 5.1 ns      2.55 ns
+====================================  ==========  ============
+
+The total is the largest flat insertion to any register, measured by the
+project's clock-tree check on the flat layout of both levels. The margin is
+what is left of the 5.1 ns.
 
 9.4  Figures measured
 ---------------------

@@ -121,6 +121,7 @@ module demod_top (
   top_sample_delay u_sample_delay (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_data       ({smp3_data, smp2_data, smp1_data, smp0_data}),
     .smp_valid      ({smp3_valid, smp2_valid, smp1_valid, smp0_valid}),
     .smp_sym        (smp_sym),

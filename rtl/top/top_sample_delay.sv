@@ -1,10 +1,11 @@
 // -----------------------------------------------------------------------------
-// top_sample_delay.sv    Free-running delay of samples and symbol strobe
+// top_sample_delay.sv    Delay of samples and symbol strobe
 // -----------------------------------------------------------------------------
 
 module top_sample_delay (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [127:0] smp_data,
   input  logic [3:0]   smp_valid,
   input  logic         smp_sym,
@@ -21,26 +22,55 @@ module top_sample_delay (
   logic [127:0] delay_data;
   logic [3:0]   delay_valid;
   logic         delay_sym;
+  logic         moving;
+  logic         stage_clk;
 
-  // Input, delay and launch stages
+  // Input stage, free-running so that the first strobe of a zone is taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_data <= '0;
       input_valid <= '0;
       input_sym <= 1'b0;
-      delay_data <= '0;
-      delay_valid <= '0;
-      delay_sym <= 1'b0;
-      ant_data <= '0;
-      ant_valid <= '0;
-      ant_sym <= 1'b0;
     end else begin
       input_data <= smp_data;
       input_valid <= smp_valid;
       input_sym <= smp_sym;
+    end
+  end
+
+  // Delay stage clocked only while a sample or strobe is on its way
+  // The enable comes from registers, so it never depends on the port's own
+  // arrival time. The gate is held open during reset, so that a simulation
+  // that starts in reset still resets the stage at a clock edge. The launch
+  // stage stays on the free clock: a transfer between two gated clocks is
+  // not ordered reliably in zero-delay simulation.
+  assign moving = !rst_n | (|input_valid) | input_sym | (|delay_valid) | delay_sym;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (moving),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_data <= '0;
+      delay_valid <= '0;
+      delay_sym <= 1'b0;
+    end else begin
       delay_data <= input_data;
       delay_valid <= input_valid;
       delay_sym <= input_sym;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ant_data <= '0;
+      ant_valid <= '0;
+      ant_sym <= 1'b0;
+    end else begin
       ant_data <= delay_data;
       ant_valid <= delay_valid;
       ant_sym <= delay_sym;
