@@ -252,7 +252,7 @@ below.
      - The top synthesises to 25,231 cells of its own, not 14,000, so a
        302 um spine would be 85% full.
      - lesser
-     - The spine height is derived from the top's cell area (446 um at
+     - The spine height is derived from the top's cell area (442 um at
        about 60% row utilisation), and the die with it.
      - run R04
    * - C3

@@ -97,24 +97,26 @@ no memory test.
 6  Hand-off views
 =================
 
-The Makefile builds the views of each level from a clean checkout, into
-``build/LEVEL/``, where LEVEL is ``demod_ant`` or ``demod_top``. They are
-listed below.
+``make handoff`` collects the views of both levels in ``build/handoff/``,
+after ``make signoff`` has built and signed off both levels from a clean
+checkout. They are listed below, with LEVEL standing for ``demod_ant`` or
+``demod_top``.
 
-=======  ========================  ============================================================
-View     File                      Notes
-=======  ========================  ============================================================
-GDS      ``final/final.gds``       the partition's GDS is merged into the top's
-LEF      ``views/LEVEL.lef``       abstract with pins and blockages
-Liberty  ``views/LEVEL_slow.lib``  timing model at the slow corner, also ``_fast`` and ``_typ``
-Netlist  ``views/LEVEL.v``         the routed netlist
-SPEF     ``views/LEVEL.spef``      extracted parasitics of the routed layout
-SDC      ``views/LEVEL.sdc``       the ``func`` and ``shift`` constraints as signed off
-=======  ========================  ============================================================
+=======  ========================================  ===========================================================
+View     File                                      Notes
+=======  ========================================  ===========================================================
+GDS      ``LEVEL.gds``                             the top's GDS holds the partition's own layout four times
+LEF      ``LEVEL.lef``                             abstract with pins and blockages
+Liberty  ``LEVEL_slow.lib``                        timing model at the slow corner, also ``_typ`` and ``_fast``
+Netlist  ``LEVEL.v``                               the routed netlist that sign-off read
+SPEF     ``LEVEL.CORNER.spef``                     parasitics that sign-off extracted, one file a corner
+SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    the constraints of both modes as signed off
+=======  ========================================  ===========================================================
 
-The constraints in ``constraints/`` are arranged by level and mode. For the
-chip, only the ``demod_top`` views are needed, since the partitions are inside
-its GDS, netlist and SPEF.
+For the chip only the ``demod_top`` views are needed, since the partitions are
+inside its GDS. The top's netlist names the partitions as instances of
+``demod_ant``, whose netlist and SPEF come with it (each partition's SPEF is
+read with its instance path).
 
 
 7  Power pins

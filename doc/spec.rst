@@ -690,20 +690,20 @@ walker. The user table (784.48 x 64.36 um) lies along the spine. The output
 queue and the tile ports are at the east end.
 
 The plan set the spine at 80 rows (302.4 um) for 14,000 cells of its own. The
-top synthesises to 25,231 cells, most of them in the 29-entry output queue
-of 144-bit words and in the pilot engine, so the spine is derived from its
-cell area at about 60% row utilisation and comes to 118 rows. Channels between
-partitions are at most 50 um wide and are 40.32 um. The die is derived from
-the partition outline as follows (run R04).
+top synthesises to about 26,000 cells, most of them in the 29-entry output
+queue of 144-bit words and in the pilot engine, so the spine is derived from
+its cell area at about 60% row utilisation and comes to 117 rows. Channels
+between partitions are at most 50 um wide and are 40.32 um. The die is
+derived from the partition outline as follows (the routed top, run R14).
 
-=========  ==========================================================  ==========
-Dimension  Made of                                                     Size (um)
-=========  ==========================================================  ==========
-Width      west margin + 1,446.72 + 40.32 channel + 1,446.72 + east    2,994.24
-Height     margin + 963.90 + 446.04 spine + 963.90 + margin            2,419.20
-=========  ==========================================================  ==========
+=========  ===============================================================  ==========
+Dimension  Made of                                                          Size (um)
+=========  ===============================================================  ==========
+Width      40.32 west margin + 1,446.72 + 40.32 channel + 1,446.72 + 20.16  2,994.24
+Height     22.68 + 963.90 + 442.26 spine + 963.90 + 22.68                   2,415.42
+=========  ===============================================================  ==========
 
-The die is therefore 2,994.24 x 2,419.20 um (7.24 mm2). The west margin
+The die is therefore 2,994.24 x 2,415.42 um (7,232,350 um2). The west margin
 carries the sample wires from the spine's west end to the partitions' west
 pins, and the outer margins hold the edge of the top's grid. The top reads
 the partition's outline from its LEF, so a new outline moves the whole plan.

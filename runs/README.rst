@@ -41,11 +41,12 @@ R12    demod_top  (2)      GDS           +0.632    0         +0.078   0         
 R13    demod_top  (2)      GDS           +0.542    0         +0.072   0         0    707,055      `R09 <R09-top-route.rst>`_
 S04    demod_top  (2)      sign-off      +0.519    0         +0.050   0         0    706,337      `S04 <S04-demod_top-signoff.rst>`_
 S05    demod_top  (2)      sign-off      +0.318    0         +0.053   0         0    707,055      `S04 <S04-demod_top-signoff.rst>`_
+R14    demod_top  90e4674  GDS           +0.431    0         +0.078   0         0    --           `R14 <R14-idle-power.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
 
-(2) Run on flow changes that the next commit adds. The partition's cell area
+(2) Run on the flow changes of commit c833d6b (partition) and 50aa473 (top). The partition's cell area
 from R05 on leaves out fill cells, and the slack of R05 is estimated on
 global routes before repair. S01 to S03 give sign-off's own slack, at the
 slow corner for setup and the fast corner for hold, and DRC counts both the
@@ -61,5 +62,5 @@ sign-off's own slack, as S01 to S03 do.
 -----------
 
 ``demod_ant_placed.png`` and ``demod_top_placed.png`` show the placed
-partition of run R02 and the placed top of run R04, drawn by
-``make picture-LEVEL`` from the placed DEF.
+partition of runs R02 to R08 (its placement has not changed since) and the
+placed top of run R14, drawn by ``make picture-LEVEL`` from the placed DEF.
