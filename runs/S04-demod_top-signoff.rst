@@ -3,7 +3,7 @@
    S04-demod_top-signoff.rst : whole sign-off of the top level
    ===========================================================================
 
-S04 and S05: top sign-off
+S04 to S06: top sign-off
 =========================
 
 1. Configuration
@@ -65,6 +65,22 @@ With the margins of R13 the worst setup slack at sign-off's slow corner
 fell from +0.519 to +0.318 ns (from +0.632 to +0.542 ns in the flow). No row
 of ``signoff/pending`` names the top.
 
+3a. Run S06
+-----------
+
+Run S06 judged the top of run R14, rebuilt from synthesis on the RTL of
+commit 90e4674 (the gated middle stage of the sample delay line) and on the
+partition's views from its database after the ECO, whole and with
+``--record``. It ended::
+
+    PASS  slack        42 of 42 items passed, 212 s
+    PASS  drc          3 of 3 items passed, 3171 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS demod_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its hold slack at the fast corner fell to +0.014 ns, from +0.053 ns in S05,
+on a path that the rebuilt tree moved. It passes, but with little margin.
+
 4. Figures
 ----------
 
@@ -72,25 +88,25 @@ The main figures of both runs are listed below. Slack is sign-off's own,
 from extracted parasitics at each corner with 5% derates. Clock latency and
 skew count the top's own registers only.
 
-================================  ========  ========
-Figure                            S04       S05
-================================  ========  ========
-Verdict                           FAIL      PASS
-Setup WNS, slow (ns)              +0.519    +0.318
-Hold WNS, fast (ns)               +0.050    +0.053
-Clock arrival, slow, mean (ns)    2.246     2.262
-Clock skew at registers (ns)      0.296     0.310
-Port register skew (ns)           0.138     0.143
-Clock slew, typical (ps)          91        89
-Router violations                 0         0
-DRC markers, main and extra       0         0
-Cell area, no fill (um2)          706,337   707,055
-Power, full load (mW)             54.91     54.91
-Of which the four partitions      35.97     35.97
-Static IR drop (%)                0.078     0.078
-Gather round trip (cycles)        9         9
-Tile cycles                       12        12
-================================  ========  ========
+================================  ========  ========  ========
+Figure                            S04       S05       S06
+================================  ========  ========  ========
+Verdict                           FAIL      PASS      PASS
+Setup WNS, slow (ns)              +0.519    +0.318    +0.328
+Hold WNS, fast (ns)               +0.050    +0.053    +0.014
+Clock arrival, slow, mean (ns)    2.246     2.262     2.286
+Clock skew at registers (ns)      0.296     0.310     0.337
+Port register skew (ns)           0.138     0.143     0.126
+Clock slew, typical (ps)          91        89        83
+Router violations                 0         0         0
+DRC markers, main and extra       0         0         0
+Cell area, no fill (um2)          706,337   707,055   718,096
+Power, full load (mW)             54.91     54.91     54.47
+Of which the four partitions      35.97     35.97     35.97
+Static IR drop (%)                0.078     0.078     0.072
+Gather round trip (cycles)        9         9         9
+Tile cycles                       12        12        12
+================================  ========  ========  ========
 
 5. Not checked
 --------------

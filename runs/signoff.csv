@@ -20,16 +20,16 @@ demod_top,bench_gather_round_trip_cycles,9
 demod_top,bench_idle_end_ns,781339
 demod_top,bench_idle_start_ns,757534
 demod_top,bench_tile_cycles,12
-demod_top,cell_area_um2,707055
+demod_top,cell_area_um2,718096
 demod_top,core_area_um2,1.29283e+06
 demod_top,die_area_um2,7.23235e+06
 demod_top,excepted_endpoints,341
 demod_top,exceptions,28
-demod_top,hold_slack_ns,0.05348
+demod_top,hold_slack_ns,0.013954
 demod_top,max_delays_ns,49.523
 demod_top,period_ns,9.523
-demod_top,power_mw,54.9122
-demod_top,setup_slack_ns,0.317904
-demod_top,synth_cells,26183
-demod_top,timed_endpoints,37312
-demod_top,wire_length_um,2.85864e+06
+demod_top,power_mw,54.4661
+demod_top,setup_slack_ns,0.327516
+demod_top,synth_cells,26207
+demod_top,timed_endpoints,37314
+demod_top,wire_length_um,3.06671e+06
