@@ -43,6 +43,7 @@ S04    demod_top  (2)      sign-off      +0.519    0         +0.050   0         
 S05    demod_top  (2)      sign-off      +0.318    0         +0.053   0         0    707,055      `S04 <S04-demod_top-signoff.rst>`_
 R14    demod_top  90e4674  GDS           +0.431    0         +0.078   0         0    --           `R14 <R14-idle-power.rst>`_
 S06    demod_top  90e4674  sign-off      +0.328    0         +0.014   0         0    718,096      `S04 <S04-demod_top-signoff.rst>`_
+C01    both       9baa264  own checks    +0.425    0         +0.014   --        --   --           `C01 <C01-checks.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
