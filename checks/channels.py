@@ -11,7 +11,7 @@ from common import CheckError
 
 CHANNEL_LIMIT_UM = 50.0
 UTILISATION_TARGET = 52.0
-UTILISATION_TOLERANCE = 4.0
+UTILISATION_TOLERANCE = 1.0
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)_")
 VERTICAL = {"N", "S", "FN", "FS"}
 

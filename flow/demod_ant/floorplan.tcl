@@ -64,13 +64,16 @@ lassign $sram_halo halo_x halo_y
 
 # Core area for the target utilisation, then a 3:2 outline around it with
 # the core margins: (aspect h - 2 mx)(h - 2 my) = core area.
-set core_need [expr {$cell_area / $utilisation + $sram_area}]
+set routed_area [expr {$cell_area * $area_growth}]
+set core_need [expr {$routed_area / $utilisation + $sram_area}]
 lassign $core_margin mx my
 set b [expr {2 * $aspect * $my + 2 * $mx}]
 set derived_height [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $mx * $my - $core_need))) / (2 * $aspect)}]
-set derived_width  [expr {$aspect * $derived_height}]
 
-# Rows and sites fit the core exactly.
+# Rows and sites fit the core exactly. The core takes the nearest whole
+# number of rows, and then the width in whole sites that gives the core area
+# (half a row of height would move utilisation by 0.4 points; a site of
+# width moves it by less than 0.1).
 foreach library [$db getLibs] {
     set site [$library findSite CoreSite]
     if {$site ne "NULL"} {
@@ -78,18 +81,23 @@ foreach library [$db getLibs] {
         set row_height [expr {double([$site getHeight]) / $dbu}]
     }
 }
+set derived_height [expr {$row_height * round(($derived_height - 2 * $my) / $row_height) + 2 * $my}]
+set derived_width  [expr {$site_width * round($core_need / ($derived_height - 2 * $my) / $site_width) + 2 * $mx}]
 
 proc outline_figures {width height} {
     upvar mx mx my my sram_width sram_width sram_height sram_height sram_area sram_area
-    upvar halo_x halo_x halo_y halo_y cell_area cell_area site_width site_width row_height row_height
+    upvar halo_x halo_x halo_y halo_y cell_area cell_area routed_area routed_area
+    upvar site_width site_width row_height row_height
     set core_width  [expr {$site_width * round(($width - 2 * $mx) / $site_width)}]
     set core_height [expr {$row_height * round(($height - 2 * $my) / $row_height)}]
     dict create \
         width       [expr {$core_width + 2 * $mx}] \
         height      [expr {$core_height + 2 * $my}] \
+        die_area    [expr {($core_width + 2 * $mx) * ($core_height + 2 * $my)}] \
         core_width  $core_width \
         core_height $core_height \
         utilisation [expr {100 * $cell_area / ($core_width * $core_height - $sram_area)}] \
+        routed_use  [expr {100 * $routed_area / ($core_width * $core_height - $sram_area)}] \
         gap         [expr {$core_width - 2 * $sram_width}] \
         band        [expr {$core_height - 2 * $sram_height - 2 * $halo_y}]
 }
@@ -105,6 +113,7 @@ if {[llength $outline] == 2} {
 
 set fh [open $dir/outline.rpt w]
 puts $fh [format "%-34s %12.1f um2" "standard cells after scan swap" $cell_area]
+puts $fh [format "%-34s %12.1f um2" "routed, at a growth of $area_growth" $routed_area]
 puts $fh [format "%-34s %12.1f um2" "SRAMs, [llength $srams] of $sram_width x $sram_height um" $sram_area]
 puts $fh [format "%-34s %12.1f um2" "core at [expr {100 * $utilisation}]% utilisation" $core_need]
 puts $fh ""
@@ -112,9 +121,11 @@ puts $fh [format "%-34s %12s %12s" "" derived used]
 foreach {key label unit} {
     width       "die width"                  um
     height      "die height"                 um
+    die_area    "die area"                   um2
     core_width  "core width"                 um
     core_height "core height"                um
-    utilisation "utilisation"                %
+    utilisation "utilisation after scan swap"  %
+    routed_use  "utilisation when routed"    %
     gap         "spine gap between SRAMs"    um
     band        "logic band between halos"   um
 } {

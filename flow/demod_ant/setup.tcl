@@ -23,8 +23,13 @@ set route_layers     Metal2-Metal5
 # pins x track pitch wide.
 set pin_track_pitch  0.48
 
-# The outline is derived from the synthesised area (52% utilisation, 3:2)
-# unless it is written here as {width height} in um.
+# The outline is derived for 52% utilisation on the routed layout, at 3:2.
+# The routed standard-cell area is the area after the scan swap times the
+# growth that the flow added in run S03: 185,709.3 um2 routed over
+# 166,454.9 um2 after the scan swap (placement repair, the clock tree, tie
+# cells, hold buffers, antenna diodes and port buffers; runs/R15).
+# An outline written here as {width height} in um takes precedence.
+set area_growth      1.1157
 set outline          {}
 
 # Pin groups by edge. The spine-facing edge is the south edge, since the
