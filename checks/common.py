@@ -157,7 +157,7 @@ def estimate(level, stage, corners):
         with open(stamp, "w") as handle:
             handle.write(source)
     return {"netlist": need(netlist), "spef": {corner: need(spef) for corner in corners},
-            "source": f"{database} with {'extracted' if stage.startswith('route') else 'estimated'} parasitics"}
+            "source": f"{database} with {'extracted' if stage.startswith(('route', 'eco')) else 'estimated'} parasitics"}
 
 
 def routed_netlists(tally):

@@ -18,9 +18,9 @@ if {[info exists ::env(CHECK_PARTITION_LIBS)]} {
 read_db $::env(CHECK_DB)
 read_kit_rc
 
-# One file serves every corner. A routed database is extracted, any other
-# is estimated from its placement.
-if {[string match */route/* $::env(CHECK_DB)]} {
+# One file serves every corner. A routed database (after routing or its
+# ECO) is extracted, any other is estimated from its placement.
+if {[regexp {/(route|eco)/} $::env(CHECK_DB)]} {
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef $out_dir/$level.spef
 } else {

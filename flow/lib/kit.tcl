@@ -44,9 +44,44 @@ proc macro_corner_view {macro prefix} {
     error "no Liberty view of $macro at $prefix"
 }
 
-# Layer resistance and capacitance of the kit's flow, for estimates
+# Layer resistance and capacitance of the kit's flow, for estimates, with
+# the cuts at the technology LEF's resistance. The flow platform's RC script
+# sets every via at a tenth of it (2 ohm a cut for the LEF's 20), in the
+# estimates and in the technology that extraction reads, so that clock
+# branches with stacked vias read up to 90 ps faster than in sign-off's
+# extraction (runs/R16). Each cut layer gets its LEF value again, in ohms a
+# cut for extraction and in the Liberty's kilo-ohms for estimates.
 proc read_kit_rc {} {
     source $::kit_platform/setRC.tcl
+    set tech [ord::get_db_tech]
+    dict for {name ohms} [kit_cut_resistance] {
+        if {$name ne "Cont"} {
+            set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+        }
+        [$tech findLayer $name] setResistance $ohms
+    }
+}
+
+# Resistance of each cut layer, in ohms a cut, from the technology LEF
+proc kit_cut_resistance {} {
+    set fh [open $::kit_platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    set cuts [dict create]
+    while {[gets $fh line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER      { set layer [lindex $words 1]; set cut 0 }
+            TYPE       { set cut [expr {[lindex $words 1] eq "CUT"}] }
+            RESISTANCE { if {$cut && [string is double -strict [lindex $words 1]]} { dict set cuts $layer [lindex $words 1] } }
+            END        { if {[lindex $words 1] eq $layer} { set layer ""; set cut 0 } }
+        }
+    }
+    close $fh
+    if {[dict size $cuts] == 0} {
+        error "no cut resistance in the technology LEF"
+    }
+    return $cuts
 }
 
 # Tracks on the cells' own grid; the tracks of the technology LEF miss it.
