@@ -100,8 +100,10 @@ set_propagated_clock [all_clocks]
 # Repair
 # ----------------------------------------------------------------------------
 # The gather outputs leave straight from their registers. Each output gets a
-# buffer of its own so that the top's load never sits on a register.
-buffer_ports -outputs
+# buffer of its own so that the top's load never sits on a register, and
+# each input one so that the top's wire never drives logic directly (run S07
+# found scan_in[0] on a scan flip-flop with no buffer between).
+buffer_ports -inputs -outputs
 
 # Hold is repaired at both corners with margin, above all into the SRAMs'
 # data and address pins.

@@ -80,6 +80,7 @@ proc report_insertion {file} {
 estimate_parasitics -placement
 repair_timing -setup
 repair_design
+add_shift_mode $partition $views $macros $synth_sdc constraints/demod_top.shift.sdc $scan_in_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -41,6 +41,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup
+add_shift_mode $partition $views $macros $synth_sdc constraints/demod_top.shift.sdc $scan_in_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left alone are locked while the new and resized ones

@@ -69,6 +69,9 @@ set clock_cluster_size 8
 set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_layers       Metal4-TopMetal1
 set hold_margin        0.03
+# The flow pads the paths from the scan inputs for this much more than the
+# shift constraints ask (see add_shift_mode in flow/lib/levels.tcl).
+set scan_in_hold_margin 0.15
 
 # ----------------------------------------------------------------------------
 # Routing
