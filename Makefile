@@ -205,6 +205,27 @@ $(addprefix check-,$(CHECKS)): check-%:
 checks:
 	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
 
+# Second port budget: the partition alone on the netlist and parasitics that
+# the flat check read (sign-off's export, else the check's own extraction),
+# by mode and corner, then the generator, which rewrites the generated block
+# of both partition constraint files. Run make check-flat_timing first.
+BUDGET_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+ant_export      = $(BUILD)/signoff/demod_ant/$(1)
+BUDGET_NETLIST ?= $(if $(wildcard $(call ant_export,layout/final.v)),$(call ant_export,layout/final.v),$(BUILD)/checks/estimate/demod_ant/demod_ant.v)
+budget_spef     = $(or $(BUDGET_SPEF),$(if $(wildcard $(call ant_export,layout/final.v)),$(call ant_export,parasitics/$(1).spef),$(BUILD)/checks/estimate/demod_ant/demod_ant.spef))
+BUDGET_RECORD  ?= runs/port_budgets_second.csv
+
+.PHONY: budgets
+budgets:
+	@mkdir -p $(BUILD)/budgets
+	$(foreach mode,func shift,$(foreach corner,$(BUDGET_CORNERS),\
+		BUDGET_MODE=$(mode) BUDGET_CORNER=$(corner) BUDGET_NETLIST=$(BUDGET_NETLIST) \
+		BUDGET_SPEF=$(call budget_spef,$(corner)) BUDGET_OUT=$(BUILD)/budgets/$(mode)/$(corner) \
+		$(CHECK_TIMER) flow/lib/port_slack.tcl > $(BUILD)/budgets/$(mode)_$(corner).log 2>&1 || \
+		{ tail -20 $(BUILD)/budgets/$(mode)_$(corner).log; exit 1; } ;)) true
+	python3 flow/lib/budgets.py --flat $(BUILD)/checks/flat_timing --alone $(BUILD)/budgets \
+		--record $(BUDGET_RECORD) --sources '$(BUDGET_SOURCES)' --write
+
 early: $(BUILD)/demod_ant/place/placed.def
 	signoff run signoff/demod_ant.toml --early $<
 
