@@ -215,6 +215,17 @@ BUDGET_NETLIST ?= $(if $(wildcard $(call ant_export,layout/final.v)),$(call ant_
 budget_spef     = $(or $(BUDGET_SPEF),$(if $(wildcard $(call ant_export,layout/final.v)),$(call ant_export,parasitics/$(1).spef),$(BUILD)/checks/estimate/demod_ant/demod_ant.spef))
 BUDGET_RECORD  ?= runs/port_budgets_second.csv
 
+# Per-port table of both budgets and the flat slack under each, from the flat
+# check's table under the first budget (kept in runs/) and its present one
+BUDGET_BEFORE ?= runs/port_budgets_c03.csv
+BUDGET_RUNS   ?= C03 (first budget) and C05 (second budget)
+
+.PHONY: budget-table
+budget-table: runs/port_budgets.rst
+runs/port_budgets.rst: $(BUDGET_BEFORE) $(BUILD)/checks/port_budgets.csv flow/lib/budget_table.py
+	python3 flow/lib/budget_table.py --before $(BUDGET_BEFORE) --after $(BUILD)/checks/port_budgets.csv \
+		--runs '$(BUDGET_RUNS)' > $@.new && mv $@.new $@
+
 .PHONY: budgets
 budgets:
 	@mkdir -p $(BUILD)/budgets
@@ -233,8 +244,11 @@ early-%: $(BUILD)/%/place/placed.def
 	signoff run signoff/$*.toml --early $<
 
 # Whole sign-off of a level, on its database after the ECO and its GDS
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff-%: $(BUILD)/%/final/final.gds
-	signoff run signoff/$*.toml -j 8 --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # Synthesis and the flow of the partition through global placement, whose
 # stage stops on untimed endpoints, illegal macros and open supplies, then
@@ -276,6 +290,11 @@ handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
 		cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v && \
 		for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
 			cp $$spef $(HANDOFF)/$$level.$$(basename $$spef); done && \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ && \
+		for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+			sdc=$(BUILD)/signoff/$$level/timing/$$mode/$$corner/effective.sdc; \
+			test -s $$sdc || { echo "no resolved constraints in $$sdc"; exit 1; }; \
+			cp $$sdc $(HANDOFF)/$$level.$$mode.$$corner.resolved.sdc; \
+		done; done || exit 1; \
 	done
 	ls -l $(HANDOFF)

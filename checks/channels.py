@@ -83,7 +83,7 @@ def read_def(path):
 # Channels
 # ----------------------------------------------------------------------------
 def check_channels(tally):
-    path = latest("demod_top", [("route", "final"), ("place", "placed")])
+    path = latest("demod_top", [("eco", "final"), ("route", "final"), ("place", "placed")])
     _, components = read_def(path)
     sizes = lef_sizes([os.path.join(common.BUILD, "demod_ant", "views", "demod_ant.lef")])
     width, height = sizes["demod_ant"]
@@ -114,7 +114,7 @@ def check_channels(tally):
 # Utilisation
 # ----------------------------------------------------------------------------
 def check_utilisation(tally):
-    path = latest("demod_ant", [("route", "final"), ("clock", "clock"), ("place", "placed")])
+    path = latest("demod_ant", [("eco", "final"), ("route", "final"), ("clock", "clock"), ("place", "placed")])
     rows, components = read_def(path)
     if not rows:
         raise CheckError(f"{path} has no rows")

@@ -98,7 +98,64 @@ def window_power(inputs, folder, dump, name, begin_ns, end_ns):
         raise CheckError(f"{out_dir}/annotation.rpt can't be read")
     share = 100.0 * int(read.group(1)) / max(1, int(read.group(1)) + int(unread.group(1)))
     cells = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
-    return cells, groups, share
+    return cells, groups, share, by_level(out_dir, groups)
+
+
+KINDS = ("internal", "switching", "leakage")
+
+
+def by_level(out_dir, groups):
+    """Standard cells and SRAMs of the partitions (all four) and of the top,
+    and of the whole block, each as internal, switching and leakage in W."""
+    def load(name):
+        with open(common.need(os.path.join(out_dir, name))) as handle:
+            entries = json.load(handle)
+        if not entries:
+            raise CheckError(f"{out_dir}/{name} lists no instance")
+        return entries
+
+    def total(entries):
+        return {kind: sum(entry[kind] for entry in entries) for kind in KINDS}
+
+    partitions, srams = load("partitions.json"), load("srams.json")
+    if len(srams) != 19:
+        raise CheckError(f"{out_dir}/srams.json lists {len(srams)} SRAMs, not 19")
+    ant_srams = [entry for entry in srams if entry["name"].split("/")[0] in common.PARTITIONS]
+    if len(ant_srams) != 16:
+        raise CheckError(f"{out_dir}/srams.json places {len(ant_srams)} SRAMs in the partitions, not 16")
+    whole = {kind: groups["Total"][kind] - groups["Pad"][kind] for kind in KINDS}
+    whole_srams = {kind: groups["Macro"][kind] for kind in KINDS}
+    ant_all, ant_sram = total(partitions), total(ant_srams)
+    ant_cells = {kind: ant_all[kind] - ant_sram[kind] for kind in KINDS}
+    top_sram = {kind: whole_srams[kind] - ant_sram[kind] for kind in KINDS}
+    top_cells = {kind: whole[kind] - whole_srams[kind] - ant_cells[kind] for kind in KINDS}
+    whole_cells = {kind: whole[kind] - whole_srams[kind] for kind in KINDS}
+    return {("partitions", "cells"): ant_cells, ("partitions", "SRAMs"): ant_sram,
+            ("top", "cells"): top_cells, ("top", "SRAMs"): top_sram,
+            ("block", "cells"): whole_cells, ("block", "SRAMs"): whole_srams}
+
+
+def write_power_table(levels, windows):
+    rows = []
+    for window in WINDOWS:
+        for (level, part), values in levels[window].items():
+            rows.append([window, level, part] + [f"{1e3 * values[kind]:.3f}" for kind in KINDS]
+                        + [f"{1e3 * sum(values.values()):.3f}"])
+    with open(os.path.join(common.OUT, "power_table.csv"), "w") as handle:
+        handle.write("window,level,part,internal_mw,switching_mw,leakage_mw,total_mw\n")
+        for row in rows:
+            handle.write(",".join(row) + "\n")
+    titles = ["Window", "Level", "Part", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)"]
+    widths = [max(len(str(row[column])) for row in [titles] + rows) for column in range(len(titles))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(t.ljust(w) for t, w in zip(titles, widths)).rstrip(), rule]
+    lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
+    lines += [rule, "", f"Windows of the workload run (ns): "
+              + ", ".join(f"{name} {windows[name][0]} to {windows[name][1]}" for name in WINDOWS),
+              f"Corner {common.POWER_CORNER}, activity from the workload run on the final netlists, "
+              "partitions counted all four together."]
+    with open(os.path.join(common.OUT, "power_table.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def body(tally):
@@ -115,14 +172,17 @@ def body(tally):
                else f"the netlists move {', '.join(moved)}, so the dump misses part of a window")
 
     power = {}
+    levels = {}
     for name, (start, end) in WINDOWS.items():
-        cells, groups, share = window_power(inputs, folder, dump, name, gate[start], gate[end])
+        cells, groups, share, levels[name] = window_power(inputs, folder, dump, name, gate[start], gate[end])
         power[name] = cells
         tally.item(f"activity/{name}", share >= 95.0, f"{share:.1f}% of pins annotated from the dump")
         tally.note(f"{name:<4} {gate[start]}-{gate[end]} ns: cells {1e3 * cells:.3f} mW "
                    f"(sequential {1e3 * groups['Sequential']['total']:.3f}, combinational "
                    f"{1e3 * groups['Combinational']['total']:.3f}, clock {1e3 * groups['Clock']['total']:.3f}), "
                    f"macros {1e3 * groups['Macro']['total']:.3f} mW left out")
+    write_power_table(levels, {name: (gate[start], gate[end]) for name, (start, end) in WINDOWS.items()})
+    tally.note(f"power by level in {os.path.join(common.OUT, 'power_table.rst')}")
     if power["full"] <= 0:
         raise CheckError("full-load power is not above zero")
     ratio = 100.0 * power["idle"] / power["full"]
