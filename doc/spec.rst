@@ -626,26 +626,43 @@ stops between zones.
 8.1  Partition outline
 ----------------------
 
-The partition is a 3:2 rectangle whose outline is fixed at RTL freeze so
-that its utilisation (standard-cell area over core area less SRAM area) is
-52%. For a cell area A_c the core must hold the four SRAMs of 685.49 x
-385.37 um (1,056,669 um2 together) and A_c / 0.52. The outline adds core
-margins of 3.84 um at the sides and 3.78 um at the top and bottom (one site
-group and one row). The floorplan script derives the outline from the
-synthesised area, counted with scan flip-flops, and reports it.
+The partition is a rectangle of about 3:2 whose outline is fixed at RTL
+freeze so that its utilisation on the routed layout (standard-cell area over
+core area less SRAM area, fill cells left out) is 52%. The specification's
+limit bounds its die area at 1,440,000 um2. The core must hold the four SRAMs
+of 685.49 x 385.37 um (1,056,669 um2 together) and A_r / 0.52, where A_r is
+the routed standard-cell area. The outline adds core margins of 3.84 um at
+the sides and 3.78 um at the top and bottom (one site group and one row).
 
-The first synthesis gave 166,455 um2 of cells after the scan swap, far less
-than the 244,100 um2 that the plan expected from 17,000 cells. The derived
-outline is therefore smaller than the trial outline of 1,522.5 x 1,015 um.
+A_r is not known before routing. The floorplan script takes the area after
+the scan swap, A_s, and multiplies it by the growth that the flow added on the
+last signed-off layout (``area_growth`` in the partition's settings). On run
+S03 that growth was 1.1157: 185,709.3 um2 routed over 166,454.9 um2 after
+the scan swap. Tie cells for the SRAMs' constant inputs (+4.5%), placement
+repair (+3.2% net of the buffers it removed), the clock tree (+2.1%), hold
+buffers (+1.6%), port buffers and antenna diodes make it up; the breakdown and
+the test of each share are in run record R15. The core then takes the whole
+number of rows nearest to a 3:2 outline and the width in whole sites that
+gives the core area, since half a row would move utilisation by 0.4 points
+and a site by less than 0.1.
 
-=========================  ===================  ===================
-Figure                     Trial outline        Derived (R02)
-=========================  ===================  ===================
-Outline (um)               1,522.56 x 1,016.82  1,446.72 x 963.90
-Utilisation                35.3%                52.1%
-Gap between spine SRAMs    143.9 um             68.1 um
-Band between halos         198.5 um             165.6 um
-=========================  ===================  ===================
+=========================  ===================  ===================  ===================
+Figure                     Trial outline        Derived, R02         Fixed, R15 on
+=========================  ===================  ===================  ===================
+Derived from               plan                 area after scan      routed area (S03)
+Outline (um)               1,522.56 x 1,016.82  1,446.72 x 963.90    1,463.04 x 979.02
+Die area (um2)             1,548,192            1,394,493            1,432,345
+Utilisation when routed    --                   58.1% (S03)          52.3% (R20)
+Gap between spine SRAMs    143.9 um             68.1 um              84.4 um
+Band between halos         198.5 um             165.6 um             180.7 um
+=========================  ===================  ===================  ===================
+
+The project's utilisation check holds the routed partition to 52% +- 1
+point. One point is about 3,600 um2 of cells: more than the spread between
+routed runs of one outline (R06 to R08 differ by 123 um2, R20 after the input
+buffers of 05e7a39 by 936 um2 from R18), and less than a fifth of the growth
+from the scan netlist to routing, so that an outline derived from the wrong
+area fails it, as S03 did at 58.1%.
 
 Each SRAM sits in a corner of the core with a halo of 5 um towards the gap
 and 10 um towards the logic band. Its outer edges lie on the core edge and
@@ -692,18 +709,19 @@ queue and the tile ports are at the east end.
 The plan set the spine at 80 rows (302.4 um) for 14,000 cells of its own. The
 top synthesises to about 26,000 cells, most of them in the 29-entry output
 queue of 144-bit words and in the pilot engine, so the spine is derived from
-its cell area at about 60% row utilisation and comes to 117 rows. Channels
+its cell area at about 60% row utilisation and comes to 116 rows (R21). Channels
 between partitions are at most 50 um wide and are 40.32 um. The die is
-derived from the partition outline as follows (the routed top, run R14).
+derived from the partition outline as follows (the routed top, run R21).
 
 =========  ===============================================================  ==========
 Dimension  Made of                                                          Size (um)
 =========  ===============================================================  ==========
-Width      40.32 west margin + 1,446.72 + 40.32 channel + 1,446.72 + 20.16  2,994.24
-Height     22.68 + 963.90 + 442.26 spine + 963.90 + 22.68                   2,415.42
+Width      40.32 west margin + 1,463.04 + 40.32 channel + 1,463.04 + 20.16  3,026.88
+Height     22.68 + 979.02 + 438.48 spine + 979.02 + 22.68                   2,441.88
 =========  ===============================================================  ==========
 
-The die is therefore 2,994.24 x 2,415.42 um (7,232,350 um2). The west margin
+The die is therefore 3,026.88 x 2,441.88 um (7,391,278 um2), inside the
+specification's limit of 7,500,000 um2. The west margin
 carries the sample wires from the spine's west end to the partitions' west
 pins, and the outer margins hold the edge of the top's grid. The top reads
 the partition's outline from its LEF, so a new outline moves the whole plan.
@@ -756,12 +774,34 @@ Ports                                        Clock     Budget outside
 -----------------------
 
 One partition constraint set serves all four placed contexts. Its first
-budget gives every register-to-register boundary path 60% of the period
-outside the partition (5.71 ns) and 40% inside (3.81 ns), counted from the
-mean clock arrival. The outside share is the larger because it holds the wire
-to the spine centre. Each budget is reset once from flat timing with extracted
-parasitics of both levels, and closed again. A per-port table gives both
-budgets and the flat slack in each instance.
+budget gave every register-to-register boundary path 60% of the period
+outside the partition (5.71 ns) and 40% inside (3.81 ns), with a least
+delay of 0 outside, counted from the mean clock arrival. The outside share
+was the larger because it holds the wire to the spine centre.
+
+The second budget is set once from flat timing of both levels with extracted
+parasitics (``make check-flat_timing``, then ``make budgets``), by the rule
+below, for each port bus and mode. For a port p, B is its present budget, S_a
+the partition's own slack through p under B, and S_f(i) the flat slack
+through p in instance i. The delay that instance i actually takes outside,
+against the budget, is O(i) = B + S_a - S_f(i).
+
+- Setup, slow corner: the partition alone needs B' <= B + S_a, and every
+  instance needs B' >= max O(i). B' is the middle of that range.
+- Hold, slow and fast corners: the partition alone needs B' >= B - H_a at
+  both corners, and every instance needs B' <= B - H_a + H_f(i) at both
+  corners. B' is the middle of that range.
+
+The middle leaves equal margins inside and in the worst of the four
+instances, each half of the worst flat slack through the bus, so the
+mirrored pair and the longer returns of ``u_ant1`` and ``u_ant3`` are covered
+by the same numbers. A range that is empty stops the generator. Ports with
+no timed path in a mode keep their first budget there. The generator rounds
+to 10 ps and writes the constraint files' generated block and sign-off's
+port bars; ``runs/port_budgets_second.csv`` lists both budgets and both
+margins. From flat run C03 the least margins are 0.97 ns for setup (``rst_n``)
+and 0.08 ns for hold (``ctl_ready``). ``runs/port_budgets.rst`` gives both
+budgets and the flat slack in each instance under each.
 
 9.3  Clock insertion
 --------------------
