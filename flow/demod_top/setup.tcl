@@ -80,6 +80,12 @@ set scan_in_hold_margin 0.15
 # not started, and the most passes of detailed routing
 set route_slack_floor -0.10
 set route_iterations  32
+# Most rounds of repair and rerouting in the ECO while limits stay broken
+set eco_rounds        3
+# Pins whose Liberty limit no wire meets: the flow platform's view of the
+# user table gives A_DOUT a capacitance limit of 6.4e-14 pF (a wrong unit).
+# The constraints and sign-off hold them to the kit's 0.064 pF instead.
+set limit_exempt_pins  {u_users/u_mem/A_DOUT*}
 
 # Margin in percent that limit repair keeps below the slew and capacitance
 # limits. Sign-off's slow corner takes the nominal extraction's capacitance
