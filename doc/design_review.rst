@@ -266,3 +266,70 @@ below.
        input and launch stages stay on the free clock, so the first strobe of
        a zone is still taken, and the gate's enable comes from registers only.
      - idle-power check: 13.8% on run R14; top testbench, all runs
+
+
+5  Review of the layout closure
+===============================
+
+A review of the signed-off layouts of runs S03 and S06 found the cases
+below. Each is answered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The outline was derived from the synthesised area, so the routed
+       partition of S03 sat at 58.1% against the 52% of the specification:
+       placement repair, tie cells, the clock tree, hold buffers and diodes
+       added 11.6% of cell area after the outline was fixed.
+     - serious
+     - The outline is derived for 52% of the routed area: the area after the
+       scan swap times the growth measured on S03 (1.1157), named in the
+       partition's settings. Each share of the growth was read for its cause,
+       and the placement repair's tested (it is what the fanout limit needs).
+     - run R15 (breakdown and test); utilisation 52.3% on R20 and in the
+       checks of S08 and S09
+   * - L2
+     - The utilisation check allowed 52% +- 4 points, so an outline 4 points
+       off the target, or one derived from the wrong area, would pass.
+     - lesser
+     - The band is +- 1 point, about 3,600 um2 of cells, with its reason in
+       the specification (section 8.1).
+     - utilisation check: fails on S03 (58.1%), passes on R20 (52.3%)
+   * - L3
+     - The top held only +0.014 ns of hold at the fast corner (S06), on scan
+       hops between output-queue entries on gated branches 0.23 ns apart.
+       The flow read the path 81 ps better than sign-off, because its
+       extraction priced every via at a tenth of the kit's resistance, so
+       its hold repair never acted on it. The top's flow also never timed
+       the paths from the scan inputs, which hold only in the shift mode.
+     - serious
+     - The flow's extraction and estimates use the technology LEF's via
+       resistance (07524b5). The top's hold repair sees the shift mode too,
+       with 0.15 ns more on the scan inputs for the flat mean arrival
+       (05e7a39).
+     - run record R16 (the path before and after); flat check in both modes
+       (C04, C05); sign-off S09
+   * - L4
+     - Antennas on nets across the partition edge were not checked with a
+       count that takes only diodes as protection, since the partition's
+       abstract carries no antenna areas and the kit's deck counts a driver
+       that only a higher metal joins.
+     - serious
+     - The top's merged GDS is checked with a stricter copy of the kit's
+       antenna deck, made at run time in ``build/`` and run outside CI.
+     - run A01
+   * - L5
+     - ``make signoff`` had not been run as one command from a clean
+       checkout, so a stage that does not rebuild from committed files
+       could go unseen.
+     - serious
+     - Run from a clean clone into an empty build folder, with the time of
+       each stage recorded.
+     - run E01

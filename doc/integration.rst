@@ -10,12 +10,62 @@ Alabama-DEMOD integration notes
 ========
 
 Alabama-DEMOD is delivered as the hard block ``demod_top``, which contains
-four placed copies of the hard partition ``demod_ant``. The chip sees only the
+four placed copies of the hard partition ``demod_ant``, one database placed
+four times (the south pair mirrored about the spine). The chip sees only the
 ports of ``demod_top``, listed in ``doc/interface.rst``. The block has one
-supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its timing targets are set
-at the slow corner (1.08 V, 125 C), with hold also checked at the fast
-corner.
+supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its timing is signed off
+at the slow corner (1.08 V, 125 C) for setup and at the slow and fast
+(1.32 V, -40 C) corners for hold, with 5% on-chip variation.
 
+Figures below name the run that measured them (``runs/README.rst``); the
+release whose views these are is named in the README.
+
+
+1.1  Outline and pins
+---------------------
+
+The block is 3,026.88 x 2,441.88 um (7,391,278 um2, run R21); each partition
+is 1,463.04 x 979.02 um. The pins lie on the block's edges as listed below
+(from the top's LEF). Pins on the west and east edges are on Metal3, pins on
+the north edge on Metal2 and Metal4.
+
+=========================================================  ======  ==========================
+Pins                                                       Edge    Layer
+=========================================================  ======  ==========================
+``smp0_data`` to ``smp3_data``, ``smp*_valid``, ``smp_sym`` west    Metal3
+``clk``, ``rst_n``, ``scan_mode``, ``scan_en``              west    Metal3
+``scan_in[20:0]``, ``scan_out[20:0]``                       west    Metal3
+``tile_data``, ``tile_tag``, ``tile_valid``, ``tile_ready`` east    Metal3
+``rclk``, ``rrst_n``, ``reg_*``                             north   Metal2 and Metal4
+``VDD``, ``VSS``                                            --      TopMetal2 straps
+=========================================================  ======  ==========================
+
+The samples enter at the west end of the spine, near the clock pin and the
+sample delay line, and the tiles leave at its east end, beside the output
+queue. The register port comes down from the north edge to the spine centre
+through the channel between the north partitions.
+
+
+1.2  Layers, blockages and supply
+---------------------------------
+
+The top routes its signals on Metal2 to TopMetal1, the partitions on Metal1
+to Metal5. The top's LEF blocks every layer from Metal1 to TopMetal2 over
+the whole block, so the chip routes nothing across it. Inside, each
+partition's abstract blocks every layer up to TopMetal1, so no top wire
+passes over a partition; the top's signals run in the spine, in the 40.32 um
+channels between the west and east partitions of each pair, and in the
+40.32 um west margin.
+
+The partition's grid has Metal5 straps, which cross the SRAMs' Metal4 supply
+pins, and TopMetal1 straps, which are its supply pins. The top's grid is on
+TopMetal2: horizontal straps 10 um wide at a 50 um pitch, ``VDD`` and
+``VSS`` alternating, across the whole block, joined to the partitions'
+TopMetal1 pins and to the spine's own straps. These TopMetal2 straps are
+the block's supply pins, and the chip's grid must join them along their
+length. Static IR drop inside the block is limited to 3% per rail, counted
+from ideal supplies at these straps (2% inside a partition, 1% in the top);
+the chip's own drop comes on top of it.
 
 2  Clocks and resets
 ====================
@@ -33,7 +83,25 @@ shift     25 MHz      40 ns     on both clock pins in scan shift
 ========  ==========  ========  ====================================================
 
 The insertion delay of ``clk`` is balanced so that the neighbouring blocks can
-be balanced to it. ``rst_n`` and ``rrst_n`` are asynchronous, active low, and
+be balanced to it. The figures of the
+released layout (run C05, flat across both levels with sign-off's
+extraction; run S11, the top's sign-off with the partitions by their
+timing views):
+
+====================================================  ==================  ==================
+Figure                                                Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
+====================================================  ==================  ==================
+Insertion from the ``clk`` pin, latest register       2.991 ns            1.287 ns
+Top registers (7,122), arrival                        2.603 to 2.991 ns   1.055 to 1.287 ns
+Partition registers (1,283 each), arrival             2.567 to 2.640 ns   1.053 to 1.102 ns
+Register skew, late arrivals, all 12,254 registers    0.424 ns            0.234 ns
+Top tree in sign-off: latency, skew, port skew        2.580, 0.370, 0.088 ns
+Partition tree alone (S10): latency, skew             1.084, 0.050 ns
+====================================================  ==================  ==================
+
+The partitions are clocked within 0.05 ns of each other; the top's own
+registers spread further, the latest being the output queue's gated
+entries. ``rst_n`` and ``rrst_n`` are asynchronous, active low, and
 released inside the block through two flip-flops in their own clocks, so the
 chip needs no reset synchronisers for them. Either can be asserted alone. A
 ``clk`` reset leaves ``ENABLE`` clear, so the host must set it again before the
@@ -71,7 +139,76 @@ further away, east of the block. ``tile_valid``, ``tile_data`` and
 slot's deadline are dropped whole and flagged in ``ERRORS``.
 
 
-5  Scan
+4.1  Port budgets
+-----------------
+
+The block's own port budgets, counted from the mean clock arrival at its
+registers, with 0.3 ns of setup and 50 ps of hold uncertainty:
+
+===========================================  ========  ======================
+Ports                                        Clock     Budget outside
+===========================================  ========  ======================
+``smp*_data``, ``smp*_valid``, ``smp_sym``   ``clk``   3.8 ns input
+``tile_data``, ``tile_tag``, ``tile_valid``  ``clk``   4.8 ns output
+``tile_ready``                               ``clk``   4.8 ns input
+``reg_*``                                    ``rclk``  18 ns input and output
+``scan_in``, ``scan_out`` (shift)            both      20 ns input and output
+===========================================  ========  ======================
+
+Inside the block, the partition's ports carry a second budget, set once
+from flat timing of both levels by the rule of the specification (section
+9.2) and met flat in all four instances. ``runs/port_budgets.rst`` lists, for
+every partition port, the first and second budgets and the flat slack in each
+instance under each; run record C03 says what moved and why.
+
+
+5  Power
+========
+
+Power by level, from the project's idle-power check (run C05) on the
+released netlists of both levels with sign-off's extraction, at the typical
+corner (1.20 V, 25 C). The activity is the testbench's ``workload`` run
+simulated on those netlists: the full-load window from 81,335 to 756,729 ns
+(four uplink zones back to back) and the idle window from 757,534 to
+781,339 ns (no zone open, every partition's clock gated off). The partitions
+are counted all four together; figures are the timer's power report, at
+three significant figures.
+
+======  ==========  =====  =============  ==============  ============  ==========
+Window  Level       Part   Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+======  ==========  =====  =============  ==============  ============  ==========
+full    partitions  cells  15.407         10.269          0.009         25.686
+full    partitions  SRAMs  4.255          0.013           0.010         4.279
+full    top         cells  9.433          3.817           0.010         13.260
+full    top         SRAMs  0.005          0.000           0.000         0.005
+full    block       cells  24.840         14.087          0.019         38.945
+full    block       SRAMs  4.260          0.013           0.010         4.284
+idle    partitions  cells  0.000          0.000           0.009         0.009
+idle    partitions  SRAMs  0.000          0.000           0.010         0.010
+idle    top         cells  3.830          1.450           0.010         5.290
+idle    top         SRAMs  0.000          0.000           0.000         0.000
+idle    block       cells  3.830          1.450           0.019         5.299
+idle    block       SRAMs  0.000          0.000           0.010         0.010
+======  ==========  =====  =============  ==============  ============  ==========
+
+The standard-cell idle power is 13.6% of full load (5.290 over 38.920 mW;
+the limit is 15%). In the idle window the partitions draw only leakage,
+since their clocks stop at the spine's root gates; what remains is the top's
+own logic on the free-running clock (5.29 mW, 3.83 mW of it internal
+power).
+
+Sign-off's own power figure for the top (run S11, full-load window of the
+same run, its power corner) is 54.5 mW: 36.0 mW in the SRAMs and 18.5 mW in
+standard cells (14.7 mW internal, 3.7 mW switching, 0.01 mW leakage, of
+which 6.1 mW in the clock network). It disagrees with the check above by
+about a factor of eight for the SRAMs and two for the standard cells; the
+two read the activity differently (sign-off from its own simulation of the
+workload, the check from a dump of every net of the netlist simulation), and
+the cause has not been traced. Use the larger of each for the supply
+budget until it is.
+
+
+6  Scan
 =======
 
 Every flip-flop is on a scan chain. There are 21 chains, four in each
@@ -89,12 +226,16 @@ Signal          Use
 ==============  =================================================================
 
 Shift runs at 25 MHz on ``clk`` and ``rclk``. Chains never mix the two clocks.
+The top's own chains 16 to 19 hold 1,780 or 1,781 flip-flops each and chain
+20 holds 81; each partition chain (0 to 15, four a partition) holds 320 or 321. A
+shift simulation of the released netlists passed a pattern intact through
+every one of the 21 chains (run C05).
 SRAM writes are blocked while ``scan_mode`` is high. The SRAMs are not on any
 chain and their built-in test inputs are tied inactive, so the block provides
 no memory test.
 
 
-6  Hand-off views
+7  Hand-off views
 =================
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``,
@@ -110,8 +251,16 @@ LEF      ``LEVEL.lef``                             abstract with pins and blocka
 Liberty  ``LEVEL_slow.lib``                        timing model at the slow corner, also ``_typ`` and ``_fast``
 Netlist  ``LEVEL.v``                               the routed netlist that sign-off read
 SPEF     ``LEVEL.CORNER.spef``                     parasitics that sign-off extracted, one file a corner
-SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    the constraints of both modes as signed off
+SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    the constraints of both modes as committed
+SDC      ``LEVEL.MODE.CORNER.resolved.sdc``        the same, as sign-off resolved them at each corner
 =======  ========================================  ===========================================================
+
+The committed constraints count port budgets from the mean clock arrival
+through a helper of the sign-off command (``at_mean_arrival``), which a
+timer without it can't read. The resolved files are what sign-off's timer
+wrote after reading them on the signed-off layout: every port delay with its
+``-reference_pin``, the register whose clock arrival is nearest the mean at
+that corner. They read in any SDC timer, on the hand-off netlist.
 
 For the chip only the ``demod_top`` views are needed, since the partitions are
 inside its GDS. The top's netlist names the partitions as instances of
@@ -119,7 +268,7 @@ inside its GDS. The top's netlist names the partitions as instances of
 read with its instance path).
 
 
-7  Power pins
+8  Power pins
 =============
 
 The partition's supply pins are its TopMetal1 straps. The top's grid is on
@@ -129,8 +278,29 @@ block is limited to 3% per rail, counted from ideal supplies at the block's
 pins, so the chip's own drop comes on top of it.
 
 
-8  Status
-=========
+9  Not checked
+==============
+
+- Metal density: the block has no metal fill, and no density rule was run.
+  The chip's fill must respect the block's obstruction or be run over it.
+- The SRAMs' insides (black boxes in LVS) and their built-in test (its
+  inputs are tied inactive).
+- The partitions' insides at the top's DRC and LVS: each partition was
+  checked in its own sign-off run (S10), and the top's merged GDS was
+  checked for antennas on every net (A02), but the top's DRC and LVS read
+  the partitions by their abstracts.
+- Glitch power, since the activity comes from simulations without cell
+  delays; and the factor between the check's and sign-off's power figures
+  in section 5.
+- IR drop from the chip's own grid and bumps: the block's figures count
+  from ideal supplies at its TopMetal2 straps.
+- The proofs of the final netlists against the RTL leave 204 compare points
+  of the partition's multiplier and 151 of the top's phasor generator to
+  20,000 random cycles (sign-off's notes in S10 and S11).
+
+
+10  Status
+==========
 
 What has been signed off and what has not is kept in the README, with the
 measured figures.

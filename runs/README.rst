@@ -44,6 +44,29 @@ S05    demod_top  (2)      sign-off      +0.318    0         +0.053   0         
 R14    demod_top  90e4674  GDS           +0.431    0         +0.078   0         0    --           `R14 <R14-idle-power.rst>`_
 S06    demod_top  90e4674  sign-off      +0.328    0         +0.014   0         0    718,096      `S04 <S04-demod_top-signoff.rst>`_
 C01    both       9baa264  own checks    +0.425    0         +0.014   --        --   --           `C01 <C01-checks.rst>`_
+R15    demod_ant  6b50376  ECO           +1.150    0         +0.143   0         0    185,947      `R15 <R15-outline-growth.rst>`_
+R16    demod_ant  07524b5  ECO           +1.417    0         +0.144   0         0    186,408      `R15 <R15-outline-growth.rst>`_
+R17    demod_top  07524b5  ECO           +0.715    0         +0.087   0         0    --           `R16 <R16-top-hold.rst>`_
+C02    both       07524b5  flat (4)      +0.715    0         +0.019   --        --   --           `R16 <R16-top-hold.rst>`_
+S07    demod_ant  07524b5  sign-off (5)  +0.858    0         +0.102   0         0    186,410      `S07 <S07-signoff-at-outline.rst>`_
+T01    both       (6)      flat (4)      +0.321    0         -0.110   --        --   --           `R16 <R16-top-hold.rst>`_
+R18    demod_ant  05e7a39  ECO           +1.420    0         +0.153   0         0    186,442      `R15 <R15-outline-growth.rst>`_
+R19    demod_top  05e7a39  ECO           +0.514    0         +0.080   0         0    --           `C03 <C03-budgets.rst>`_
+C03    both       05e7a39  flat          +0.491    0         +0.059   --        --   --           `C03 <C03-budgets.rst>`_
+R20    demod_ant  ebdf4c2  ECO           +0.791    0         +0.155   0         0    186,930      `C03 <C03-budgets.rst>`_
+R21    demod_top  ebdf4c2  ECO           +0.448    0         +0.038   0         0    --           `C03 <C03-budgets.rst>`_
+C04    both       ebdf4c2  flat (4)      +0.448    0         +0.085   --        --   --           `C03 <C03-budgets.rst>`_
+S08    demod_ant  ebdf4c2  sign-off      +0.616    0         +0.096   0         0    186,930      `S07 <S07-signoff-at-outline.rst>`_
+S09    demod_top  ebdf4c2  sign-off (7)  +0.238    0         +0.066   0         0    739,736      `S07 <S07-signoff-at-outline.rst>`_
+A01    demod_top  ebdf4c2  antennas      --        --        --       --        0    --           `A01 <A01-antenna-strict.rst>`_
+E01    both       1fed7c1  make signoff  (8)       --        --       --        --   --           `E01 <E01-end-to-end.rst>`_
+S10    demod_ant  1fed7c1  sign-off      +0.616    0         +0.096   0         0    186,930      `E01 <E01-end-to-end.rst>`_
+S11    demod_top  1fed7c1  sign-off      +0.409    0         +0.063   0         0    740,542      `E01 <E01-end-to-end.rst>`_
+C05    both       1fed7c1  own checks    +0.409    0         +0.063   --        --   --           `E01 <E01-end-to-end.rst>`_
+A02    demod_top  1fed7c1  antennas      --        --        --       --        0    --           `A01 <A01-antenna-strict.rst>`_
+H01    both       1fed7c1  hand-off      --        --        --       --        --   --           `E01 <E01-end-to-end.rst>`_
+S12    demod_ant  6411588  release       +0.616    0         +0.096   0         0    186,930      `E01 <E01-end-to-end.rst>`_
+S13    demod_top  6411588  release       (running)
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -60,9 +83,32 @@ top's slack from R09 to R13 is the flow's own, from nominal extraction with
 both corners loaded, and its cell area is sign-off's. S04 and S05 give
 sign-off's own slack, as S01 to S03 do.
 
+(4) Flat timing across both levels by the project's check, on the flow's own
+extraction (C02, C04) or on sign-off's (C03), in both modes; hold is the
+worst of both modes and corners. Slack and hold of R15 on are the flow's
+own, on its extraction with the kit's via resistance from R16 on.
+
+(5) S07 failed: a partition input without a buffer (fixed in 05e7a39) and
+the record of the old outline; its SDC check read a trial budget that was
+written while it ran, and is not counted.
+
+(7) S09 failed on one slew limit (a rerouted wire to the user table's
+A_ADDR[2]); every other check passed. A01 is the antenna check of the top's
+merged GDS with only diodes counted; its DRC column is its item count.
+
+(8) E01 is ``make signoff`` as one command from a clean checkout into an
+empty build folder; S10, S11 and C05 are its sign-off runs and own checks,
+and S12 and S13 the release runs that followed on its build.
+
+(6) T01 is a scratch build, not committed: the layouts of R16 and R17 rebuilt
+with a trial second budget from C02. It found the top's untimed scan-input
+paths; the figures are before the shift-mode repair of 05e7a39 (after it:
++0.387 ns setup, +0.092 ns hold).
+
 2. Pictures
 -----------
 
 ``demod_ant_placed.png`` and ``demod_top_placed.png`` show the placed
-partition of runs R02 to R08 (its placement has not changed since) and the
-placed top of run R14, drawn by ``make picture-LEVEL`` from the placed DEF.
+partition of run R20 and the placed top of run R21, which are also the
+placements of the release (run E01 rebuilt both bit for bit), drawn by
+``make picture-LEVEL`` from the placed DEF.
