@@ -825,7 +825,10 @@ Total                                 5.1 ns      2.55 ns
 
 The total is the largest flat insertion to any register, measured by the
 project's clock-tree check on the flat layout of both levels. The margin is
-what is left of the 5.1 ns.
+what is left of the 5.1 ns. On the released layout (run C05) the largest
+flat insertion is 2.991 ns at the slow corner and 1.287 ns at the fast
+corner; the split by segment above is from run R13 and was not measured
+again.
 
 9.4  Figures measured
 ---------------------
