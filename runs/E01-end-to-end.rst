@@ -85,6 +85,13 @@ Mutants caught (all, control)               86.7%, 90.0%        90.0%, 70.0%
 DRC, LVS                                    clean               clean
 ==========================================  ==================  ==================
 
+The top's worst paths in S11 (functional mode)::
+
+    setup, slow corner   +0.409 ns  u_measure/last[0][0]          -> u_regfile/access_rdata[0]
+    setup, slow corner   +0.570 ns  tile_ready (port)             -> u_out_queue/tile_data[54]
+    hold, fast corner    +0.063 ns  u_regfile/map0_wdata[1]       -> u_map0/u_mem (SRAM data input)
+    hold, fast corner    +0.067 ns  u_regfile/map0_wdata[2]       -> u_map0/u_mem
+
 The figures were committed as ``runs/signoff.csv`` (commit 6411588).
 ``make handoff`` then collected both levels' views from this build in 16
 seconds (H01): GDS, LEF, Liberty at three corners, netlist, SPEF at three
@@ -97,6 +104,12 @@ From a clean checkout of commit 6411588 (the record of E01) on E01's build,
 ``signoff run signoff/LEVEL.toml --release`` ran for each level, the
 partition first, each with its own output folder:
 
-    SIGNOFF PASS demod_ant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    15:57:22 SIGNOFF PASS demod_ant: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    16:18:52 SIGNOFF PASS demod_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-Run S13 of the top had not finished when this was written.
+Both ``record`` checks passed: every main figure lay within the release bar
+of the record (22 items for the top). The partition's run took 7 minutes and
+the top's 21. Sign-off's notes on the top's release run: its DRC did not run
+the kit's extra rules ("a release of over 10,000 cells"; run S11 ran them,
+in 58 minutes, clean), and it read the partition as a black box that had
+passed in S10.

@@ -66,7 +66,7 @@ C05    both       1fed7c1  own checks    +0.409    0         +0.063   --        
 A02    demod_top  1fed7c1  antennas      --        --        --       --        0    --           `A01 <A01-antenna-strict.rst>`_
 H01    both       1fed7c1  hand-off      --        --        --       --        --   --           `E01 <E01-end-to-end.rst>`_
 S12    demod_ant  6411588  release       +0.616    0         +0.096   0         0    186,930      `E01 <E01-end-to-end.rst>`_
-S13    demod_top  6411588  release       (running)
+S13    demod_top  6411588  release       +0.409    0         +0.063   0         0    740,542      `E01 <E01-end-to-end.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
