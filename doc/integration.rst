@@ -29,16 +29,16 @@ is 1,463.04 x 979.02 um. The pins lie on the block's edges as listed below
 (from the top's LEF). Pins on the west and east edges are on Metal3, pins on
 the north edge on Metal2 and Metal4.
 
-=========================================================  ======  ==========================
-Pins                                                       Edge    Layer
-=========================================================  ======  ==========================
-``smp0_data`` to ``smp3_data``, ``smp*_valid``, ``smp_sym`` west    Metal3
-``clk``, ``rst_n``, ``scan_mode``, ``scan_en``              west    Metal3
-``scan_in[20:0]``, ``scan_out[20:0]``                       west    Metal3
-``tile_data``, ``tile_tag``, ``tile_valid``, ``tile_ready`` east    Metal3
-``rclk``, ``rrst_n``, ``reg_*``                             north   Metal2 and Metal4
-``VDD``, ``VSS``                                            --      TopMetal2 straps
-=========================================================  ======  ==========================
+===========================================================  =====  =================
+Pins                                                         Edge   Layer
+===========================================================  =====  =================
+``smp0_data`` to ``smp3_data``, ``smp*_valid``, ``smp_sym``  west   Metal3
+``clk``, ``rst_n``, ``scan_mode``, ``scan_en``               west   Metal3
+``scan_in[20:0]``, ``scan_out[20:0]``                        west   Metal3
+``tile_data``, ``tile_tag``, ``tile_valid``, ``tile_ready``  east   Metal3
+``rclk``, ``rrst_n``, ``reg_*``                              north  Metal2 and Metal4
+``VDD``, ``VSS``                                             --     TopMetal2 straps
+===========================================================  =====  =================
 
 The samples enter at the west end of the spine, near the clock pin and the
 sample delay line, and the tiles leave at its east end, beside the output
@@ -88,16 +88,16 @@ released layout (run C05, flat across both levels with sign-off's
 extraction; run S11, the top's sign-off with the partitions by their
 timing views):
 
-====================================================  ==================  ==================
-Figure                                                Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
-====================================================  ==================  ==================
-Insertion from the ``clk`` pin, latest register       2.991 ns            1.287 ns
-Top registers (7,122), arrival                        2.603 to 2.991 ns   1.055 to 1.287 ns
-Partition registers (1,283 each), arrival             2.567 to 2.640 ns   1.053 to 1.102 ns
-Register skew, late arrivals, all 12,254 registers    0.424 ns            0.234 ns
-Top tree in sign-off: latency, skew, port skew        2.580, 0.370, 0.088 ns
-Partition tree alone (S10): latency, skew             1.084, 0.050 ns
-====================================================  ==================  ==================
+====================================================  ======================  ==================
+Figure                                                Slow, 1.08 V 125 C      Fast, 1.32 V -40 C
+====================================================  ======================  ==================
+Insertion from the ``clk`` pin, latest register       2.991 ns                1.287 ns
+Top registers (7,122), arrival                        2.603 to 2.991 ns       1.055 to 1.287 ns
+Partition registers (1,283 each), arrival             2.567 to 2.640 ns       1.053 to 1.102 ns
+Register skew, late arrivals, all 12,254 registers    0.424 ns                0.234 ns
+Top tree in sign-off (S11): latency, skew, port skew  2.580, 0.370, 0.088 ns  --
+Partition tree alone (S10): latency, skew             1.084, 0.050 ns         --
+====================================================  ======================  ==================
 
 The partitions are clocked within 0.05 ns of each other; the top's own
 registers spread further, the latest being the output queue's gated

@@ -85,16 +85,16 @@ both fixes (S09, layout R21 at commit ebdf4c2). The released top (S11, run
 E01) holds +0.063 ns in the functional and +0.087 ns in the shift mode at
 the fast corner, on the same tile-map SRAM paths as S09:
 
-==================================================  ==============  ==============
-Figure                                              S06             S09
-==================================================  ==============  ==============
-Worst hold, functional mode, fast corner            +0.014 ns       +0.066 ns
-Worst hold, shift mode, fast corner                 +0.014 ns       +0.087 ns
-Worst hold path                                     queue scan hop  tile-map SRAM data input
-Queue scan hop entry 7 to entry 8 (value[117])      +0.014 ns       not among the worst
-Flat hold, both modes, fast corner (own check)      +0.014 ns (C01) +0.085 ns (C04)
-Worst setup, slow corner                            +0.328 ns       +0.238 ns
-==================================================  ==============  ==============
+==============================================  ===============  ========================
+Figure                                          S06              S09
+==============================================  ===============  ========================
+Worst hold, functional mode, fast corner        +0.014 ns        +0.066 ns
+Worst hold, shift mode, fast corner             +0.014 ns        +0.087 ns
+Worst hold path                                 queue scan hop   tile-map SRAM data input
+Queue scan hop entry 7 to entry 8 (value[117])  +0.014 ns        not among the worst
+Flat hold, both modes, fast corner (own check)  +0.014 ns (C01)  +0.085 ns (C04)
+Worst setup, slow corner                        +0.328 ns        +0.238 ns
+==============================================  ===============  ========================
 
 The worst hold paths of S09 are the register file's writes into the tile-map
 SRAMs (``u_regfile/map0_wdata[*]`` to ``u_map0/u_mem`` A_DIN), which the flow
