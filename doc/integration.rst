@@ -197,15 +197,18 @@ since their clocks stop at the spine's root gates; what remains is the top's
 own logic on the free-running clock (5.29 mW, 3.83 mW of it internal
 power).
 
-Sign-off's own power figure for the top (run S11, full-load window of the
-same run, its power corner) is 54.5 mW: 36.0 mW in the SRAMs and 18.5 mW in
-standard cells (14.7 mW internal, 3.7 mW switching, 0.01 mW leakage, of
-which 6.1 mW in the clock network). It disagrees with the check above by
-about a factor of eight for the SRAMs and two for the standard cells; the
-two read the activity differently (sign-off from its own simulation of the
-workload, the check from a dump of every net of the netlist simulation), and
-the cause has not been traced. Use the larger of each for the supply
-budget until it is.
+Sign-off's own power figure for the top (run S11, the same workload window,
+typical corner) is 54.5 mW, made up differently: the top's own cells over the
+workload, 18.5 mW (14.7 mW internal, 3.7 mW switching, 0.01 mW leakage; its
+per-instance report), and for each partition the figure of the partition's
+own sign-off run, 9.0 mW (run S10, the partition testbench's ``fft`` run,
+which transforms symbols back to back), four times (36.0 mW, which sign-off
+reports as macro power). The check above takes the partitions' activity from
+the top's workload instead (30.0 mW for all four with their SRAMs). The
+remaining difference, 13.3 against 18.5 mW for the top's own cells, lies
+between the check's activity (a dump of every net of the netlist simulation)
+and sign-off's own; it was not traced further. For a supply budget the larger
+figures are the safer ones.
 
 
 6  Scan
