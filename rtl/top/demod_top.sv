@@ -94,6 +94,7 @@ module demod_top (
   top_regport_clk u_regport_clk (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .req_level    (req_level),
     .req_we       (req_we),
     .req_addr     (req_addr),
@@ -180,6 +181,7 @@ module demod_top (
   top_regfile u_regfile (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .access_req         (access_req),
     .access_we          (access_we),
     .access_addr        (access_addr),
@@ -261,6 +263,7 @@ module demod_top (
   top_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .strobe             (strobe),
     .strobe_pending     (strobe_pending),
     .enable             (enable),
@@ -404,6 +407,7 @@ module demod_top (
   top_user_port u_user_port (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .engine_req   (engine_req),
     .engine_we    (engine_we),
     .engine_addr  (engine_addr),
@@ -570,6 +574,7 @@ module demod_top (
   top_measure u_measure (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .full_seen    (full_seen),
     .ready_seen   (ready_seen),
     .slot_start   (slot_start),

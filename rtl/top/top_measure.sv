@@ -5,6 +5,7 @@
 module top_measure (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] full_seen,
   input  logic [15:0] ready_seen,
   input  logic        slot_start,
@@ -22,6 +23,36 @@ module top_measure (
   logic [12:0] last [4];
   logic [3:0]  full_rise;
   logic [3:0]  ready_rise;
+  logic        counting;
+  logic        measure_busy;
+  logic        measure_clk;
+  logic        armed;
+  logic        running;
+  logic [3:0]  trip;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // Every register of the unit holds its value unless a count runs below its
+  // limit, a partition's full or ready flag differs from its last copy, or a
+  // round-trip measurement is armed, running or starting. Idle, all counts
+  // sit at their limit and the flags are steady, so the unit gets no clock.
+  always_comb begin
+    counting = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      counting = counting | (count[a] != COUNT_LIMIT);
+    end
+  end
+
+  assign measure_busy = counting | (full_seen != full_last) | (ready_seen != ready_last)
+                        | slot_start | armed | running;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (measure_busy),
+    .scan_en (scan_en),
+    .gclk    (measure_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Transform time per antenna
@@ -34,7 +65,7 @@ module top_measure (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge measure_clk or negedge rst_n) begin
     if (!rst_n) begin
       full_last <= '0;
       ready_last <= '0;
@@ -72,11 +103,7 @@ module top_measure (
   // Round trip of the first request of each gathered slot
   // ---------------------------------------------------------------------------
 
-  logic       armed;
-  logic       running;
-  logic [3:0] trip;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge measure_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       running <= 1'b0;

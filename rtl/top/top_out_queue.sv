@@ -36,6 +36,17 @@ module top_out_queue #(
   logic [143:0]            entry [ENTRIES];
   logic                    load;
   logic                    transfer;
+  logic                    queue_clk;
+
+  // The entries' own gates hang below one gate of the queue, open only in a
+  // cycle that writes an entry, so that the free clock stops at it between
+  // writes.
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .enable  (write_valid),
+    .scan_en (scan_en),
+    .gclk    (queue_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Storage, each entry clocked only when written
@@ -43,7 +54,7 @@ module top_out_queue #(
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     clock_gate u_gate (
-      .clk     (clk),
+      .clk     (queue_clk),
       .enable  (write_valid && (write_pointer == POINTER_BITS'(i))),
       .scan_en (scan_en),
       .gclk    (entry_clk[i])

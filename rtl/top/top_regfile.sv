@@ -5,6 +5,7 @@
 module top_regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Access from the register port
   input  logic        access_req,
@@ -89,6 +90,8 @@ module top_regfile (
   } access_state_t;
 
   access_state_t state;
+  logic          regs_busy;
+  logic          regs_clk;
   logic          live;
   logic          is_map;
   logic          is_user;
@@ -119,7 +122,7 @@ module top_regfile (
                       event_short, event_overrun, event_slot_dropped};
   assign error_clear = (register_write && access_addr == ADDR_ERRORS) ? access_wdata[6:0] : 7'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       swap_armed <= 1'b0;
@@ -184,7 +187,7 @@ module top_regfile (
 
   assign host_map_go = accept && is_map;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       map0_en <= 1'b0;
       map0_we <= 1'b0;
@@ -215,7 +218,7 @@ module top_regfile (
   end
 
   // Read registers at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       map0_read <= 1'b0;
       map1_read <= 1'b0;
@@ -282,7 +285,7 @@ module top_regfile (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ACCESS_IDLE;
       live <= 1'b0;
@@ -347,5 +350,24 @@ module top_regfile (
       endcase
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // A register changes only with a host access (requested or under way), a
+  // map read or write in its pipeline, a walker's map request, an armed bank
+  // swap or an error event. Without any of these the file gets no clock; the
+  // sticky error bits take every event through the error_set term.
+  assign regs_busy = access_req | (state != ACCESS_IDLE) | live | access_done | (|map_pipe)
+                     | walk_map_req | map0_en | map1_en | map0_we | map1_we
+                     | map0_read | map1_read | map0_ready | map1_ready
+                     | swap_armed | (|error_set);
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (regs_busy),
+    .scan_en (scan_en),
+    .gclk    (regs_clk)
+  );
 
 endmodule

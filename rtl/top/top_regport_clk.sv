@@ -5,6 +5,7 @@
 module top_regport_clk (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req_level,
   input  logic        req_we,
   input  logic [9:0]  req_addr,
@@ -27,6 +28,8 @@ module top_regport_clk (
 
   port_state_t state;
   logic        req_sync;
+  logic        port_busy;
+  logic        port_clk;
 
   // Request from the register clock
   sync_2ff u_req_sync (
@@ -37,7 +40,21 @@ module top_regport_clk (
   );
 
   // Handshake
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // The synchronizer stays on the free clock. Idle without a synchronized
+  // request, the port's registers hold their values.
+  assign port_busy = req_sync | (state != PORT_IDLE);
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (port_busy),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= PORT_IDLE;
       ack_level <= 1'b0;

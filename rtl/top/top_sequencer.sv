@@ -7,6 +7,7 @@ module top_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Strobe and configuration
   input  logic        strobe,
@@ -81,8 +82,32 @@ module top_sequencer #(
   logic [3:0]  short_q;
   logic [3:0]  extra_q;
   logic [3:0]  clash_q;
+  logic        root_enable_q;
+  logic        status_busy;
+  logic        status_clk;
 
+  // The partitions' control outputs are registers on their gated clocks, so
+  // they change only on an edge that the root gates passed, one cycle after
+  // root_enable was high (or under reset, when both sides clear). Their
+  // copies here are clocked only while that can have happened.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_enable_q <= 1'b1;
+    end else begin
+      root_enable_q <= root_enable;
+    end
+  end
+
+  assign status_busy = root_enable | root_enable_q;
+
+  clock_gate u_status_gate (
+    .clk     (clk),
+    .enable  (status_busy),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       full_seen <= '0;
       ready_q <= '0;

@@ -5,6 +5,7 @@
 module top_user_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Pilot engine, served at once
   input  logic        engine_req,
@@ -44,6 +45,9 @@ module top_user_port (
   logic       read_capture;
   logic [1:0] capture_owner;
 
+  logic       port_busy;
+  logic       port_clk;
+
   localparam logic [1:0] OWNER_ENGINE = 2'd0;
   localparam logic [1:0] OWNER_WALK   = 2'd1;
   localparam logic [1:0] OWNER_HOST   = 2'd2;
@@ -52,8 +56,23 @@ module top_user_port (
   assign walk_grant = walk_req && !engine_req;
   assign host_grant = host_req && !engine_req && !walk_req;
 
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // Without a request, an access on the memory, a read in flight or an owner
+  // still moving down its pipeline, every register holds its value.
+  assign port_busy = engine_req | walk_req | host_req | mem_en | read_pending | read_capture
+                     | (owner != read_owner) | (read_owner != capture_owner);
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (port_busy),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
   // Port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_en <= 1'b0;
       mem_we <= 1'b0;
@@ -81,7 +100,7 @@ module top_user_port (
   end
 
   // Read register at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_owner <= OWNER_ENGINE;
