@@ -196,7 +196,7 @@ check-floorplan: $(BUILD)/demod_ant/place/placed.def
 # clock/clock) lets a level without sign-off's export be checked on its own
 # database, which the checks then report as a failure.
 CHECK_STAGE ?=
-CHECKS := flat_timing clock_tree channels gather_round_trip ir_sum idle_power scan_shift xprop
+CHECKS := flat_timing clock_tree channels gather_round_trip ir_sum idle_power scan_shift xprop gate_enables
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 $(addprefix check-,$(CHECKS)): check-%:
@@ -204,6 +204,13 @@ $(addprefix check-,$(CHECKS)): check-%:
 
 checks:
 	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
+
+# Trace of the top's own power between the idle-power check and sign-off's
+# power check: activity and engine apart (runs/C06). Needs both sign-off runs.
+.PHONY: power-trace
+power-trace:
+	$(check_tools) TRACE_OPEN_TIMER='$(OPENROAD) -exit -no_init -threads $(THREADS)' BUILD=$(BUILD) \
+		python3 checks/power_trace.py
 
 # Second port budget: the partition alone on the netlist and parasitics that
 # the flat check read (sign-off's export, else the check's own extraction),
