@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/before.spef
-read_spef $dir/before.spef
+read_kit_spef $dir/before.spef
 report_stage $dir before
 
 # ----------------------------------------------------------------------------
@@ -117,7 +117,7 @@ proc eco_round {round timing} {
 proc limit_violations {} {
     extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
     write_spef $::dir/round.spef
-    read_spef $::dir/round.spef
+    read_kit_spef $::dir/round.spef
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     set count 0
     foreach line [split $text \n] {
@@ -161,5 +161,5 @@ save_stage eco final
 
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/final.spef
-read_spef $dir/final.spef
+read_kit_spef $dir/final.spef
 report_stage $dir final

@@ -147,5 +147,5 @@ save_stage route final
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/final.spef
-read_spef $dir/final.spef
+read_kit_spef $dir/final.spef
 report_stage $dir final

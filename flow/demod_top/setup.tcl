@@ -73,6 +73,10 @@ set hold_margin        0.03
 # shift constraints ask (see add_shift_mode in flow/lib/levels.tcl).
 set scan_in_hold_margin 0.15
 
+# The slow corner's capacitance times 1.12 and the fast corner's times 0.88,
+# as sign-off extracts them (flow/lib/kit.tcl, runs/R22)
+set kit_scale_capacitance 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -29,6 +29,7 @@ close $fh
 # Design at one corner
 # ----------------------------------------------------------------------------
 read_db $::env(BUILD_DIR)/eco/final.odb
+set kit_corner [lindex [split $corner _] 0]
 read_kit_liberty $macros $corner
 read_liberty $views/${partition}_$corner_kind.lib
 read_kit_rc
@@ -38,7 +39,7 @@ set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/$corner.spef
-read_spef $dir/$corner.spef
+read_kit_spef $dir/$corner.spef
 
 # ----------------------------------------------------------------------------
 # Views
