@@ -32,11 +32,17 @@ step() {
 # Reference model and vectors
 step model python3 -m pytest -q -p no:cacheprovider model
 
+# No unfilled field in the README, the documents and the run records
+step documents python3 checks/doc_fields.py
+
 # Function checks of both levels
 step function_demod_ant signoff run signoff/demod_ant.toml --only lock,design,bench,coverage,mutants \
     --out "$BUILD/ci/function_demod_ant"
 step function_demod_top signoff run signoff/demod_top.toml --only lock,design,bench,coverage,mutants \
     --out "$BUILD/ci/function_demod_top"
+
+# Each clock gate of the top against an ungated copy, over every bench run
+step gate_enables make check-gate_enables THREADS="$THREADS"
 
 # Partition flow through placement, floorplan check and equivalence
 step flow_demod_ant make ci-flow THREADS="$THREADS"

@@ -346,8 +346,43 @@ to 48, the pilot sum I in bits 47 to 24 and the pilot sum Q in bits 23 to 0.
 Each partition's clock passes through a root gate at the spine centre
 (``u_root_gate0`` to ``u_root_gate3``, each a ``clock_gate`` wrapping
 sg13g2_slgcp_1). The gates are opened at a zone start and closed at its close.
-The top's own units may use local clock gates. Every gate is opened by
-``scan_en`` for shift.
+Every gate is opened by ``scan_en`` for shift.
+
+The top's own units have local gates, each opened by the state that needs
+the clock. The six gates added in release 1.1 (the queue, measure, user
+port, register port, register file and partition status gates) open under
+every state in which one of the unit's registers can change, so that a
+closed gate changes no register and no output; each is checked against an
+ungated copy of its unit over every bench run (``checks/gate_enables.py``).
+The datapath and sample-delay gates leave data registers stale where no
+valid marks them.
+
+==============================  ================================================
+Gate                            Open while
+==============================  ================================================
+``u_gate_datapath``             a zone is active or the output queue holds tiles
+``u_sample_delay/u_gate``       a valid sample or strobe is in the input or
+                                middle stage (middle stage only)
+``u_out_queue/u_queue_gate``    an entry is written; the 29 entry gates hang
+                                below it, each open on a write to its entry
+``u_measure/u_gate``            a count runs below its limit, a full or ready
+                                flag differs from its last copy, or a round-trip
+                                measurement is armed, running or starting
+``u_user_port/u_gate``          a request, an access or read in flight, or an
+                                owner still moving down the read pipeline
+``u_regport_clk/u_gate``        a synchronized request, or the port is not idle
+                                (the request synchronizer stays on the free clock)
+``u_regfile/u_gate``            a host access, the map pipeline, a walker map
+                                request, an armed bank swap or an error event
+``u_sequencer/u_status_gate``   root_enable is high or was high in the cycle
+                                before: the partitions' control outputs are
+                                registers behind the root gates, so they change
+                                only after such a cycle
+==============================  ================================================
+
+The sequencer's zone, symbol, slot and frame logic, the input and launch
+stages of the sample registers, the reset synchronizers and the register
+port's request synchronizer stay on the free clock.
 
 
 4  Arithmetic
@@ -607,10 +642,13 @@ while ``scan_mode`` is high.
 Uplink fills about a third of the TDD frame. Outside a zone the four root
 gates are closed, so the partitions, which hold about 83% of the cells,
 receive no clock. What still runs is the top's clock trunk, the input and
-launch stages of the sample registers, the sequencer and the register file. Standard-cell power
-while idle must be at most 15% of that at full load. Both are measured on the
-final netlist with extracted parasitics, over the idle and full-load windows
-that the workload run of the top testbench marks.
+launch stages of the sample registers, the sequencer's zone logic and the
+request synchronizer of the register port; the other units of the top are
+behind the gates of section 3.9. Standard-cell power while idle must be at
+most 15% of that at full load. Both are measured on the final netlist with
+extracted parasitics, over the idle and full-load windows that the workload
+run of the top testbench marks, at the typical corner, by the project's
+power check (``checks/idle_power.py``).
 
 The sample registers do not hang on the root gates, on purpose. They carry
 the first strobe and samples of a zone while the gates open, so that the
@@ -619,6 +657,25 @@ run on the free clock. The middle stage has a clock gate of its own, opened
 only while a valid sample or a strobe is in the input or middle stage, so it
 stops between zones.
 
+Release 1.1 targets, derived from release 1.0 (run C05, commit 1fed7c1):
+
+- The top's own standard-cell power in the idle window at most half of
+  release 1.0's: 5.29 / 2 = 2.65 mW. In release 1.0 the idle share was
+  13.6%, and the power check and sign-off disagreed on the top's own cells
+  at full load (13.3 against 18.5 mW); had the top's idle power been 39%
+  higher, as that full-load figure is, the share would have been about
+  16.6%. Halving the top's idle power puts the share near 7% and keeps it
+  under 15% even at that higher reading.
+- The whole block's power at full load (standard cells and SRAMs, both
+  levels) at most 2% above release 1.0's: 43.23 mW * 1.02 = 44.09 mW, so
+  that the gates cost no more than they are worth while a zone runs.
+- The idle share of 15% held.
+
+All three are read on the activity that runs/C06 traced: the workload's
+dump on the final netlists, which gives the top's own cells the same power
+as sign-off's own activity file to within 0.4%. Sign-off's power figure
+counts the flip-flops' clock-pin energy about twice (runs/C06, pending row
+``power_model``); the figures above are the power check's.
 
 8  Floorplan
 ============

@@ -92,6 +92,11 @@ own, on its extraction with the kit's via resistance from R16 on.
 the record of the old outline; its SDC check read a trial budget that was
 written while it ran, and is not counted.
 
+(6) T01 is a scratch build, not committed: the layouts of R16 and R17 rebuilt
+with a trial second budget from C02. It found the top's untimed scan-input
+paths; the figures are before the shift-mode repair of 05e7a39 (after it:
++0.387 ns setup, +0.092 ns hold).
+
 (7) S09 failed on one slew limit (a rerouted wire to the user table's
 A_ADDR[2]); every other check passed. A01 is the antenna check of the top's
 merged GDS with only diodes counted; its DRC column is its item count.
@@ -99,11 +104,6 @@ merged GDS with only diodes counted; its DRC column is its item count.
 (8) E01 is ``make signoff`` as one command from a clean checkout into an
 empty build folder; S10, S11 and C05 are its sign-off runs and own checks,
 and S12 and S13 the release runs that followed on its build.
-
-(6) T01 is a scratch build, not committed: the layouts of R16 and R17 rebuilt
-with a trial second budget from C02. It found the top's untimed scan-input
-paths; the figures are before the shift-mode repair of 05e7a39 (after it:
-+0.387 ns setup, +0.092 ns hold).
 
 2. Pictures
 -----------
