@@ -19,8 +19,8 @@ def session(inputs, corner):
     common.run(common.tool("CHECK_TIMER") + ["checks/clock_tree.tcl"], os.path.join(out_dir, "session.log"),
                common.flat_env(inputs, "func", corner, out_dir))
     rows = []
-    for pin, kind, late, early in common.read_tsv(arrivals, 4):
-        rows.append((pin, kind, common.number(late, pin), common.number(early, pin)))
+    for pin, kind, late, early, branch in common.read_tsv(arrivals, 5):
+        rows.append((pin, kind, common.number(late, pin), common.number(early, pin), branch))
     return rows
 
 
@@ -52,6 +52,33 @@ def body(tally):
         for place in ("top",) + common.PARTITIONS:
             own = [row[2] for row in registers if owner(row[0]) == place]
             tally.note(f"{corner}: {place:<6} registers {len(own):>5}, arrival {min(own):.3f} to {max(own):.3f} ns")
+        write_branches(tally, corner, registers + macros)
+
+
+def write_branches(tally, corner, rows):
+    """Clock pins, latest and earliest arrival of each branch of the top:
+    the clock gate that feeds it, or free; the output queue's entries, and
+    everything inside each partition, are taken together."""
+    groups = {}
+    for pin, kind, late, early, branch in rows:
+        name = branch
+        if "/g_entry[" in branch or branch.startswith("u_out_queue.g_entry["):
+            name = "u_out_queue entries (29 gates)"
+        if owner(pin) != "top":
+            # Everything inside a partition hangs on its root gate
+            name = f"{owner(pin)}, behind u_root_gate{owner(pin)[-1]}"
+        elif kind == "macro":
+            name = f"{branch} (SRAM clock pins)"
+        groups.setdefault(name, []).append((late, early))
+    path = os.path.join(common.OUT, "clock_tree", corner, "branches.tsv")
+    with open(path, "w") as handle:
+        handle.write("branch\tpins\tlatest_ns\tearliest_ns\n")
+        for name in sorted(groups):
+            values = groups[name]
+            handle.write(f"{name}\t{len(values)}\t{max(v[0] for v in values):.3f}\t"
+                         f"{min(v[0] for v in values):.3f}\n")
+            tally.note(f"{corner}: branch {name}: {len(values)} clock pins, arrival "
+                       f"{min(v[0] for v in values):.3f} to {max(v[0] for v in values):.3f} ns")
 
 
 if __name__ == "__main__":

@@ -4,6 +4,30 @@
 
 source checks/flat_design.tcl
 
+# The clock gate that feeds a clock net, through buffers and inverters, or
+# "free" for the net of the clock port; remembered by net.
+proc branch_of_net {net} {
+    if {[info exists ::branch($net)]} {
+        return $::branch($net)
+    }
+    set branch free
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $drivers] == 1} {
+        set cell   [get_cells -of_objects $drivers]
+        set master [get_property $cell ref_name]
+        if {[string match *lgcp* $master]} {
+            set branch [get_full_name $cell]
+        } else {
+            set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+            if {[llength $inputs] == 1} {
+                set branch [branch_of_net [get_full_name [get_nets -of_objects $inputs]]]
+            }
+        }
+    }
+    set ::branch($net) $branch
+    return $branch
+}
+
 set fh [open $out_dir/arrivals.tsv w]
 foreach pin [all_registers -clock clk -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -14,7 +38,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
         set kind gate
     }
     puts $fh [join [list [get_full_name $pin] $kind \
-        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+        [branch_of_net [get_full_name [get_nets -of_objects $pin]]]] \t]
 }
 close $fh
 

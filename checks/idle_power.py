@@ -13,6 +13,8 @@ from common import CheckError
 IDLE_LIMIT_PCT = 15.0
 MARGIN_NS = 100
 WINDOWS = {"full": ("full_start_ns", "full_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+FAST_CORNER = "fast_1p32V_m40C"
+TABLE = (("full", common.POWER_CORNER), ("idle", common.POWER_CORNER), ("full", FAST_CORNER))
 SCOPE = "power_dump/bench/dut"
 
 
@@ -78,13 +80,13 @@ def dump_scale(dump):
     return steps[match.group(2)] / int(match.group(1))
 
 
-def window_power(inputs, folder, dump, name, begin_ns, end_ns):
+def window_power(inputs, folder, dump, name, begin_ns, end_ns, corner=common.POWER_CORNER):
     out_dir = os.path.join(folder, name)
-    for report in ("power.json", "annotation.rpt"):
+    for report in ("power.json", "annotation.rpt", "branches.tsv"):
         if os.path.exists(os.path.join(out_dir, report)):
             os.remove(os.path.join(out_dir, report))
     scale = dump_scale(dump)
-    env = common.flat_env(inputs, "func", common.POWER_CORNER, out_dir)
+    env = common.flat_env(inputs, "func", corner, out_dir)
     env.update({"CHECK_VCD": dump, "CHECK_VCD_SCOPE": SCOPE,
                 "CHECK_BEGIN": str(round(begin_ns * scale)), "CHECK_END": str(round(end_ns * scale))})
     common.run(common.tool("CHECK_TIMER") + ["checks/idle_power.tcl"], os.path.join(out_dir, "session.log"), env)
@@ -135,31 +137,61 @@ def by_level(out_dir, groups):
             ("block", "cells"): whole_cells, ("block", "SRAMs"): whole_srams}
 
 
+def branch_power(out_dir):
+    """Power of the top's own cells in W by clock branch, from the session's
+    table of every instance."""
+    totals = {}
+    for name, master, group, internal, switching, leakage, total in common.read_tsv(
+            os.path.join(out_dir, "branches.tsv"), 7):
+        if group.startswith("u_out_queue.g_entry[") or group.startswith("u_out_queue/g_entry["):
+            group = "u_out_queue entries (29 gates)"
+        totals[group] = totals.get(group, 0.0) + common.number(total, name)
+    if "free" not in totals:
+        raise CheckError(f"{out_dir}/branches.tsv has no register on the free clock")
+    return totals
+
+
+def write_branch_table(branches):
+    names = sorted(set(branches["full"]) | set(branches["idle"]),
+                   key=lambda name: (name in ("free", "logic"), -branches["idle"].get(name, 0.0)))
+    rows = [[name, f"{1e3 * branches['full'].get(name, 0.0):.3f}", f"{1e3 * branches['idle'].get(name, 0.0):.3f}"]
+            for name in names]
+    titles = ["Branch (clock gate)", "Full load (mW)", "Idle (mW)"]
+    widths = [max(len(row[column]) for row in [titles] + rows) for column in range(3)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(t.ljust(w) for t, w in zip(titles, widths)).rstrip(), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
+    lines += [rule, "", "The top's own standard cells: registers and clock gates by the branch of their clock pin,",
+              "clock buffers by the branch they drive, 'logic' for the rest; corner " + common.POWER_CORNER + "."]
+    with open(os.path.join(common.OUT, "power_branches.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def write_power_table(levels, windows):
     rows = []
-    for window in WINDOWS:
-        for (level, part), values in levels[window].items():
-            rows.append([window, level, part] + [f"{1e3 * values[kind]:.3f}" for kind in KINDS]
+    for window, corner in TABLE:
+        for (level, part), values in levels[(window, corner)].items():
+            rows.append([window, corner, level, part] + [f"{1e3 * values[kind]:.3f}" for kind in KINDS]
                         + [f"{1e3 * sum(values.values()):.3f}"])
     with open(os.path.join(common.OUT, "power_table.csv"), "w") as handle:
-        handle.write("window,level,part,internal_mw,switching_mw,leakage_mw,total_mw\n")
+        handle.write("window,corner,level,part,internal_mw,switching_mw,leakage_mw,total_mw\n")
         for row in rows:
             handle.write(",".join(row) + "\n")
-    titles = ["Window", "Level", "Part", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)"]
+    titles = ["Window", "Corner", "Level", "Part", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)"]
     widths = [max(len(str(row[column])) for row in [titles] + rows) for column in range(len(titles))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(t.ljust(w) for t, w in zip(titles, widths)).rstrip(), rule]
     lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
     lines += [rule, "", f"Windows of the workload run (ns): "
               + ", ".join(f"{name} {windows[name][0]} to {windows[name][1]}" for name in WINDOWS),
-              f"Corner {common.POWER_CORNER}, activity from the workload run on the final netlists, "
-              "partitions counted all four together."]
+              "Activity from the workload run on the final netlists, partitions counted all four together;",
+              f"the full-load window at {FAST_CORNER} too, with that corner's parasitics (the supply's worst case)."]
     with open(os.path.join(common.OUT, "power_table.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
 def body(tally):
-    inputs = common.layout_inputs(tally, (common.POWER_CORNER,))
+    inputs = common.layout_inputs(tally, (common.POWER_CORNER, FAST_CORNER))
     folder = os.path.join(common.OUT, "idle_power")
     os.makedirs(folder, exist_ok=True)
     dump = os.path.abspath(os.path.join(folder, "workload.vcd"))
@@ -173,16 +205,26 @@ def body(tally):
 
     power = {}
     levels = {}
+    branches = {}
     for name, (start, end) in WINDOWS.items():
-        cells, groups, share, levels[name] = window_power(inputs, folder, dump, name, gate[start], gate[end])
+        cells, groups, share, levels[(name, common.POWER_CORNER)] = window_power(inputs, folder, dump, name,
+                                                                                 gate[start], gate[end])
+        branches[name] = branch_power(os.path.join(folder, name))
         power[name] = cells
         tally.item(f"activity/{name}", share >= 95.0, f"{share:.1f}% of pins annotated from the dump")
         tally.note(f"{name:<4} {gate[start]}-{gate[end]} ns: cells {1e3 * cells:.3f} mW "
                    f"(sequential {1e3 * groups['Sequential']['total']:.3f}, combinational "
                    f"{1e3 * groups['Combinational']['total']:.3f}, clock {1e3 * groups['Clock']['total']:.3f}), "
                    f"macros {1e3 * groups['Macro']['total']:.3f} mW left out")
+    start, end = WINDOWS["full"]
+    cells, groups, share, levels[("full", FAST_CORNER)] = window_power(inputs, folder, dump, "full_fast",
+                                                                       gate[start], gate[end], FAST_CORNER)
+    tally.item("activity/full_fast", share >= 95.0, f"{share:.1f}% of pins annotated from the dump")
+    tally.note(f"full at {FAST_CORNER}: cells {1e3 * cells:.3f} mW, macros {1e3 * groups['Macro']['total']:.3f} mW")
     write_power_table(levels, {name: (gate[start], gate[end]) for name, (start, end) in WINDOWS.items()})
     tally.note(f"power by level in {os.path.join(common.OUT, 'power_table.rst')}")
+    write_branch_table(branches)
+    tally.note(f"the top's cells by clock branch in {os.path.join(common.OUT, 'power_branches.rst')}")
     if power["full"] <= 0:
         raise CheckError("full-load power is not above zero")
     ratio = 100.0 * power["idle"] / power["full"]
