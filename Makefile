@@ -205,6 +205,19 @@ $(addprefix check-,$(CHECKS)): check-%:
 checks:
 	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
 
+# Power by level of release 1.0 (run C07, kept in runs/) and of the present
+# build's idle-power check, side by side
+POWER_BEFORE     ?= runs/power_table_r10.csv
+POWER_BEFORE_RUN ?= run C07 (release 1.0's layout, commit 1fed7c1, measured by the checks of release 1.1)
+POWER_AFTER_RUN  ?= the build's own idle-power check
+
+.PHONY: power-table
+power-table: runs/power_releases.rst
+runs/power_releases.rst: $(POWER_BEFORE) $(BUILD)/checks/power_table.csv flow/lib/power_table.py
+	python3 flow/lib/power_table.py --before $(POWER_BEFORE) --before-run '$(POWER_BEFORE_RUN)' \
+		--after $(BUILD)/checks/power_table.csv --after-run '$(POWER_AFTER_RUN)' > $@.new
+	mv $@.new $@
+
 # Trace of the top's own power between the idle-power check and sign-off's
 # power check: activity and engine apart (runs/C06). Needs both sign-off runs.
 .PHONY: power-trace
