@@ -14,8 +14,9 @@ INSERTION_LIMIT_NS = 5.1
 def session(inputs, corner):
     out_dir = os.path.join(common.OUT, "clock_tree", corner)
     arrivals = os.path.join(out_dir, "arrivals.tsv")
-    if os.path.exists(arrivals):
-        os.remove(arrivals)
+    for stale in (arrivals, os.path.join(out_dir, "gates.tsv")):
+        if os.path.exists(stale):
+            os.remove(stale)
     common.run(common.tool("CHECK_TIMER") + ["checks/clock_tree.tcl"], os.path.join(out_dir, "session.log"),
                common.flat_env(inputs, "func", corner, out_dir))
     rows = []
@@ -53,6 +54,17 @@ def body(tally):
             own = [row[2] for row in registers if owner(row[0]) == place]
             tally.note(f"{corner}: {place:<6} registers {len(own):>5}, arrival {min(own):.3f} to {max(own):.3f} ns")
         write_branches(tally, corner, registers + macros)
+        gates = []
+        for name, clock, gated in common.read_tsv(os.path.join(common.OUT, "clock_tree", corner, "gates.tsv"), 3):
+            gates.append((common.number(gated, name) - common.number(clock, name), name))
+        if not gates:
+            raise CheckError(f"no clock gate of the top at {corner}")
+        entries = [delay for delay, name in gates if "g_entry[" in name]
+        for delay, name in sorted(gates, reverse=True):
+            if "g_entry[" not in name:
+                tally.note(f"{corner}: gate {name}: {delay:.3f} ns from CLK to GCLK")
+        if entries:
+            tally.note(f"{corner}: gates of the 29 queue entries: {min(entries):.3f} to {max(entries):.3f} ns")
 
 
 def write_branches(tally, corner, rows):

@@ -44,3 +44,15 @@ foreach pin [all_registers -clock clk -clock_pins] {
 close $fh
 
 report_clock_latency -clocks clk -digits 3 > $out_dir/latency.rpt
+
+# Each clock gate's delay from its clock pin to its gated clock
+set fh [open $out_dir/gates.tsv w]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ *lgcp*" *] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_ant[0-3]/} $name]} {
+        continue
+    }
+    puts $fh [join [list $name [get_property [get_pins $name/CLK] arrival_max_rise] \
+        [get_property [get_pins $name/GCLK] arrival_max_rise]] \t]
+}
+close $fh
