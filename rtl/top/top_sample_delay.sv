@@ -24,15 +24,33 @@ module top_sample_delay (
   logic         delay_sym;
   logic         moving;
   logic         stage_clk;
+  logic         input_clk;
 
-  // Input stage, free-running so that the first strobe of a zone is taken
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Input stage. The valids and the strobe are free-running, so that the
+  // first strobe of a zone is taken. The data registers take a sample only
+  // with a valid at the port: every later stage and the partitions use the
+  // data of a valid sample alone. This gate's enable comes from the ports,
+  // timed from the input budget like the registers it replaces.
+  clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (|smp_valid),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_data <= '0;
+    end else begin
+      input_data <= smp_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       input_valid <= '0;
       input_sym <= 1'b0;
     end else begin
-      input_data <= smp_data;
       input_valid <= smp_valid;
       input_sym <= smp_sym;
     end
