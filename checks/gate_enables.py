@@ -28,7 +28,10 @@ GATES = (
     ("register_file", "u_regfile", "top_regfile", "u_gate"),
     ("partition_status", "u_sequencer", "top_sequencer", "u_status_gate"),
     ("output_queue", "u_out_queue", "top_out_queue", "u_queue_gate"),
+    ("sample_input", "u_sample_delay", "top_sample_delay", "u_input_gate"),
 )
+# Data outputs that count only with their valid: output, valid, bits a valid
+QUALIFIED = {("sample_input", "ant_data"): ("ant_valid", 32)}
 DUT = "bench.dut"
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*(//.*)?$")
 PARALLEL = 3
@@ -69,6 +72,17 @@ def write_bench(path):
             else:
                 lines.append(f"  logic {width} shadow_{gate}__{name};".replace("logic  ", "logic "))
                 connections.append(f"    .{name} (shadow_{gate}__{name})")
+                if (gate, name) in QUALIFIED:
+                    valid, bits = QUALIFIED[(gate, name)]
+                    compare += [f"    for (int i = 0; i < $bits({unit}.{valid}); i++) begin",
+                                f"      if ({unit}.{valid}[i] && shadow_{gate}__{name}[{bits} * i +: {bits}]"
+                                f" !== {unit}.{name}[{bits} * i +: {bits}]) begin",
+                                f"        if (mismatches_{gate} < 4)",
+                                f"          $display(\"GATE MISMATCH {gate} {name} lane %0d at %0t\", i, $time);",
+                                f"        mismatches_{gate}++;",
+                                "      end",
+                                "    end"]
+                    continue
                 compare += [f"    if (shadow_{gate}__{name} !== {unit}.{name}) begin",
                             f"      if (mismatches_{gate} < 4)",
                             f"        $display(\"GATE MISMATCH {gate} {name} at %0t: design %h, ungated %h\",",
