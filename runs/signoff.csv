@@ -20,16 +20,16 @@ demod_top,bench_gather_round_trip_cycles,9
 demod_top,bench_idle_end_ns,781339
 demod_top,bench_idle_start_ns,757534
 demod_top,bench_tile_cycles,12
-demod_top,cell_area_um2,740542
+demod_top,cell_area_um2,722135
 demod_top,core_area_um2,1.29566e+06
 demod_top,die_area_um2,7.39128e+06
 demod_top,excepted_endpoints,341
 demod_top,exceptions,28
-demod_top,hold_slack_ns,0.062763
+demod_top,hold_slack_ns,0.067886
 demod_top,max_delays_ns,49.523
 demod_top,period_ns,9.523
-demod_top,power_mw,54.5034
-demod_top,setup_slack_ns,0.40933
-demod_top,synth_cells,26229
-demod_top,timed_endpoints,37314
-demod_top,wire_length_um,3.11199e+06
+demod_top,power_mw,50.92
+demod_top,setup_slack_ns,0.448222
+demod_top,synth_cells,26109
+demod_top,timed_endpoints,37333
+demod_top,wire_length_um,3.04233e+06

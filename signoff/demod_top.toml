@@ -122,3 +122,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flip-flops become scan flip-flops after the floorplan and are stitched into chains 16 to 20 after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "top_regport_clk"
+text = ["if (req_sync) begin"]
+reason = "In PORT_IDLE the port's clock gate (release 1.1) opens only with req_sync high, so the else of this if is never clocked; an idle port without a request holds every register."
