@@ -12,7 +12,7 @@ import os
 import re
 import sys
 
-FIELD = re.compile(r"\b(?:[A-Z][A-Z0-9]*_(?:FIGURE|VALUE|NUMBER|RUN|COMMIT|DATE)|TODO|TBD|XXX)\b")
+FIELD = re.compile(r"\b(?:[A-Z][A-Z0-9_]*_(?:FIGURE|VALUE|NUMBER|RUN|COMMIT|DATE)|TODO|TBD|XXX)\b")
 
 
 def main(paths):
