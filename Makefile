@@ -208,7 +208,7 @@ checks:
 # Power by level of release 1.0 (run C07, kept in runs/) and of the present
 # build's idle-power check, side by side
 POWER_BEFORE     ?= runs/power_table_r10.csv
-POWER_BEFORE_RUN ?= run C07 (release 1.0's layout, commit 1fed7c1, measured by the checks of release 1.1)
+POWER_BEFORE_RUN ?= run C07 (the layout of release 1.0, commit 1fed7c1, measured by the checks of release 1.1)
 POWER_AFTER_RUN  ?= the build's own idle-power check
 
 .PHONY: power-table
