@@ -333,3 +333,53 @@ below. Each is answered by a run.
      - Run from a clean clone into an empty build folder, with the time of
        each stage recorded.
      - run E01
+
+
+6  Review of release 1.0
+========================
+
+The review of release 1.0 found the cases below; release 1.1 answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The README's targets table showed an unfilled field name in the
+       idle-power row instead of a figure.
+     - lesser
+     - The figure and its run are in the row; ``checks/doc_fields.py`` fails
+       on any unfilled field in the README, the documents and the run
+       records, and runs in CI.
+     - seen to fail on release 1.0's README (line 101)
+   * - V2
+     - The footnotes of the table of runs ran (7), (8), (6).
+     - lesser
+     - In order, (1) to (10).
+     - ``runs/README.rst``
+   * - V3
+     - The release runs S12 and S13 judged ``lock`` as not applicable: they
+       ran in a clone without ``../shared`` beside it.
+     - serious
+     - Release 1.1 was built and its release runs made in a clone beside
+       ``../shared``.
+     - runs E02, S15 to S18 (``lock`` passed)
+   * - V4
+     - The power check and sign-off disagreed on the top's own cells (13.3
+       against 18.5 mW), untraced, which left the idle share unsure.
+     - serious
+     - Traced: the activity agrees to 0.4%; sign-off's engine counts the
+       flip-flops' clock-pin energy about twice. Pending row ``power_model``
+       (tool:). The idle power was halved at its cause.
+     - run records C06 and R23
+   * - V5
+     - The top's flow read setup about 0.2 ns better than sign-off.
+     - lesser
+     - The top's flow takes sign-off's corner capacitance scale, with the
+       ratio of its own extraction to sign-off's.
+     - run record R22 (within 24 ps setup, 2 ps hold)

@@ -83,25 +83,24 @@ shift     25 MHz      40 ns     on both clock pins in scan shift
 ========  ==========  ========  ====================================================
 
 The insertion delay of ``clk`` is balanced so that the neighbouring blocks can
-be balanced to it. The figures of the
-released layout (run C05, flat across both levels with sign-off's
-extraction; run S11, the top's sign-off with the partitions by their
-timing views):
+be balanced to it. The figures of release 1.1's layout (run C09, flat across
+both levels with sign-off's extraction; run S16, the top's sign-off with the
+partitions by their timing views; release 1.0's in brackets, runs C05, S11):
 
-====================================================  ======================  ==================
-Figure                                                Slow, 1.08 V 125 C      Fast, 1.32 V -40 C
-====================================================  ======================  ==================
-Insertion from the ``clk`` pin, latest register       2.991 ns                1.287 ns
-Top registers (7,122), arrival                        2.603 to 2.991 ns       1.055 to 1.287 ns
-Partition registers (1,283 each), arrival             2.567 to 2.640 ns       1.053 to 1.102 ns
-Register skew, late arrivals, all 12,254 registers    0.424 ns                0.234 ns
-Top tree in sign-off (S11): latency, skew, port skew  2.580, 0.370, 0.088 ns  --
-Partition tree alone (S10): latency, skew             1.084, 0.050 ns         --
-====================================================  ======================  ==================
+====================================================  ==========================  ==========================
+Figure                                                Slow, 1.08 V 125 C          Fast, 1.32 V -40 C
+====================================================  ==========================  ==========================
+Insertion from the ``clk`` pin, latest register       2.462 ns (2.991)            1.079 ns (1.287)
+Top registers (7,123), arrival                        2.189 to 2.462 ns           0.960 to 1.079 ns
+Partition registers (1,283 each), arrival             2.094 to 2.192 ns           0.911 to 0.966 ns
+Register skew, late arrivals, all 12,255 registers    0.368 ns (0.424)            0.168 ns (0.234)
+Top tree in sign-off (S16): latency, skew, port skew  2.181, 0.260, 0.077 ns      --
+Partition tree alone (S15): latency, skew             1.084, 0.050 ns             --
+====================================================  ==========================  ==========================
 
-The partitions are clocked within 0.05 ns of each other; the top's own
-registers spread further, the latest being the output queue's gated
-entries. ``rst_n`` and ``rrst_n`` are asynchronous, active low, and
+The partitions are clocked within 0.1 ns of each other; the top's own
+registers spread further, over the free branch and its fourteen gated
+branches (run record R23 gives each branch's arrival). ``rst_n`` and ``rrst_n`` are asynchronous, active low, and
 released inside the block through two flip-flops in their own clocks, so the
 chip needs no reset synchronisers for them. Either can be asserted alone. A
 ``clk`` reset leaves ``ENABLE`` clear, so the host must set it again before the
@@ -165,51 +164,45 @@ instance under each; run record C03 says what moved and why.
 5  Power
 ========
 
-Power by level, from the project's idle-power check (run C05) on the
-released netlists of both levels with sign-off's extraction, at the typical
-corner (1.20 V, 25 C). The activity is the testbench's ``workload`` run
-simulated on those netlists: the full-load window from 81,335 to 756,729 ns
-(four uplink zones back to back) and the idle window from 757,534 to
-781,339 ns (no zone open, every partition's clock gated off). The partitions
-are counted all four together; figures are the timer's power report, at
-three significant figures.
+Power by level, from the project's idle-power check on the released
+netlists of both levels with sign-off's extraction, at the typical corner
+(1.20 V, 25 C) for the full-load and idle windows and at the fast corner
+(1.32 V, -40 C, the supply's worst case) for the full-load window. The
+activity is the testbench's ``workload`` run simulated on those netlists:
+the full-load window from 81,335 to 756,729 ns (four uplink zones back to
+back) and the idle window from 757,534 to 781,339 ns (no zone open, every
+partition's clock gated off). The partitions are counted all four together;
+figures are the timer's power report. Release 1.0 is run C07 (the layout of
+run E01, commit 1fed7c1, measured by release 1.1's checks, which agree with
+run C05 where both measure); release 1.1 is run C09 (run E02, commit
+b24f102). ``make power-table`` writes the table from the two checks' tables.
 
-======  ==========  =====  =============  ==============  ============  ==========
-Window  Level       Part   Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
-======  ==========  =====  =============  ==============  ============  ==========
-full    partitions  cells  15.407         10.269          0.009         25.686
-full    partitions  SRAMs  4.255          0.013           0.010         4.279
-full    top         cells  9.433          3.817           0.010         13.260
-full    top         SRAMs  0.005          0.000           0.000         0.005
-full    block       cells  24.840         14.087          0.019         38.945
-full    block       SRAMs  4.260          0.013           0.010         4.284
-idle    partitions  cells  0.000          0.000           0.009         0.009
-idle    partitions  SRAMs  0.000          0.000           0.010         0.010
-idle    top         cells  3.830          1.450           0.010         5.290
-idle    top         SRAMs  0.000          0.000           0.000         0.000
-idle    block       cells  3.830          1.450           0.019         5.299
-idle    block       SRAMs  0.000          0.000           0.010         0.010
-======  ==========  =====  =============  ==============  ============  ==========
+.. include:: ../runs/power_releases.rst
 
-The standard-cell idle power is 13.6% of full load (5.290 over 38.920 mW;
-the limit is 15%). In the idle window the partitions draw only leakage,
-since their clocks stop at the spine's root gates; what remains is the top's
-own logic on the free-running clock (5.29 mW, 3.83 mW of it internal
-power).
+Release 1.1 gates the top's units that ran on the free clock between zones
+(specification, section 3.9). The top's own standard cells draw
+2.376 mW in the idle window against 5.290 mW in release 1.0, and
+the whole block 40.829 mW at full load against 43.229 mW; the
+standard-cell idle share is 6.5% (13.6% in release 1.0; the limit is
+15%). By clock branch, in ``build/checks/power_branches.rst`` of the check:
+in the idle window the free clock's tree and registers draw 1.793 mW and
+the measurement unit's branch 0.518 mW, since its counters run up
+to 8,191 cycles after the last transform starts and the workload's idle
+window lies within that tail; every other gate is closed.
 
-Sign-off's own power figure for the top (run S11, the same workload window,
-typical corner) is 54.5 mW, made up differently: the top's own cells over the
-workload, 18.5 mW (14.7 mW internal, 3.7 mW switching, 0.01 mW leakage; its
-per-instance report), and for each partition the figure of the partition's
-own sign-off run, 9.0 mW (run S10, the partition testbench's ``fft`` run,
-which transforms symbols back to back), four times (36.0 mW, which sign-off
-reports as macro power). The check above takes the partitions' activity from
-the top's workload instead (30.0 mW for all four with their SRAMs). The
-remaining difference, 13.3 against 18.5 mW for the top's own cells, lies
-between the check's activity (a dump of every net of the netlist simulation)
-and sign-off's own; it was not traced further. For a supply budget the larger
-figures are the safer ones.
-
+Sign-off's own power figure for the top is made up differently (run S16,
+the same workload window, typical corner): the top's own cells over the
+workload, and for each partition the figure of the partition's own
+sign-off run (9.0 mW, run S15, the partition testbench's ``fft`` run, which
+transforms symbols back to back), four times, as macro power. For the top's
+own cells it reads 14.885 mW (18.5 mW in release 1.0, run S11),
+against the check's 10.856 mW (13.3 mW). Run C06 traced the
+difference: the activity of both agrees to 0.4%, and sign-off's power
+engine counts each scan flip-flop's clock-pin energy about twice (it adds
+the Liberty's default internal-power group at full weight to the groups of
+each state). That is listed as the pending row ``power_model``; the figures
+above are the check's. For a supply budget sign-off's larger figures are
+the safer ones.
 
 6  Scan
 =======
@@ -232,7 +225,7 @@ Shift runs at 25 MHz on ``clk`` and ``rclk``. Chains never mix the two clocks.
 The top's own chains 16 to 19 hold 1,780 or 1,781 flip-flops each and chain
 20 holds 81; each partition chain (0 to 15, four a partition) holds 320 or 321. A
 shift simulation of the released netlists passed a pattern intact through
-every one of the 21 chains (run C05).
+every one of the 21 chains (run C09).
 SRAM writes are blocked while ``scan_mode`` is high. The SRAMs are not on any
 chain and their built-in test inputs are tied inactive, so the block provides
 no memory test.
@@ -289,17 +282,16 @@ pins, so the chip's own drop comes on top of it.
 - The SRAMs' insides (black boxes in LVS) and their built-in test (its
   inputs are tied inactive).
 - The partitions' insides at the top's DRC and LVS: each partition was
-  checked in its own sign-off run (S10), and the top's merged GDS was
-  checked for antennas on every net (A02), but the top's DRC and LVS read
+  checked in its own sign-off run (S15), and the top's merged GDS was
+  checked for antennas on every net (A03), but the top's DRC and LVS read
   the partitions by their abstracts.
 - Glitch power, since the activity comes from simulations without cell
-  delays; and the factor between the check's and sign-off's power figures
-  in section 5.
+  delays.
 - IR drop from the chip's own grid and bumps: the block's figures count
   from ideal supplies at its TopMetal2 straps.
 - The proofs of the final netlists against the RTL leave 204 compare points
   of the partition's multiplier and 151 of the top's phasor generator to
-  20,000 random cycles (sign-off's notes in S10 and S11).
+  20,000 random cycles (sign-off's notes in S15 and S16).
 
 
 10  Status

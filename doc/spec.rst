@@ -882,10 +882,11 @@ Total                                 5.1 ns      2.55 ns
 
 The total is the largest flat insertion to any register, measured by the
 project's clock-tree check on the flat layout of both levels. The margin is
-what is left of the 5.1 ns. On the released layout (run C05) the largest
-flat insertion is 2.991 ns at the slow corner and 1.287 ns at the fast
-corner; the split by segment above is from run R13 and was not measured
-again.
+what is left of the 5.1 ns. On release 1.1's layout (run C09) the largest
+flat insertion is 2.462 ns at the slow corner and 1.079 ns at the fast
+corner (release 1.0, run C05: 2.991 and 1.287 ns); the split by segment
+above is from run R13 and was not measured again. Run record R23 gives the
+arrival of each gated branch.
 
 9.4  Figures measured
 ---------------------

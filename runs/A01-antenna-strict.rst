@@ -47,3 +47,10 @@ block, breaks the antenna ratio with only diodes counted.
 The same check was repeated (A02) on the top's merged GDS of run E01, the
 layout of release 1.0 (R21 with the ECO's second round): **no item** again,
 over 115.5 million polygons, in 20 minutes.
+
+A03 repeated the check on release 1.1's merged GDS (the top of run E02,
+commit b24f102, with the four partitions' own layouts), with the deck made
+afresh from the kit by the same recipe: **no item** in any of the 31 rule
+categories, in 20 minutes (about 14.9 million Activ polygons read). The
+changed deck was not seen to fail again for A03; its recipe is the one that
+failed on the probe above.

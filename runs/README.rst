@@ -67,6 +67,20 @@ A02    demod_top  1fed7c1  antennas      --        --        --       --        
 H01    both       1fed7c1  hand-off      --        --        --       --        --   --           `E01 <E01-end-to-end.rst>`_
 S12    demod_ant  6411588  release       +0.616    0         +0.096   0         0    186,930      `E01 <E01-end-to-end.rst>`_
 S13    demod_top  6411588  release       +0.409    0         +0.063   0         0    740,542      `E01 <E01-end-to-end.rst>`_
+C06    demod_top  1fed7c1  power trace   --        --        --       --        --   --           `C06 <C06-power-trace.rst>`_
+R22    demod_top  1fed7c1  correlation   +0.385    0         +0.061   --        --   --           `R22 <R22-flow-correlation.rst>`_
+C07    both       1fed7c1  own checks    --        --        --       --        --   --           `R23 <R23-idle-gates.rst>`_
+R23a   demod_top  f53733a  ECO           +0.344    0         +0.085   0         0    --           `R23 <R23-idle-gates.rst>`_
+S14    demod_top  f53733a  sign-off (9)  --        --        --       0         --   --           `R23 <R23-idle-gates.rst>`_
+R23b   demod_top  b24f102  ECO           +0.366    0         +0.068   0         0    --           `R23 <R23-idle-gates.rst>`_
+E02    both       b24f102  make signoff  (10)      --        --       --        --   --           `E02 <E02-release-1.1.rst>`_
+S15    demod_ant  b24f102  sign-off      +0.616    0         +0.096   0         0    186,930      `E02 <E02-release-1.1.rst>`_
+S16    demod_top  b24f102  sign-off      +0.448    0         +0.068   0         0    722,135      `E02 <E02-release-1.1.rst>`_
+C09    both       b24f102  own checks    +0.509    0         +0.068   --        --   --           `E02 <E02-release-1.1.rst>`_
+A03    demod_top  b24f102  antennas      --        --        --       --        0    --           `A01 <A01-antenna-strict.rst>`_
+S17    demod_ant  d1b7696  release       +0.616    0         +0.096   0         0    186,930      `E02 <E02-release-1.1.rst>`_
+S18    demod_top  d1b7696  release       +0.448    0         +0.068   0         0    722,135      `E02 <E02-release-1.1.rst>`_
+H02    both       d1b7696  hand-off      --        --        --       --        --   --           `E02 <E02-release-1.1.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -105,10 +119,23 @@ merged GDS with only diodes counted; its DRC column is its item count.
 empty build folder; S10, S11 and C05 are its sign-off runs and own checks,
 and S12 and S13 the release runs that followed on its build.
 
+(9) S14 was stopped after 100 minutes in the DRC's extra rules, which then
+ran about ten times slower than in S11 while other jobs shared the machine;
+every check that had finished passed, and DRC and LVS had not finished. Its
+layout is R23a; the design moved on to R23b before a rerun.
+
+(10) E02 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of b24f102 beside ``../shared`` into an empty build folder; S15, S16 and C09
+are its sign-off runs and own checks, and S17 and S18 the release runs that
+followed from a clean checkout of d1b7696 (the record) on its build. C07 is
+release 1.0's layout measured by release 1.1's checks. R23a and R23b give
+the flow's own slack, with sign-off's capacitance scale (R22).
+
 2. Pictures
 -----------
 
 ``demod_ant_placed.png`` and ``demod_top_placed.png`` show the placed
-partition of run R20 and the placed top of run R21, which are also the
-placements of the release (run E01 rebuilt both bit for bit), drawn by
+partition of run R20, which is also release 1.1's (E01 and E02 rebuilt it
+bit for bit), and the placed top of run R23b, release 1.1's (E02 rebuilt it
+bit for bit), drawn by
 ``make picture-LEVEL`` from the placed DEF.
