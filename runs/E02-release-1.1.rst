@@ -126,3 +126,11 @@ corners, netlists, SPEF at three corners and constraints, as committed and
 as sign-off resolved them, in ``build/handoff`` (run H02, 34 files). The
 top's own views of release 1.1 are written with its corner's capacitance
 scale (run record R22).
+
+6. Continuous integration
+-------------------------
+
+``.ci/run`` on a fresh clone of commit 98ae3a4 (the documents of release
+1.1) with an empty ``HOME``: ``ci: 9 passed, 0 failed`` in 11 min 37 s
+(model, documents, function checks of both levels, gate-enable check,
+partition flow with its proof, early constraint checks of both levels).
