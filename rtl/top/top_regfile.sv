@@ -157,10 +157,25 @@ module top_regfile (
     end
   end
 
+  // Revision byte
+  // Each bit is wired to one cell of its own tie-high and tie-low pair, so
+  // that a metal change alone can set any revision.
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    logic high;
+    logic low;
+
+    sg13g2_tiehi u_high (.L_HI(high));
+    sg13g2_tielo u_low  (.L_LO(low));
+
+    assign revision[bit_index] = ID_VALUE[bit_index] ? high : low;
+  end
+
   // Register read
   always_comb begin
     case (access_addr)
-      ADDR_ID:        register_rdata = ID_VALUE;
+      ADDR_ID:        register_rdata = {ID_VALUE[31:8], revision};
       ADDR_CTRL:      register_rdata = {27'd0, bank, 2'd0, swap_armed, enable};
       ADDR_FRAME_CFG: register_rdata = {10'd0, frame_nz, 7'd0, frame_nt};
       ADDR_LOOP_GAIN: register_rdata = {16'd0, loop_gain};
