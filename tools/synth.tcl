@@ -103,6 +103,13 @@ read_rtl -top $level -library_dir rtl/common {*}[read_file_list $file_list]
 set_reset_inputs $resets
 read_sdc -read_dir /opt/signoff $synth_sdc
 
+# Both cells of each tie pair of the ID's revision byte stay, the unread one
+# too, so that a metal change can rewire a bit.
+set revision_ties [get_cells -quiet -hierarchical {*g_revision*u_high *g_revision*u_low}]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
