@@ -5,6 +5,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/checks.tcl
 source flow/demod_ant/setup.tcl
 
@@ -226,6 +227,13 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}
 # The swap comes before the power grid, which the kit's flow has seen break
 # scan replacement.
 swap_scan_flops scan_en
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Fixed on the rows before any logic is placed, so that the placer works
+# around them and a metal-only fix finds one within reach.
+place_spare_clusters [spare_grid {*}$spare_pitch {}] $spare_cluster $spare_reach $spare_spacing clk
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -32,6 +32,18 @@ set pin_track_pitch  0.48
 set area_growth      1.1157
 set outline          {}
 
+# Spare cells: one cluster of 192 um2 at each point of a 220 x 200 um grid
+# that has free rows within reach, the band's and the spine gap's
+# (doc/spec.rst, section 3.10)
+set spare_cluster {
+    sg13g2_slgcp_1 1  sg13g2_sdfrbpq_1 1  sg13g2_nand2_1 2  sg13g2_nor2_1 1
+    sg13g2_a21oi_1 1  sg13g2_o21ai_1 1    sg13g2_inv_1 2    sg13g2_buf_1 1
+    sg13g2_mux2_1 1
+}
+set spare_pitch   {220.0 200.0}
+set spare_reach   150.0
+set spare_spacing 150.0
+
 # Pin groups by edge. The spine-facing edge is the south edge, since the
 # south pair of partitions is placed mirrored.
 set spine_pins       {clk rst_n scan_en scan_mode scan_in* scan_out* gth_* ctl_*}

@@ -5,6 +5,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/checks.tcl
 source flow/demod_top/setup.tcl
 
@@ -192,6 +193,14 @@ set_io_pin_constraint -pin_names [get_ports $west_pins]  -region left:$spine_spa
 set_io_pin_constraint -pin_names [get_ports $east_pins]  -region right:$spine_span
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$register_span
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Fixed on the spine's rows before any logic is placed, on a regular grid
+# and denser where release 1.1 placed the register file, the sequencer and
+# the register port, which hold the error and status logic.
+place_spare_clusters [spare_grid {*}$spare_pitch $spare_dense] $spare_cluster $spare_reach $spare_spacing clk
 
 source flow/demod_top/pdn.tcl
 

@@ -78,6 +78,7 @@ proc swap_scan_flops {enable_port} {
 proc scan_flops {block} {
     set flops {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} {
             lappend flops $inst
         }
