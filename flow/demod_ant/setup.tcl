@@ -60,3 +60,14 @@ set target_slack     -0.48
 # ----------------------------------------------------------------------------
 set clock_cluster_size 8
 set hold_margin        0.1
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Sign-off's corner capacitance, as at the top (flow/lib/kit.tcl), with the
+# partition's own extraction ratio. The flow's extraction of release 1.1's
+# partition reads a median 1.0655 times sign-off's capacitance per net
+# (runs/R24), against 1.050 on the top. Note that a stage which reads its
+# extraction with read_spef rather than read_kit_spef still times it nominal.
+set kit_scale_capacitance 1
+set kit_extraction_ratio  0.939

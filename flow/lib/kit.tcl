@@ -88,8 +88,8 @@ proc read_kit_rc {} {
 # (kit_extraction_ratio) as well; estimates take the spread alone.
 # kit_corners names the corners loaded in a session,
 # by their first word; a session of one corner names it in kit_corner. A
-# level's setup.tcl turns the scaling on with kit_scale_capacitance; the
-# partition keeps the nominal capacitance of release 1.0.
+# level's setup.tcl turns the scaling on with kit_scale_capacitance and can
+# set its own kit_extraction_ratio (the partition's, runs/R24).
 set kit_cap_scale         [dict create slow 1.12 typ 1.0 fast 0.88]
 set kit_extraction_ratio  0.952
 set kit_corners           {}
