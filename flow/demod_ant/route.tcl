@@ -118,7 +118,7 @@ save_stage route final
 
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/final.spef
-read_spef $dir/final.spef
+read_kit_spef $dir/final.spef
 report_stage $dir final
 set fh [open $dir/final.summary.rpt a]
 puts $fh [format "%-16s %10.1f um2" logic_area $logic_area]

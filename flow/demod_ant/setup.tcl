@@ -77,9 +77,10 @@ set hold_margin        0.1
 # Parasitics
 # ----------------------------------------------------------------------------
 # Sign-off's corner capacitance, as at the top (flow/lib/kit.tcl), with the
-# partition's own extraction ratio. The flow's extraction of release 1.1's
-# partition reads a median 1.0655 times sign-off's capacitance per net
-# (runs/R24), against 1.050 on the top. Note that a stage which reads its
-# extraction with read_spef rather than read_kit_spef still times it nominal.
+# partition's own extraction ratio. The flow's extraction adds a nearly
+# fixed 0.15 to 0.36 fF to each net, so its median net ratio (1.0655, 0.939
+# applied) is set by short nets and left the slow setup 52 ps optimistic on
+# release 1.1's partition. The ratio is therefore taken over the nets of the
+# 100 worst setup paths, which carry the delay (runs/R24).
 set kit_scale_capacitance 1
-set kit_extraction_ratio  0.939
+set kit_extraction_ratio  0.954

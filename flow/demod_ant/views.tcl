@@ -36,6 +36,7 @@ set clocked [expr {$from_stage ni {floorplan global place}}]
 set routed  [expr {$from_stage in {route eco final}}]
 
 read_db $::env(BUILD_DIR)/$from_stage/$from_name.odb
+set kit_corner [lindex [split $corner _] 0]
 read_kit_liberty $macros $corner
 read_kit_rc
 set ::clock_tree_built $clocked
@@ -46,7 +47,7 @@ if {$clocked} {
 if {$routed} {
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef $dir/$corner.spef
-    read_spef $dir/$corner.spef
+    read_kit_spef $dir/$corner.spef
 } else {
     estimate_parasitics -placement
 }
