@@ -196,7 +196,7 @@ check-floorplan: $(BUILD)/demod_ant/place/placed.def
 # clock/clock) lets a level without sign-off's export be checked on its own
 # database, which the checks then report as a failure.
 CHECK_STAGE ?=
-CHECKS := flat_timing clock_tree channels gather_round_trip ir_sum idle_power scan_shift xprop gate_enables
+CHECKS := flat_timing clock_tree channels spares gather_round_trip ir_sum idle_power scan_shift xprop gate_enables
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 $(addprefix check-,$(CHECKS)): check-%:
@@ -301,7 +301,7 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
-		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds
+		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds check-spares
 	@mkdir -p $(HANDOFF)
 	for level in demod_ant demod_top; do \
 		test -s $(BUILD)/signoff/$$level/layout/final.v || { echo "no sign-off of $$level"; exit 1; }; \
@@ -311,6 +311,7 @@ handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
 		for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
 			cp $$spef $(HANDOFF)/$$level.$$(basename $$spef); done && \
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ && \
+		cp $(BUILD)/checks/spares/$$level.csv $(HANDOFF)/$$level.spares.csv && \
 		for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 			sdc=$(BUILD)/signoff/$$level/timing/$$mode/$$corner/effective.sdc; \
 			test -s $$sdc || { echo "no resolved constraints in $$sdc"; exit 1; }; \

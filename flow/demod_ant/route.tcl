@@ -58,9 +58,16 @@ report_stage $dir global_route
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Setup is repaired here only below the floor. Global-route estimates at
+# sign-off's slow capacitance read a few hundred ps worse than the extracted
+# layout, and a full repair on them sized 920 cells and added 163 buffers
+# for 8 recovery endpoints at -0.27 ns that the ECO stage, on extraction,
+# would not have repaired.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+if {[sta::worst_slack -max] < $route_setup_floor} {
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

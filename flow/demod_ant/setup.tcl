@@ -32,13 +32,16 @@ set pin_track_pitch  0.48
 set area_growth      1.1157
 set outline          {}
 
-# Spare cells: one cluster of 192 um2 at each point of a 220 x 200 um grid
-# that has free rows within reach, the band's and the spine gap's
-# (doc/spec.rst, section 3.10)
+# Spare cells: at each point of a 220 x 200 um grid that has free rows
+# within reach (the band's and the spine gap's), a cluster of 161.5 um2 with
+# a flip-flop and one of 112.5 um2 without, in turn. The flip-flops are on
+# the free clock, since a gate of their own would take the partition out of
+# its utilisation band (doc/spec.rst, section 3.10).
 set spare_cluster {
-    sg13g2_slgcp_1 1  sg13g2_sdfrbpq_1 1  sg13g2_nand2_1 2  sg13g2_nor2_1 1
-    sg13g2_a21oi_1 1  sg13g2_o21ai_1 1    sg13g2_inv_1 2    sg13g2_buf_1 1
-    sg13g2_mux2_1 1
+    {sg13g2_sdfrbpq_1 1  sg13g2_nand2_1 2  sg13g2_nor2_1 1  sg13g2_a21oi_1 1
+     sg13g2_o21ai_1 1    sg13g2_inv_1 2    sg13g2_buf_1 1   sg13g2_mux2_1 1}
+    {sg13g2_nand2_1 2    sg13g2_nor2_1 1   sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+     sg13g2_inv_1 2      sg13g2_buf_1 1    sg13g2_mux2_1 1  sg13g2_xor2_1 1}
 }
 set spare_pitch   {220.0 200.0}
 set spare_reach   150.0
@@ -72,6 +75,13 @@ set target_slack     -0.48
 # ----------------------------------------------------------------------------
 set clock_cluster_size 8
 set hold_margin        0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Worst setup slack on global-route estimates below which setup is repaired
+# before detailed routing
+set route_setup_floor  -0.40
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -44,15 +44,15 @@ set west_pins       {smp* clk rst_n scan_*}
 set east_pins       {tile_*}
 set north_pins      {rclk rrst_n reg_*}
 
-# Spare cells: one cluster of 359 um2 at each point of a 200 x 220 um grid
+# Spare cells: one cluster of 397 um2 at each point of a 200 x 220 um grid
 # over the spine, and of a 150 um grid over the register file, sequencer and
 # register port as release 1.1 placed them (run E02), moved to the nearest
 # free rows within reach. Points nearer than the spacing to a placed
 # cluster are dropped (doc/spec.rst, section 3.10).
 set spare_cluster {
-    sg13g2_slgcp_1 1  sg13g2_sdfrbpq_1 2  sg13g2_nand2_1 4  sg13g2_nor2_1 4  sg13g2_a21oi_1 2
-    sg13g2_o21ai_1 2    sg13g2_inv_1 4    sg13g2_buf_2 2   sg13g2_mux2_1 1
-    sg13g2_xor2_1 1     sg13g2_tiehi 1    sg13g2_tielo 1
+    {sg13g2_slgcp_1 1  sg13g2_sdfrbpq_1 2  sg13g2_nand2_1 4  sg13g2_nor2_1 4
+     sg13g2_a21oi_1 2  sg13g2_o21ai_1 2    sg13g2_inv_1 4    sg13g2_buf_2 2
+     sg13g2_mux2_1 1   sg13g2_xor2_1 1     sg13g2_tiehi 1    sg13g2_tielo 1}
 }
 set spare_pitch   {200.0 220.0}
 set spare_dense   {{540.0 1020.0 1440.0 1440.0 150.0}}

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Cells of one cluster in the order in which they are laid out, as
-# {master count ...}. Every input is tied low through the cluster's own tie
-# cells, at most spare_tie_fanout inputs each; the outputs stay open.
+# {master count ...}, and clusters take the given mixes in turn. Every input
+# is tied low through the cluster's own tie cells, at most spare_tie_fanout
+# inputs each, and the outputs stay open.
 set spare_tie_fanout 8
 
 proc spare_masters {cluster} {
@@ -25,26 +26,6 @@ proc spare_inputs {master_name} {
         }
     }
     return $inputs
-}
-
-# The net on the reset pins of most flip-flops
-proc spare_reset_net {block} {
-    set counts [dict create]
-    foreach inst [$block getInsts] {
-        set iterm [$inst findITerm RESET_B]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict incr counts [[$iterm getNet] getName]
-        }
-    }
-    set best {}
-    set most 0
-    dict for {name count} $counts {
-        if {$count > $most} {
-            set best $name
-            set most $count
-        }
-    }
-    return [$block findNet $best]
 }
 
 # Row segments as {x0 x1 y orientation}, in dbu
@@ -164,7 +145,7 @@ proc spare_find_place {block segments obstacles masters x y reach} {
 # reach, skips points nearer than spacing to a placed cluster, ties every
 # input, and fixes the cells so that no later stage moves, resizes or
 # removes them. Points are {x y} in um.
-proc place_spare_clusters {points cluster reach spacing clock_name} {
+proc place_spare_clusters {points clusters reach spacing clock_name} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
@@ -172,17 +153,26 @@ proc place_spare_clusters {points cluster reach spacing clock_name} {
     set obstacles [spare_obstacles $block]
 
     set clock [$block findNet $clock_name]
-    set reset [spare_reset_net $block]
-    set masters [spare_masters $cluster]
-    set cluster_size [llength $masters]
-    set tie_count 0
-    foreach master $masters {
-        incr tie_count [llength [lsearch -all -inline -not -regexp [spare_inputs $master] {^(CLK|GATE)$}]]
-    }
-    incr tie_count -1
-    set tie_count [expr {($tie_count + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
-    for {set index 0} {$index < $tie_count} {incr index} {
-        lappend masters sg13g2_tielo
+    set mixes {}
+    foreach cluster $clusters {
+        set masters [spare_masters $cluster]
+        set size [llength $masters]
+        set gated [expr {[lsearch -glob $masters *gcp*] >= 0}]
+        set tie_count 0
+        foreach master $masters {
+            incr tie_count [llength [lsearch -all -inline -not -regexp [spare_inputs $master] {^(CLK|GATE)$}]]
+        }
+        if {$gated} {
+            incr tie_count -1
+        }
+        set tie_count [expr {($tie_count + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+        for {set index 0} {$index < $tie_count} {incr index} {
+            lappend masters sg13g2_tielo
+        }
+        if {$gated} {
+            lappend masters sg13g2_tiehi
+        }
+        lappend mixes [list $size $masters]
     }
 
     # Points that have room close by come first, so that a grid point on
@@ -194,6 +184,7 @@ proc place_spare_clusters {points cluster reach spacing clock_name} {
         lassign $point x_um y_um
         set x [expr {round($x_um * $dbu)}]
         set y [expr {round($y_um * $dbu)}]
+        lassign [lindex $mixes [expr {$number % [llength $mixes]}]] cluster_size masters
         set layout [spare_find_place $block $segments $obstacles $masters $x $y [expr {round($pass_reach * $dbu)}]]
         if {$layout eq {}} continue
         lassign $layout box places
@@ -220,7 +211,7 @@ proc place_spare_clusters {points cluster reach spacing clock_name} {
             lassign $place master x y orientation
             set kind [regsub {^sg13g2_} $master {}]
             if {$index >= $cluster_size} {
-                set kind tieoff
+                set kind [expr {$master eq "sg13g2_tiehi" ? "tieoff_high" : "tieoff"}]
             }
             dict incr counts $kind
             set name [format "spare_%02d_%s_%d" $number $kind [dict get $counts $kind]]
@@ -236,11 +227,11 @@ proc place_spare_clusters {points cluster reach spacing clock_name} {
             incr index
         }
         # The flip-flops hang on the cluster's own clock gate. Its enable is
-        # the first spare flip-flop's output, which the design's reset clears
-        # and its tied-low input keeps low, so the branch never toggles. A
-        # constant there instead would stop the clock in timing analysis and
-        # leave the flip-flops unclocked.
-        set gated_clock {}
+        # the first spare flip-flop's output, whose data input is tied low and
+        # reset tied off, so the branch closes at its first edge and never
+        # toggles again. A constant there instead would stop the clock in
+        # timing analysis and leave the flip-flops unclocked.
+        set gated_clock $clock
         set gate {}
         set holder {}
         foreach inst $cells {
@@ -256,7 +247,10 @@ proc place_spare_clusters {points cluster reach spacing clock_name} {
         if {$gate ne {}} {
             set hold_net [odb::dbNet_create $block [format "spare_%02d_enable" $number]]
             [$holder findITerm Q] connect $hold_net
-            [$holder findITerm RESET_B] connect $reset
+            set high [lindex $ties end]
+            set high_net [odb::dbNet_create $block [format "spare_%02d_tie_high" $number]]
+            [$high findITerm L_HI] connect $high_net
+            [$holder findITerm RESET_B] connect $high_net
             [$gate findITerm GATE] connect $hold_net
         }
         foreach inst $cells {
@@ -297,7 +291,7 @@ proc place_spare_clusters {points cluster reach spacing clock_name} {
             $net setDoNotTouch 1
         }
     }
-    puts "spares: $number clusters of [llength $masters] cells"
+    puts "spares: $number clusters"
     return $number
 }
 
