@@ -58,15 +58,14 @@ report_stage $dir global_route
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Setup is repaired here only below the floor. Global-route estimates at
-# sign-off's slow capacitance read a few hundred ps worse than the extracted
-# layout, and a full repair on them sized 920 cells and added 163 buffers
-# for 8 recovery endpoints at -0.27 ns that the ECO stage, on extraction,
-# would not have repaired.
+# Setup is repaired here only below the floor, and on the worst endpoints
+# alone. Global-route estimates at sign-off's slow capacitance read some
+# hundred ps worse than the extracted layout, and a full repair on them
+# sized 920 cells and added 163 buffers for 8 endpoints at -0.27 ns.
 global_route -start_incremental
 repair_design
 if {[sta::worst_slack -max] < $route_setup_floor} {
-    repair_timing -setup
+    repair_timing -setup -repair_tns 0
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -81,7 +81,7 @@ set hold_margin        0.1
 # ----------------------------------------------------------------------------
 # Worst setup slack on global-route estimates below which setup is repaired
 # before detailed routing
-set route_setup_floor  -0.40
+set route_setup_floor  -0.05
 
 # ----------------------------------------------------------------------------
 # Parasitics

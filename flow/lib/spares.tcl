@@ -21,7 +21,7 @@ proc spare_masters {cluster} {
 proc spare_inputs {master_name} {
     set inputs {}
     foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
             lappend inputs [$mterm getName]
         }
     }
@@ -263,7 +263,7 @@ proc place_spare_clusters {points clusters reach spacing clock_name} {
         set net {}
         foreach inst $cells {
             foreach pin [spare_inputs [[$inst getMaster] getName]] {
-                if {$pin eq "GATE" || ($inst eq $holder && $pin eq "RESET_B")} continue
+                if {$pin eq "GATE" || ($gate ne {} && $inst eq $holder && $pin eq "RESET_B")} continue
                 if {$pin eq "CLK"} continue
                 if {$net eq {} || $loads == $::spare_tie_fanout} {
                     set tie [lindex $ties $tie_index]
