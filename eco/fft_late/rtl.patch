@@ -1,0 +1,104 @@
+--- a/rtl/top/demod_top.sv
++++ b/rtl/top/demod_top.sv
+@@ -148,6 +148,7 @@
+   logic [5:0]  symbol_index;
+   logic [7:0]  frame_count;
+   logic [12:0] fft_cycles;
++  logic        fft_late;
+   logic [3:0]  round_trip;
+   logic        event_slot_dropped;
+   logic        event_overrun;
+@@ -207,6 +208,7 @@
+     .event_missing      (event_missing),
+     .event_extra_strobe (event_extra_strobe),
+     .event_clash        (event_clash),
++    .event_fft_late     (fft_late),
+     .walk_map_req       (walk_map_req),
+     .walk_map_addr      (walk_map_addr),
+     .walk_map_done      (walk_map_done),
+@@ -581,6 +583,7 @@
+     .issue_valid  (phasor_valid),
+     .return_valid (gth_valid),
+     .fft_cycles   (fft_cycles),
++    .fft_late     (fft_late),
+     .round_trip   (round_trip)
+   );
+ 
+--- a/rtl/top/top_measure.sv
++++ b/rtl/top/top_measure.sv
+@@ -12,10 +12,12 @@
+   input  logic        issue_valid,
+   input  logic [3:0]  return_valid,
+   output logic [12:0] fft_cycles,
++  output logic        fft_late,
+   output logic [3:0]  round_trip
+ );
+ 
+   localparam logic [12:0] COUNT_LIMIT = 13'h1fff;
++  localparam logic [12:0] FFT_BOUND   = 13'd5400;
+ 
+   logic [15:0] full_last;
+   logic [15:0] ready_last;
+@@ -89,6 +91,15 @@
+     end
+   end
+ 
++  // A transform is late once its count reaches the bound: ready then gives
++  // at least the bound plus one.
++  always_comb begin
++    fft_late = 1'b0;
++    for (int a = 0; a < 4; a++) begin
++      fft_late = fft_late | (!full_rise[a] && count[a] == FFT_BOUND);
++    end
++  end
++
+   // Largest of the four
+   always_comb begin
+     fft_cycles = last[0];
+--- a/rtl/top/top_regfile.sv
++++ b/rtl/top/top_regfile.sv
+@@ -39,6 +39,7 @@
+   input  logic        event_missing,
+   input  logic        event_extra_strobe,
+   input  logic        event_clash,
++  input  logic        event_fft_late,
+ 
+   // Tile-map reads of the walker
+   input  logic        walk_map_req,
+@@ -79,7 +80,7 @@
+   localparam logic [9:0] ADDR_STATUS    = 10'h004;
+   localparam logic [9:0] ADDR_ERRORS    = 10'h005;
+   localparam logic [9:0] ADDR_MEASURE   = 10'h006;
+-  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0001;
++  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0002;
+ 
+   typedef enum logic [2:0] {
+     ACCESS_IDLE,
+@@ -114,13 +115,13 @@
+ 
+   logic       bank;
+   logic       swap_armed;
+-  logic [6:0] errors;
+-  logic [6:0] error_set;
+-  logic [6:0] error_clear;
++  logic [7:0] errors;
++  logic [7:0] error_set;
++  logic [7:0] error_clear;
+ 
+-  assign error_set = {event_clash, event_extra_strobe, event_missing, event_extra,
++  assign error_set = {event_fft_late, event_clash, event_extra_strobe, event_missing, event_extra,
+                       event_short, event_overrun, event_slot_dropped};
+-  assign error_clear = (register_write && access_addr == ADDR_ERRORS) ? access_wdata[6:0] : 7'd0;
++  assign error_clear = (register_write && access_addr == ADDR_ERRORS) ? access_wdata[7:0] : 8'd0;
+ 
+   always_ff @(posedge regs_clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -181,7 +182,7 @@
+       ADDR_LOOP_GAIN: register_rdata = {16'd0, loop_gain};
+       ADDR_STATUS:    register_rdata = {frame_count, 2'd0, symbol_index, slots_gathered,
+                                         ant_idle, 2'd0, gather_busy, zone_active};
+-      ADDR_ERRORS:    register_rdata = {25'd0, errors};
++      ADDR_ERRORS:    register_rdata = {24'd0, errors};
+       ADDR_MEASURE:   register_rdata = {12'd0, round_trip, 3'd0, fft_cycles};
+       default:        register_rdata = '0;
+     endcase
