@@ -202,6 +202,10 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 # the register port, which hold the error and status logic.
 place_spare_clusters [spare_grid {*}$spare_pitch $spare_dense] $spare_cluster $spare_reach $spare_spacing clk
 
+# The revision tie pairs sit together, fixed, where release 1.1 placed the
+# register file's read path.
+place_fixed_group {u_regfile/g_revision*} {*}$revision_place $spare_reach
+
 source flow/demod_top/pdn.tcl
 
 # ----------------------------------------------------------------------------

@@ -58,6 +58,9 @@ set spare_pitch   {200.0 220.0}
 set spare_dense   {{540.0 1020.0 1440.0 1440.0 150.0}}
 set spare_reach   100.0
 set spare_spacing 100.0
+# The ID's revision tie pairs, by the register file (median of its cells in
+# release 1.1, run E02)
+set revision_place {1002.0 1308.0}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -330,3 +330,40 @@ proc spare_grid {pitch_x pitch_y dense} {
     }
     return $points
 }
+
+# Places the named cells (each revision bit's tie pair side by side) on free
+# rows nearest to the point, fixed and dont-touch with their nets, so that
+# no repair replaces a tie and a metal change finds both cells of a pair.
+proc place_fixed_group {pattern x_um y_um reach_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    if {![llength $cells]} {
+        error "no cell matches $pattern"
+    }
+    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+    set masters [lmap inst $cells {[$inst getMaster] getName}]
+    set layout [spare_find_place $block [spare_row_segments $block] [spare_obstacles $block] $masters \
+        [expr {round($x_um * $dbu)}] [expr {round($y_um * $dbu)}] [expr {round($reach_um * $dbu)}]]
+    if {$layout eq {}} {
+        error "no free rows for $pattern within $reach_um um of $x_um $y_um"
+    }
+    foreach inst $cells place [lindex $layout 1] {
+        lassign $place master x y orientation
+        $inst setOrient $orientation
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+    puts "fixed: [llength $cells] cells of $pattern"
+}
