@@ -39,16 +39,18 @@
  
    logic [15:0] full_last;
    logic [15:0] ready_last;
-@@ -89,6 +91,15 @@
+@@ -89,6 +91,17 @@
      end
    end
  
-+  // A transform is late once its count reaches the bound: ready then gives
-+  // at least the bound plus one.
++  // A transform is late once its count reaches the bound while its buffer is
++  // still full: ready then gives at least the bound plus one. The count runs
++  // on to its limit after ready, so the full flag tells a late transform from
++  // one that has ended.
 +  always_comb begin
 +    fft_late = 1'b0;
 +    for (int a = 0; a < 4; a++) begin
-+      fft_late = fft_late | (!full_rise[a] && count[a] == FFT_BOUND);
++      fft_late = fft_late | (!full_rise[a] && count[a] == FFT_BOUND && |full_last[4 * a +: 4]);
 +    end
 +  end
 +
