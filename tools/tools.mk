@@ -78,3 +78,21 @@ CHECK_GATE_SIMULATOR ?= $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(
 
 check_tools = CHECK_TIMER='$(CHECK_TIMER)' CHECK_SIMULATOR='$(CHECK_SIMULATOR)' \
 	CHECK_GATE_SIMULATOR='$(CHECK_GATE_SIMULATOR)'
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+# Register-paired comparison of the base and changed netlists; a difference
+# is what it is run for, so exits 1 (different) and 2 (no full answer, when
+# the changed netlist has registers of its own) both pass, with the report.
+# $(call compare_netlists,BASE,CHANGED,LIBS,OUT_DIR)
+compare_netlists = rm -rf $(4) && mkdir -p $(4)/in && cp $(1) $(4)/in/base.v && cp $(2) $(4)/in/changed.v && \
+	cd $$(realpath $(4)) && { $(EQCHECK) in/base.v in/changed.v --top demod_top --paired \
+		$(foreach lib,$(3),--lib $(lib)) --clock clk --clock rclk --const scan_en=0 \
+		--threads $(THREADS) --wall 1800 --report report.json --log eqcheck.log > compare.log 2>&1; \
+		status=$$?; test $$status -le 2 || { tail -20 compare.log; false; }; }
+
+# $(call metal_eco,TRIAL_DIR,SCRIPT)
+metal_eco = BUILD_DIR=$(BUILD)/demod_top ECO_DIR=$(1)/layout ECO_PLAN=$(1)/plan.tcl \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(1)/layout/$(2).log \
+	flow/demod_top/$(2).tcl > /dev/null 2>&1 || { tail -30 $(1)/layout/$(2).log; false; }
