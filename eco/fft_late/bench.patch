@@ -151,7 +151,7 @@
      check_users("reset_rclk");
    endtask
  
-@@ -1123,6 +1133,148 @@
+@@ -1123,26 +1133,204 @@
    endtask
  
    // ==========================================================================
@@ -300,11 +300,64 @@
    // Run selection
    // ==========================================================================
  
-@@ -1141,6 +1293,7 @@
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    case (test_name)
++  task automatic run_named(input string name);
++    case (name)
+       "workload":       run_workload();
+       "backpressure",
+       "strobe_missing",
+       "strobe_early",
+       "strobe_late",
+       "lost_sample",
+-      "extra_sample":   run_event(test_name);
++      "extra_sample":   run_event(name);
+       "reg_traffic":    run_reg_traffic();
+       "bank_swap":      run_bank_swap();
        "reset_clk":      run_reset_clk();
        "reset_rclk":     run_reset_rclk();
        "stall":          run_stall();
+-      default:          fail($sformatf("unknown test %s", test_name));
 +      "fft_late":       run_fft_late();
-       default:          fail($sformatf("unknown test %s", test_name));
++      default:          fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  // Bench state left by a run
++  task automatic clear_bench();
++    monitor_on        = 1'b0;
++    tiles_forbidden   = 1'b0;
++    skip_allowed      = 1'b0;
++    abort_zone        = 1'b0;
++    first_strobe      = -1;
++    backpressure_slot = -1;
++    ready_low_from    = 0;
++    ready_low_until   = 0;
++    ready_hold        = 1'b0;
++    stalled           = 1'b0;
++    reg_wait_max      = 0;
++    foreach (dense_last[k])
++      dense_last[k] = -1;
++  endtask
++
++  // With +then=NAME a second test follows the first one's checks, from a fresh
++  // reset of both ports. The watchdog still counts from time zero, so it
++  // bounds the two tests together.
++  initial begin
++    string then_name;
++
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("then=%s", then_name));
++    run_named(test_name);
++
++    if (then_name != "") begin
++      $display("test %s ends at cycle %0d with %0d errors", test_name, cycle, errors);
++      test_name = then_name;
++      clear_bench();
++      run_named(test_name);
++      $display("test %s ends at cycle %0d", test_name, cycle);
++    end
      finish_test();
+   end
+ 

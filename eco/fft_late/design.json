@@ -76,12 +76,11 @@
       "+test=strobe_late",
       "+test=lost_sample",
       "+test=extra_sample",
-      "+test=reg_traffic",
+      "+test=reg_traffic +then=fft_late",
       "+test=bank_swap",
       "+test=reset_clk",
       "+test=reset_rclk",
-      "+test=stall",
-      "+test=fft_late"
+      "+test=stall"
     ]
   },
   "spec": "doc/spec.rst",
