@@ -331,6 +331,28 @@ proc spare_grid {pitch_x pitch_y dense} {
     return $points
 }
 
+# A small Metal2 obstruction at the middle of each unconnected output pin of
+# a revision cell, where a later fix lands its via, so that no wire of the
+# base covers it. Spare clusters take none: over their outputs it took the
+# tracks of the clusters' own tie-offs, so a fix skips a spare whose output
+# a wire covers instead.
+set spare_pin_layer   Metal2
+set spare_pin_keep    0.40
+
+proc spare_keep_pins_open {inst} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $::spare_pin_layer]
+    set half [expr {round($::spare_pin_keep * [$block getDbUnitsPerMicron] / 2)}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {$y - $half}] \
+            [expr {$x + $half}] [expr {$y + $half}]
+    }
+}
+
 # Places the named cells (each revision bit's tie pair side by side) on free
 # rows nearest to the point, fixed and dont-touch with their nets, so that
 # no repair replaces a tie and a metal change finds both cells of a pair.
@@ -364,6 +386,9 @@ proc place_fixed_group {pattern x_um y_um reach_um} {
                 [$iterm getNet] setDoNotTouch 1
             }
         }
+    }
+    foreach inst $cells {
+        spare_keep_pins_open $inst
     }
     puts "fixed: [llength $cells] cells of $pattern"
 }
