@@ -77,8 +77,9 @@ define stamp
 endef
 
 $(BUILD)/%/synth/inputs.sha: $$(call rtl_list,$$*) $$(call rtl_sources,$$*) $(wildcard rtl/common/*.sv) \
-		tools/synth.tcl flow/%/setup.tcl constraints/%.func.sdc $$(partition_views_$$*) FORCE
-	$(stamp)
+		tools/synth.tcl flow/%/setup.tcl constraints/%.func.sdc $$(partition_views_$$*) \
+		$$(if $(SYNTH_FROM),$(SYNTH_FROM)/$$*.v) FORCE
+	$(call stamp,SYNTH_FROM=$(SYNTH_FROM))
 
 $(BUILD)/%/floorplan/inputs.sha: $(BUILD)/%/synth/synth.v \
 		$$(call layout_inputs,$$*,floorplan) flow/%/pdn.tcl FORCE
@@ -111,8 +112,13 @@ $(BUILD)/%/views/inputs.sha: $(BUILD)/%/$(VIEWS_FROM).def flow/%/views.tcl flow/
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# SYNTH_FROM=eco/base takes a release's committed netlist in place of
+# synthesis, so that a base can be rebuilt exactly for a metal-only fix once
+# the synthesis tool has moved on (eco/base/README.rst).
+SYNTH_FROM ?=
+
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
-	$(call synthesize,$*,$(call rtl_list,$*),$(@D))
+	$(if $(SYNTH_FROM),cp $(SYNTH_FROM)/$*.v $@,$(call synthesize,$*,$(call rtl_list,$*),$(@D)))
 
 $(BUILD)/%/floorplan/floorplan.def: $(BUILD)/%/floorplan/inputs.sha
 	$(call lay_out,$*,floorplan)
@@ -283,6 +289,89 @@ ci-flow: check-floorplan
 # levels before routing.
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) bash checks/ci.sh
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO trial
+# ----------------------------------------------------------------------------
+# A trial change is a pair of patches (eco/TRIAL/), applied to copies of the
+# RTL and the testbench in a folder of its own. Its RTL is synthesised as the
+# base was, the logic that it adds to the base netlist is found and mapped
+# onto the routed top's spare cells, and only the touched nets are routed
+# again (doc/integration.rst, section 7).
+TRIAL     ?= fft_late
+TRIAL_DIR := $(BUILD)/trial
+
+macro_lef = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(1).lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(1).lef))
+top_macros  = $(call setup_value,demod_top,macros)
+trial_libs  = $(CELL_LIB) $(foreach macro,$(top_macros),$(call sram_lib,$(macro))) $(BUILD)/demod_ant/views/demod_ant_slow.lib
+trial_lefs  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(top_macros),$(call macro_lef,$(macro))) $(BUILD)/demod_ant/views/demod_ant.lef
+
+.PHONY: trial trial-signoff
+trial: $(TRIAL_DIR)/final.gds
+
+$(TRIAL_DIR)/sources.sha: eco/$(TRIAL)/rtl.patch eco/$(TRIAL)/bench.patch eco/$(TRIAL)/design.json \
+		$(call rtl_sources,demod_top) rtl/top/files.f tb/demod_top_tb.sv FORCE
+	$(stamp)
+
+$(TRIAL_DIR)/rtl/top/files.f: $(TRIAL_DIR)/sources.sha
+	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/tb
+	cp -r rtl tb $(TRIAL_DIR)/
+	cd $(TRIAL_DIR) && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/rtl.patch && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/bench.patch
+	sed -e 's@^rtl/@$(TRIAL_DIR)/rtl/@' rtl/top/files.f > $@.new && mv $@.new $@
+	cp eco/$(TRIAL)/design.json $(TRIAL_DIR)/design.json
+
+$(TRIAL_DIR)/synth/synth.v: $(TRIAL_DIR)/rtl/top/files.f tools/synth.tcl flow/demod_top/setup.tcl \
+		constraints/demod_top.func.sdc $(partition_views_demod_top)
+	@mkdir -p $(@D)
+	$(call synthesize,demod_top,$<,$(@D))
+
+$(TRIAL_DIR)/compare/report.json: $(BUILD)/demod_top/synth/synth.v $(TRIAL_DIR)/synth/synth.v
+	$(call compare_netlists,$(BUILD)/demod_top/synth/synth.v,$(TRIAL_DIR)/synth/synth.v,$(trial_libs),$(@D))
+
+$(TRIAL_DIR)/patch.json: $(TRIAL_DIR)/compare/report.json $(BUILD)/demod_top/eco/final.def flow/lib/netlist_diff.py
+	python3 flow/lib/netlist_diff.py --base $(BUILD)/demod_top/synth/synth.v --changed $(TRIAL_DIR)/synth/synth.v \
+		--top demod_top $(foreach lef,$(trial_lefs),--lef $(lef)) \
+		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--differ $< --layout $(BUILD)/demod_top/eco/final.def --out $@
+
+# Patch, then the touched nets routed with every other wire held, spliced
+# back, and the result timed on its own extraction. A spare whose open
+# output a held wire shuts in is skipped, and the plan is made again
+# without it (at most TRIAL_ATTEMPTS times).
+TRIAL_ATTEMPTS ?= 6
+plan_trial = python3 flow/lib/eco_plan.py --patch $(TRIAL_DIR)/patch.json --layout $(BUILD)/demod_top/eco/final.def \
+	--tcl $(TRIAL_DIR)/plan.tcl --table $(TRIAL_DIR)/spares_used.csv --exclude $(TRIAL_DIR)/skipped.txt
+
+$(TRIAL_DIR)/layout/final.def: $(TRIAL_DIR)/patch.json flow/lib/eco_plan.py flow/demod_top/metal_eco.tcl \
+		flow/demod_top/metal_route.tcl flow/demod_top/metal_report.tcl flow/lib/def_splice.py \
+		$(BUILD)/demod_top/eco/final.def
+	rm -f $(TRIAL_DIR)/skipped.txt
+	for attempt in $$(seq $(TRIAL_ATTEMPTS)); do \
+		rm -rf $(@D) && mkdir -p $(@D) && $(plan_trial) && \
+		$(call metal_eco,$(TRIAL_DIR),metal_eco) && \
+		{ $(call metal_eco,$(TRIAL_DIR),metal_route) && break || true; } && \
+		python3 flow/lib/shut_pins.py $(@D)/metal_route.log >> $(TRIAL_DIR)/skipped.txt || exit 1; \
+		test $$attempt -lt $(TRIAL_ATTEMPTS) || { echo "trial: spares still shut in after $$attempt plans"; exit 1; }; \
+	done
+	python3 flow/lib/def_splice.py --into $(@D)/patched.def --routed $(@D)/routed_touched.def \
+		--nets $(@D)/touched_nets.txt --out $@
+	$(call metal_eco,$(TRIAL_DIR),metal_report)
+	python3 flow/lib/def_compare.py --base $(BUILD)/demod_top/eco/final.def --changed $@ \
+		--touched $(@D)/touched_nets.txt > $(@D)/compare.rpt || { cat $(@D)/compare.rpt; false; }
+
+$(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/layout/final.def flow/lib/stream_blocks.py $(BUILD)/demod_ant/final/final.gds
+	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ \
+		-rd macros='$(top_macros)' \
+		-rd blocks='$(BUILD)/demod_ant/views/demod_ant.lef:$(BUILD)/demod_ant/final/final.gds' \
+		> $(TRIAL_DIR)/gds.log 2>&1 || { tail -20 $(TRIAL_DIR)/gds.log; false; }
+	test -s $@
+
+# The trial's whole sign-off, against its own RTL and bench, with the
+# release's routed top as the frozen start
+trial-signoff: $(TRIAL_DIR)/final.gds
+	signoff run signoff/trial/demod_top_$(TRIAL).toml -j 8 --out $(BUILD)/signoff/trial_$(TRIAL)
 
 # ----------------------------------------------------------------------------
 # Whole build and hand-off

@@ -1,0 +1,195 @@
+# ============================================================================
+# metal_eco.tcl : patch of the routed top onto its spare cells
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/levels.tcl
+source flow/lib/report.tcl
+source flow/demod_top/setup.tcl
+
+set out $::env(ECO_DIR)
+file mkdir $out
+
+load_top_stage eco final $macros $partition $views $synth_sdc
+set ::clock_tree_built 1
+read_sdc $synth_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Base layers before the patch
+# ----------------------------------------------------------------------------
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+set touched [dict create]
+set outputs [dict create]
+
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+# Spares and their tie nets are dont-touch against the flow's repairs, which
+# also bars a change of their connections here.
+proc instance {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "the patch names $name, which the routed top does not hold"
+    }
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
+    return $inst
+}
+
+# A spare's output gets a net of its own.
+proc eco_use {name pin} {
+    set net [odb::dbNet_create $::block eco_$name]
+    [[instance $name] findITerm $pin] connect $net
+    dict set ::outputs $name $net
+    touch $net
+}
+
+# A base source is the net on its driving pin. A new register's clock and
+# reset come from the leaf of their tree nearest to it.
+proc source_net {inst_name pin kind args} {
+    switch $kind {
+        base {
+            lassign $args driver driver_pin
+            set net [[[instance $driver] findITerm $driver_pin] getNet]
+            if {$net eq "NULL"} {
+                error "$driver/$driver_pin drives no net in the routed top"
+            }
+            if {$pin in {CLK RESET_B}} {
+                set net [nearest_leaf $net [instance $inst_name]]
+            }
+            return $net
+        }
+        new   { return [dict get $::outputs [lindex $args 0]] }
+        port  { return [[$::block findBTerm [lindex $args 0]] getNet] }
+        const { error "$inst_name/$pin: a constant input is not planned for" }
+    }
+}
+
+proc eco_connect {inst_name pin kind args} {
+    set iterm [[instance $inst_name] findITerm $pin]
+    set net [source_net $inst_name $pin $kind {*}$args]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    touch $net
+}
+
+# A revision bit moves its loads to the other cell of its tie pair.
+proc eco_retie {from to} {
+    set old [[lindex [[instance $from] getITerms] [tie_pin [instance $from]]] getNet]
+    set to_inst [instance $to]
+    set to_iterm [lindex [$to_inst getITerms] [tie_pin $to_inst]]
+    set new [$to_iterm getNet]
+    if {$new eq "NULL"} {
+        set new [odb::dbNet_create $::block eco_$to]
+        $to_iterm connect $new
+    }
+    foreach iterm [$old getITerms] {
+        if {[$iterm getInst] ne [instance $from]} {
+            $iterm disconnect
+            $iterm connect $new
+        }
+    }
+    touch $old
+    touch $new
+}
+
+proc tie_pin {inst} {
+    set index 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            return $index
+        }
+        incr index
+    }
+    error "[$inst getName] has no signal pin"
+}
+
+# The net below a clock or reset driver, through its buffers, whose driver
+# lies nearest to the given cell
+proc nearest_leaf {net inst} {
+    lassign [$inst getLocation] x y
+    set best $net
+    set best_distance 1e30
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
+                lassign [$load getLocation] load_x load_y
+                set distance [expr {hypot($load_x - $x, $load_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $current
+                    set best_distance $distance
+                }
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $best
+}
+
+source $::env(ECO_PLAN)
+
+# ----------------------------------------------------------------------------
+# Patched layout, touched nets unrouted
+# ----------------------------------------------------------------------------
+# The router rips up neighbours to make room, so the touched nets are routed
+# in a session of their own in which every other wire is held as a special
+# wire (metal_route.tcl), and their wiring is spliced back into this DEF.
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+set fh [open $out/touched_nets.txt w]
+puts $fh [join [lsort [dict keys $touched]] \n]
+close $fh
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+        puts "metal eco: cell $name changed"
+        incr changed
+    }
+}
+if {$changed || [dict size $cells_before] != [llength [$block getInsts]]} {
+    error "the patch changed $changed cells of the base layers"
+}
+
+write_def $out/patched.def
+puts "metal eco: [dict size $touched] nets to route again"

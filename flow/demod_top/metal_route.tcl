@@ -1,0 +1,86 @@
+# ============================================================================
+# metal_route.tcl : routing of an ECO's touched nets alone
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/spares.tcl
+source flow/demod_top/setup.tcl
+
+set out $::env(ECO_DIR)
+
+# The session reads the patched DEF, not a database: the held nets' shapes
+# are rewritten as special wires, which the routers leave in place and
+# route around.
+read_kit_lef $macros
+read_lef $views/$partition.lef
+read_def $out/patched.def
+
+set block [ord::get_db_block]
+set touched [dict create]
+foreach name [split [string trim [exec cat $out/touched_nets.txt]] \n] {
+    dict set touched $name 1
+}
+
+# ----------------------------------------------------------------------------
+# Every other net held as special wires
+# ----------------------------------------------------------------------------
+set held 0
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                error "[$net getName]: a block via is not held"
+            }
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "metal route: $held nets held, [dict size $touched] to route"
+
+# ----------------------------------------------------------------------------
+# Open outputs of spare and revision cells free again
+# ----------------------------------------------------------------------------
+set cells_kept_open {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match *g_revision* [$inst getName]]} {
+        lappend cells_kept_open [$inst getBBox]
+    }
+}
+set freed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $spare_pin_layer} continue
+    foreach cell $cells_kept_open {
+        if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax]
+            && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr freed
+            break
+        }
+    }
+}
+puts "metal route: $freed pin obstructions removed"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion
+detailed_route -output_drc $out/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+write_def $out/routed_touched.def
