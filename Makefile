@@ -196,14 +196,33 @@ check-floorplan: $(BUILD)/demod_ant/place/placed.def
 # clock/clock) lets a level without sign-off's export be checked on its own
 # database, which the checks then report as a failure.
 CHECK_STAGE ?=
-CHECKS := flat_timing clock_tree channels gather_round_trip ir_sum idle_power scan_shift xprop gate_enables
+CHECKS := flat_timing clock_tree channels gather_round_trip ir_sum idle_power scan_shift xprop gate_enables \
+	antenna_strict
+
+# Build folder whose merged GDS of both levels the antenna check reads
+ANTENNA_LAYOUTS ?= $(BUILD)
+check_args_antenna_strict = --layouts $(ANTENNA_LAYOUTS) --threads $(THREADS)
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 $(addprefix check-,$(CHECKS)): check-%:
-	$(check_tools) BUILD=$(BUILD) CHECK_STAGE='$(CHECK_STAGE)' python3 checks/$*.py
+	$(check_tools) CHECK_KLAYOUT='$(KLAYOUT)' BUILD=$(BUILD) CHECK_STAGE='$(CHECK_STAGE)' \
+		python3 checks/$*.py $(check_args_$*)
 
 checks:
 	@failed=0; for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check || failed=1; done; exit $$failed
+
+# The antenna check on its probe, which it must fail: an inverter with a bare
+# Metal1 strip on its input, one whose diode joins the strip on Metal2 only,
+# and one with the diode on the strip, which must give no item (runs/A01)
+PROBE_GDS := $(BUILD)/antenna_probe/antenna_probe.gds
+
+.PHONY: antenna-probe
+antenna-probe:
+	@mkdir -p $(dir $(PROBE_GDS))
+	$(KLAYOUT) -zz -r checks/antenna_probe.py -rd target=$(PROBE_GDS) > $(dir $(PROBE_GDS))probe.log 2>&1 || \
+		{ tail -20 $(dir $(PROBE_GDS))probe.log; false; }
+	CHECK_KLAYOUT='$(KLAYOUT)' BUILD=$(BUILD) python3 checks/antenna_strict.py --gds $(PROBE_GDS) \
+		--top antenna_probe --threads $(THREADS)
 
 # Power by level of release 1.0 (run C07, kept in runs/) and of the present
 # build's idle-power check, side by side
