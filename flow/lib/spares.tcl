@@ -344,7 +344,9 @@ proc spare_keep_pins_open {inst} {
     set layer [[ord::get_db_tech] findLayer $::spare_pin_layer]
     set half [expr {round($::spare_pin_keep * [$block getDbUnitsPerMicron] / 2)}]
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
