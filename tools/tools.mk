@@ -93,6 +93,6 @@ compare_netlists = rm -rf $(4) && mkdir -p $(4)/in && cp $(1) $(4)/in/base.v && 
 		status=$$?; test $$status -le 2 || { tail -20 compare.log; false; }; }
 
 # $(call metal_eco,TRIAL_DIR,SCRIPT)
-metal_eco = BUILD_DIR=$(BUILD)/demod_top ECO_DIR=$(1)/layout ECO_PLAN=$(1)/plan.tcl \
+metal_eco = BUILD_DIR=$(BUILD)/demod_top ECO_DIR=$(1)/layout ECO_PLAN=$(1)/plan.tcl ECO_ROUTE_HOOK=tools/eco_route_hook.tcl \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(1)/layout/$(2).log \
 	flow/demod_top/$(2).tcl > /dev/null 2>&1 || { tail -30 $(1)/layout/$(2).log; false; }
