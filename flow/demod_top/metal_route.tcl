@@ -42,8 +42,13 @@ foreach net [$block getNets] {
             }
             odb::dbSBox_create $swire $via $x $y NONE
         } else {
+            # A held shape stands only as an obstacle here, and the DEF of
+            # this session wants special wires of even size: an odd side
+            # grows by one manufacturing grid step (5 nm).
             set box [$shape getBox]
-            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            set x1 [expr {[$box xMax] + 5 * (([$box xMax] - [$box xMin]) % 2)}]
+            set y1 [expr {[$box yMax] + 5 * (([$box yMax] - [$box yMin]) % 2)}]
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] $x1 $y1 NONE
         }
     }
     odb::dbWire_destroy $wire
@@ -79,8 +84,18 @@ puts "metal route: $freed pin obstructions removed"
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# A cell added to cure an antenna would change the base layers. A router
+# hook (ECO_ROUTE_HOOK) may redefine this with its own way to cure them in
+# metal alone.
+proc eco_detailed_route {args} {
+    detailed_route {*}$args
+}
+if {[info exists ::env(ECO_ROUTE_HOOK)] && $::env(ECO_ROUTE_HOOK) ne ""} {
+    source $::env(ECO_ROUTE_HOOK)
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion
-detailed_route -output_drc $out/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+eco_detailed_route -output_drc $out/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 write_def $out/routed_touched.def
