@@ -76,31 +76,32 @@
  
    typedef enum logic [2:0] {
      ACCESS_IDLE,
-@@ -114,13 +115,13 @@
+@@ -172,6 +173,19 @@
+     assign revision[bit_index] = ID_VALUE[bit_index] ? high : low;
+   end
  
-   logic       bank;
-   logic       swap_armed;
--  logic [6:0] errors;
--  logic [6:0] error_set;
--  logic [6:0] error_clear;
-+  logic [7:0] errors;
-+  logic [7:0] error_set;
-+  logic [7:0] error_clear;
- 
--  assign error_set = {event_clash, event_extra_strobe, event_missing, event_extra,
-+  assign error_set = {event_fft_late, event_clash, event_extra_strobe, event_missing, event_extra,
-                       event_short, event_overrun, event_slot_dropped};
--  assign error_clear = (register_write && access_addr == ADDR_ERRORS) ? access_wdata[6:0] : 7'd0;
-+  assign error_clear = (register_write && access_addr == ADDR_ERRORS) ? access_wdata[7:0] : 8'd0;
- 
-   always_ff @(posedge regs_clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -181,7 +182,7 @@
++  // FFT_LATE is kept on the free clock, so that the file's clock gate needs
++  // no new term for it.
++  logic fft_late_flag;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      fft_late_flag <= 1'b0;
++    end else begin
++      fft_late_flag <= (fft_late_flag & ~(register_write && access_addr == ADDR_ERRORS && access_wdata[7]))
++                       | event_fft_late;
++    end
++  end
++
+   // Register read
+   always_comb begin
+     case (access_addr)
+@@ -181,7 +195,7 @@
        ADDR_LOOP_GAIN: register_rdata = {16'd0, loop_gain};
        ADDR_STATUS:    register_rdata = {frame_count, 2'd0, symbol_index, slots_gathered,
                                          ant_idle, 2'd0, gather_busy, zone_active};
 -      ADDR_ERRORS:    register_rdata = {25'd0, errors};
-+      ADDR_ERRORS:    register_rdata = {24'd0, errors};
++      ADDR_ERRORS:    register_rdata = {24'd0, fft_late_flag, errors};
        ADDR_MEASURE:   register_rdata = {12'd0, round_trip, 3'd0, fft_cycles};
        default:        register_rdata = '0;
      endcase

@@ -79,7 +79,13 @@ proc source_net {inst_name pin kind args} {
             return $net
         }
         new   { return [dict get $::outputs [lindex $args 0]] }
-        port  { return [[$::block findBTerm [lindex $args 0]] getNet] }
+        port  {
+            set net [[$::block findBTerm [lindex $args 0]] getNet]
+            if {$pin in {CLK RESET_B}} {
+                set net [nearest_leaf $net [instance $inst_name]]
+            }
+            return $net
+        }
         const { error "$inst_name/$pin: a constant input is not planned for" }
     }
 }

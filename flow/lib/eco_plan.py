@@ -140,43 +140,44 @@ def plan(patch, places, reserved):
         primitive["pins"] = {pin: resolve(source) for pin, source in primitive["pins"].items()}
     rewire = {point: resolve(source) for point, source in patch["rewire"].items()}
 
-    # Nearest free spare of the kind, to where the primitive's known pins lie
-    located = {}
-
-    def where(source):
+    # In the order of the logic, each primitive takes the free spare of its
+    # kind nearest to the mean place of its sources (base cells or spares
+    # already taken) and of the endpoints that it drives, so that a chain
+    # runs from its sources towards its loads.
+    def base_place(source):
         if "base" in source and source["base"][0] in places:
             return places[source["base"][0]][1:]
-        if "new" in source and source["new"] in located:
-            return located[source["new"]]
         return None
 
-    loads = {}
-    for primitive in primitives:
-        for source in primitive["pins"].values():
-            if "new" in source:
-                loads.setdefault(source["new"], []).append(primitive["label"])
+    located = {}
+    endpoints_of = {}
     for point, source in rewire.items():
-        if "new" in source:
-            loads.setdefault(source["new"], []).append("=" + point.split("|")[0])
+        instance = point.split("|")[0]
+        if "new" in source and instance in places:
+            endpoints_of.setdefault(source["new"], []).append(places[instance][1:])
 
-    assignment = {}
     for primitive in primitives:
-        points = [where(source) for source in primitive["pins"].values()]
-        points += [places[load[1:]][1:] for load in loads.get(primitive["label"], [])
-                   if load.startswith("=") and load[1:] in places]
-        points = [point for point in points if point]
+        points = []
+        for pin, source in primitive["pins"].items():
+            if pin in ("CLK", "RESET_B"):
+                continue
+            if "new" in source and source["new"] in located:
+                points.append(located[source["new"]])
+            elif base_place(source):
+                points.append(base_place(source))
+        points += endpoints_of.get(primitive["label"], [])
         if not points:
-            points = [(0.0, 0.0)]
+            points = [place for places_of in endpoints_of.values() for place in places_of] or [(0.0, 0.0)]
         target = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         candidates = free.get(primitive["kind"], [])
         if not candidates:
             raise ValueError(f"no free spare {primitive['kind']} for {primitive['cell']}")
         best = min(candidates, key=lambda spare: (math.hypot(spare[1] - target[0], spare[2] - target[1]), spare[0]))
         candidates.remove(best)
-        assignment[primitive["label"]] = best[0]
-        located[primitive["label"]] = (best[1], best[2])
         primitive["spare"] = best[0]
+        primitive["place"] = (best[1], best[2])
         primitive["distance"] = math.hypot(best[1] - target[0], best[2] - target[1])
+        located[primitive["label"]] = (best[1], best[2])
     return primitives, rewire
 
 
