@@ -36,7 +36,8 @@ def routing(statement):
 def masks(text):
     names = set()
     for name in LAYER.findall(text):
-        names.add(re.sub(r"_\w+$", "", name) if name.startswith(("Via", "TopVia")) else name)
+        cut = re.match(r"(TopVia\d|Via\d)", name)
+        names.add(cut.group(1) if cut else name)
     return names
 
 
