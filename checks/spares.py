@@ -13,7 +13,10 @@ import common
 from channels import latest, lef_sizes, kit_lefs, read_def
 from common import CheckError
 
-REACH_LIMIT_UM = 150.0
+# The grid's pitch puts the interior within 150 um of a cluster; the port
+# buffers at the spine's west and east ends, beside their pins, lie farther
+# (doc/spec.rst, section 3.10).
+REACH_LIMIT_UM = 170.0
 DENSE_UNITS = ("u_regfile", "u_sequencer", "u_regport_clk")
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antenna)")
 SPARE = re.compile(r"spare_(\d+)_")
