@@ -96,3 +96,10 @@ compare_netlists = rm -rf $(4) && mkdir -p $(4)/in && cp $(1) $(4)/in/base.v && 
 metal_eco = BUILD_DIR=$(BUILD)/demod_top ECO_DIR=$(1)/layout ECO_PLAN=$(1)/plan.tcl ECO_ROUTE_HOOK=tools/eco_route_hook.tcl \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(1)/layout/$(2).log \
 	flow/demod_top/$(2).tcl > /dev/null 2>&1 || { tail -30 $(1)/layout/$(2).log; false; }
+
+# The proof that a patched base equals the changed netlist, for the ECO's
+# rounds: {golden}, {candidate} and {report} are filled in by the script.
+# $(call eco_verify,DIR,LIBS)
+eco_verify = cd $$(realpath $(1)) && $(EQCHECK) {golden} {candidate} --top demod_top --paired \
+	$(foreach lib,$(2),--lib $(lib)) --clock clk --clock rclk --const scan_en=0 \
+	--threads $(THREADS) --wall 900 --report {report} --log {report}.log > /dev/null 2>&1
