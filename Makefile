@@ -349,11 +349,15 @@ $(TRIAL_DIR)/synth/synth.v: $(TRIAL_DIR)/rtl/top/files.f tools/synth.tcl flow/de
 $(TRIAL_DIR)/compare/report.json: $(BUILD)/demod_top/synth/synth.v $(TRIAL_DIR)/synth/synth.v
 	$(call compare_netlists,$(BUILD)/demod_top/synth/synth.v,$(TRIAL_DIR)/synth/synth.v,$(trial_libs),$(@D))
 
+# Each round proves the patched base against the changed netlist, until
+# they are equal, and a counterexample sharpens the next round's matching.
 $(TRIAL_DIR)/patch.json: $(TRIAL_DIR)/compare/report.json $(BUILD)/demod_top/eco/final.def flow/lib/netlist_diff.py
+	mkdir -p $(TRIAL_DIR)/verify
 	python3 flow/lib/netlist_diff.py --base $(BUILD)/demod_top/synth/synth.v --changed $(TRIAL_DIR)/synth/synth.v \
 		--top demod_top $(foreach lef,$(trial_lefs),--lef $(lef)) \
 		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		--differ $< --layout $(BUILD)/demod_top/eco/final.def --out $@
+		--differ $< --layout $(BUILD)/demod_top/eco/final.def \
+		--verify '$(call eco_verify,$(TRIAL_DIR)/verify,$(trial_libs))' --out $@
 
 # Patch, then the touched nets routed with every other wire held, spliced
 # back, and the result timed on its own extraction. A spare whose open
@@ -378,7 +382,8 @@ $(TRIAL_DIR)/layout/final.def: $(TRIAL_DIR)/patch.json flow/lib/eco_plan.py flow
 		--nets $(@D)/touched_nets.txt --out $@
 	$(call metal_eco,$(TRIAL_DIR),metal_report)
 	python3 flow/lib/def_compare.py --base $(BUILD)/demod_top/eco/final.def --changed $@ \
-		--touched $(@D)/touched_nets.txt > $(@D)/compare.rpt || { cat $(@D)/compare.rpt; false; }
+		--touched $(@D)/touched_nets.txt --renamed $(@D)/renamed.txt > $(@D)/compare.rpt \
+		|| { cat $(@D)/compare.rpt; false; }
 
 $(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/layout/final.def flow/lib/stream_blocks.py $(BUILD)/demod_ant/final/final.gds
 	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ \

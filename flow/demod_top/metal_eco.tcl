@@ -165,7 +165,20 @@ proc nearest_leaf {net inst} {
     return $best
 }
 
+# A spare flip-flop taken as a register is renamed after it. Names are no
+# part of the masks; the list lets the comparison with the base follow them.
+set renamed {}
+proc eco_rename {name register} {
+    set inst [instance $name]
+    $inst rename $register
+    lappend ::renamed "$name $register"
+}
+
 source $::env(ECO_PLAN)
+
+set fh [open $out/renamed.txt w]
+puts $fh [join $renamed \n]
+close $fh
 
 # ----------------------------------------------------------------------------
 # Patched layout, touched nets unrouted
@@ -185,8 +198,15 @@ puts $fh [join [lsort [dict keys $touched]] \n]
 close $fh
 
 set changed 0
+set new_names [dict create]
+foreach pair $renamed {
+    dict set new_names [lindex $pair 1] [lindex $pair 0]
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $new_names $name]} {
+        set name [dict get $new_names $name]
+    }
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
         puts "metal eco: cell $name changed"

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--touched", required=True)
+    parser.add_argument("--renamed", help="spares renamed after the registers they became, 'old new' a line")
     arguments = parser.parse_args()
 
     base = sections(arguments.base)
@@ -56,6 +57,16 @@ def main():
     # Base layers: every cell where it was, nothing added or removed
     base_cells = statements(base["COMPONENTS"])
     changed_cells = statements(changed["COMPONENTS"])
+    renames = {}
+    if arguments.renamed:
+        for line in open(arguments.renamed):
+            if line.split():
+                old_name, new_name = line.split()
+                renames[new_name.replace("\\", "")] = old_name.replace("\\", "")
+    for new_name, old_name in renames.items():
+        if new_name in changed_cells:
+            statement = changed_cells.pop(new_name)
+            changed_cells[old_name] = statement.replace(statement.split()[1], old_name, 1)
     if not base_cells:
         failures.append("the base has no COMPONENTS")
     moved = [name for name in base_cells if changed_cells.get(name) != base_cells[name]]

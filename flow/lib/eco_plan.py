@@ -157,23 +157,34 @@ def plan(patch, places, reserved):
             endpoints_of.setdefault(source["new"], []).append(places[instance][1:])
 
     for primitive in primitives:
-        points = []
+        # A chain stays beside the spares that feed it; only its first cells
+        # look to the base cells and endpoints.
+        inner = []
+        outer = []
         for pin, source in primitive["pins"].items():
             if pin in ("CLK", "RESET_B"):
                 continue
             if "new" in source and source["new"] in located:
-                points.append(located[source["new"]])
+                inner.append(located[source["new"]])
             elif base_place(source):
-                points.append(base_place(source))
-        points += endpoints_of.get(primitive["label"], [])
+                outer.append(base_place(source))
+        points = inner or outer + endpoints_of.get(primitive["label"], [])
         if not points:
             points = [place for places_of in endpoints_of.values() for place in places_of] or [(0.0, 0.0)]
         target = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        candidates = free.get(primitive["kind"], [])
+
+        # An inverter may also be a NAND or NOR with both inputs joined
+        kinds = [primitive["kind"]] + (["nand2", "nor2"] if primitive["kind"] == "inv" else [])
+        candidates = [(kind, spare) for kind in kinds for spare in free.get(kind, [])]
         if not candidates:
             raise ValueError(f"no free spare {primitive['kind']} for {primitive['cell']}")
-        best = min(candidates, key=lambda spare: (math.hypot(spare[1] - target[0], spare[2] - target[1]), spare[0]))
-        candidates.remove(best)
+        kind, best = min(candidates, key=lambda item: (
+            math.hypot(item[1][1] - target[0], item[1][2] - target[1]) + (0.0 if item[0] == primitive["kind"] else 20.0),
+            item[1][0]))
+        free[kind].remove(best)
+        if kind != primitive["kind"]:
+            primitive["kind"] = kind
+            primitive["pins"] = {"A": primitive["pins"]["A"], "B": primitive["pins"]["A"]}
         primitive["spare"] = best[0]
         primitive["place"] = (best[1], best[2])
         primitive["distance"] = math.hypot(best[1] - target[0], best[2] - target[1])
@@ -246,6 +257,11 @@ def main():
             handle.write(f"eco_connect {{{instance}}} {pin} {tcl_source(source, assignment)}\n")
         for item in patch["retie"]:
             handle.write(f"eco_retie {{{item['from']}}} {{{item['to']}}}\n")
+        # A spare flip-flop takes the name of the register it becomes, which
+        # equivalence pairs registers by
+        for primitive in primitives:
+            if primitive["kind"] == "sdfrbpq":
+                handle.write(f"eco_rename {{{primitive['spare']}}} {{{primitive['cell']}}}\n")
     with open(arguments.table, "w") as handle:
         handle.write("patch_cell,spare,kind,cluster,distance_um\n")
         for primitive in primitives:

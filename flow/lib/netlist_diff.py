@@ -6,7 +6,9 @@
 import argparse
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?dfr|dl|s?lgcp|sdf|dfr|dll)")
@@ -277,11 +279,40 @@ def is_leaf_cell(kind):
     return bool(SEQUENTIAL.match(kind)) or not kind.startswith("sg13g2_")
 
 
+# Counterexamples of the equivalence checker, as leaf values that the low
+# bits of every signature take, one bit a counterexample: a rare condition
+# that random values miss then tells two nets apart.
+FORCED = {}
+
+
+def normal(name):
+    return re.sub(r"[./]", ".", name).lower()
+
+
 def leaf_value(name):
     digest = hashlib.sha256(name.encode()).digest()
     while len(digest) * 8 < WIDTH:
         digest += hashlib.sha256(digest).digest()
-    return int.from_bytes(digest, "big") & MASK
+    value = int.from_bytes(digest, "big") & MASK
+    for bit, forced in FORCED.get(normal(name.split(":", 1)[1]) if ":" in name else "", []):
+        value = (value & ~(1 << bit)) | (forced << bit)
+    return value
+
+
+def force_counterexamples(report_path):
+    """Adds each failing point's leaves to FORCED; returns how many."""
+    report = json.load(open(report_path))
+    failing = report.get("diagnosis", {}).get("failing", [])
+    start = max([bit for values in FORCED.values() for bit, _ in values] + [-1]) + 1
+    for offset, point in enumerate(failing):
+        for leaf, value in point.get("leaves", {}).items():
+            if ":" in leaf:
+                cell, _, pin = leaf.rpartition(":")
+                key = normal(f"{cell}:{pin}")
+            else:
+                key = normal(leaf)
+            FORCED.setdefault(key, []).append((start + offset, int(value)))
+    return len(failing)
 
 
 def liberty_functions(path):
@@ -487,6 +518,60 @@ def difference(base, changed, functions, differing, usable):
     rewire = {}
     memo = {}
 
+    def cone(net, limit=4000):
+        """Nets of the changed netlist's fan-in cone, nearest first."""
+        order = [net]
+        seen = {net}
+        for current in order:
+            driver = changed.driver.get(current)
+            if not driver or driver[0] in ("=port", "=const"):
+                continue
+            kind, pins = changed.cells[driver[0]]
+            if is_leaf_cell(kind) or kind in TIES:
+                continue
+            for other, key in pins.items():
+                upstream = changed.net_of[key]
+                if other != driver[1] and upstream not in seen:
+                    seen.add(upstream)
+                    order.append(upstream)
+            if len(order) > limit:
+                break
+        return order
+
+    def rectified(base_net, net):
+        """The endpoint as its base net ORed with a net X of the changed
+        cone, where the new function only adds ones to the base's and X
+        holds them all and nothing outside it: one gate after the base's
+        own logic, in place of a rebuilt cone."""
+        if base_net is None:
+            return None
+        driver = base.driver.get(base_net)
+        if not driver or driver[0] in ("=port", "=const") or not usable(driver[0]):
+            return None
+        new_value = changed_signature[net]
+        old_value = base_signature[base_net]
+        if old_value & ~new_value:
+            return None
+        added = new_value & ~old_value
+        best = None
+        for candidate in cone(net)[1:]:
+            value = changed_signature[candidate]
+            if value & ~new_value or added & ~value:
+                continue
+            if not any(leaf.split(":")[0] not in base.cells and not leaf.startswith("port:")
+                       for leaf in support_names(changed_support[candidate], changed_index)):
+                continue
+            size = len(cone(candidate, 400))
+            if best is None or size < best[0]:
+                best = (size, candidate)
+        if best is None:
+            return None
+        name = f"rectify_{len(cells)}"
+        cells[name] = {"cell": "sg13g2_or2_1",
+                       "pins": {"A": {"base": list(driver)}, "B": reference(best[1]),
+                                "X": {"new": name, "pin": "X"}}}
+        return {"new": name, "pin": "X"}
+
     def only_revision(key):
         """A point that the equivalence check saw differ only through a
         revision bit that the retie already moves."""
@@ -547,8 +632,109 @@ def difference(base, changed, functions, differing, usable):
             and changed_signature[net] == salted[net] and not fresh \
             and (key not in differing or only_revision(key))
         if not same:
-            rewire[key] = reference(net, True)
+            rewire[key] = rectified(base_net, net) or reference(net, True)
     return {"cells": cells, "rewire": rewire, "retie": retie}
+
+
+# ----------------------------------------------------------------------------
+# The base with the patch applied, as a flat netlist
+# ----------------------------------------------------------------------------
+def escaped(name):
+    return "\\" + name + " "
+
+
+def write_patched(base, modules, top, patch, path):
+    module = modules[top]
+    net_name = {}
+
+    def name_of(key):
+        net = base.net_of[key]
+        if net.startswith("="):
+            return "1'b" + net[1:]
+        return escaped(net_name.setdefault(net, net))
+
+    cells = {name: (kind, dict(pins)) for name, (kind, pins) in base.cells.items()}
+    outputs_of = base.outputs_of
+
+    def source(reference):
+        if "const" in reference:
+            return "1'b" + reference["const"]
+        if "port" in reference:
+            return name_of(base.top_ports[reference["port"]][1])
+        if "base" in reference:
+            driver, pin = reference["base"]
+            return name_of(base.cells[driver][1][pin])
+        return escaped(f"eco_{reference['new']}_{reference['pin']}")
+
+    rewired = {}
+    for point, reference in patch["rewire"].items():
+        instance, pin = point.split("|")
+        rewired[(instance, pin)] = source(reference)
+    retied = {}
+    for item in patch["retie"]:
+        old_kind, old_pins = base.cells[item["from"]]
+        new_kind, new_pins = base.cells[item["to"]]
+        old_net = base.net_of[next(iter(old_pins.values()))]
+        retied[old_net] = name_of(next(iter(new_pins.values())))
+
+    lines = [f"module {top} ("]
+    lines.append(",\n".join(f"  {port}" for port in module.ports))
+    lines.append(");")
+    for port in module.ports:
+        width = module.widths.get(port)
+        span = f" [{width[0]}:{width[1]}]" if width else ""
+        lines.append(f"  {module.directions[port]}{span} {port};")
+    assigns = []
+    for bit, (direction, key) in base.top_ports.items():
+        net = name_of(key)
+        if direction == "input":
+            assigns.append(f"  assign {net} = {bit};")
+        else:
+            assigns.append(f"  assign {bit} = {net};")
+
+    def connection(instance, pin, key):
+        if (instance, pin) in rewired:
+            return rewired[(instance, pin)]
+        net = base.net_of[key]
+        if net in retied and pin not in outputs_of(cells[instance][0]):
+            return retied[net]
+        return name_of(key)
+
+    body = []
+    for instance, (kind, pins) in sorted(cells.items()):
+        groups = {}
+        for pin, key in pins.items():
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if match:
+                groups.setdefault(match.group(1), {})[int(match.group(2))] = connection(instance, pin, key)
+            else:
+                groups[pin] = connection(instance, pin, key)
+        parts = []
+        for pin, value in groups.items():
+            if isinstance(value, dict):
+                value = "{" + ", ".join(value[index] for index in sorted(value, reverse=True)) + "}"
+            parts.append(f".{pin}({value})")
+        body.append(f"  {kind} {escaped(instance)}({', '.join(parts)});")
+    for name, cell in sorted(patch["cells"].items()):
+        parts = []
+        for pin, reference in cell["pins"].items():
+            if pin in outputs_of(cell["cell"]):
+                parts.append(f".{pin}({escaped(f'eco_{name}_{pin}')})")
+            else:
+                parts.append(f".{pin}({source(reference)})")
+        # A new register keeps its name, by which the proof pairs it
+        instance = name if is_leaf_cell(cell["cell"]) else "eco_" + name
+        body.append(f"  {cell['cell']} {escaped(instance)}({', '.join(parts)});")
+    wires = set(net_name.values())
+    lines += [f"  wire {escaped(wire)};" for wire in sorted(wires)]
+    for name, cell in patch["cells"].items():
+        for pin in cell["pins"]:
+            if pin in outputs_of(cell["cell"]):
+                lines.append(f"  wire {escaped(f'eco_{name}_{pin}')};")
+    lines += assigns
+    lines += body
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
 
 
 def main():
@@ -560,6 +746,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--layout", help="DEF whose components tell which base cells survive")
     parser.add_argument("--differ", help="equivalence report whose failing points are changed endpoints")
+    parser.add_argument("--verify", help="proof command with {golden}, {candidate} and {report}")
+    parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     functions = liberty_functions(arguments.liberty)
@@ -593,8 +781,33 @@ def main():
             for kind_pin, kit_pin in (("data", "D"), ("input", "GATE")):
                 if pin == kind_pin:
                     differing.add(f"{cell}|{kit_pin}")
-    patch = difference(base, changed, functions, differing,
-                       lambda name: survivors is None or name in survivors)
+    usable = lambda name: survivors is None or name in survivors
+    patch = difference(base, changed, functions, differing, usable)
+
+    # Each round proves the patched base against the changed netlist, and a
+    # counterexample goes into the signatures of the next round.
+    if arguments.verify:
+        base_modules = read_netlist(arguments.base)
+        for round_index in range(1, arguments.rounds + 1):
+            patched = arguments.out + f".round{round_index}.v"
+            write_patched(base, base_modules, arguments.top, patch, patched)
+            report = arguments.out + f".round{round_index}.json"
+            status = subprocess.run(arguments.verify.format(golden=os.path.abspath(arguments.changed),
+                                                            candidate=os.path.abspath(patched),
+                                                            report=os.path.abspath(report)),
+                                    shell=True).returncode
+            if status == 0:
+                print(f"patch proved equal to the changed netlist in round {round_index}")
+                break
+            if status > 2 or not os.path.exists(report):
+                sys.exit(f"the proof of round {round_index} could not run (exit {status})")
+            count = force_counterexamples(report)
+            if count == 0:
+                sys.exit(f"round {round_index}: not proved, and no counterexample to learn from")
+            print(f"round {round_index}: {count} points differ; their counterexamples join the signatures")
+            patch = difference(base, changed, functions, differing, usable)
+        else:
+            sys.exit(f"patch not proved after {arguments.rounds} rounds")
     json.dump(patch, open(arguments.out, "w"), indent=1, sort_keys=True)
     kinds = {}
     for cell in patch["cells"].values():

@@ -3,11 +3,20 @@
 # shut_pins.py : spares whose pins the router found shut in
 # ============================================================================
 
+import os
 import re
 import sys
 
 text = open(sys.argv[1]).read()
-pins = re.findall(r"No access point for (\S+)/(\w+)", text)
+renamed = {}
+listing = os.path.join(os.path.dirname(sys.argv[1]), "renamed.txt")
+if os.path.exists(listing):
+    for line in open(listing):
+        if line.split():
+            spare, register = line.split()
+            renamed[register] = spare
+pins = [(renamed.get(instance.replace("\\", ""), instance), pin)
+        for instance, pin in re.findall(r"No access point for (\S+)/(\w+)", text)]
 if not pins:
     sys.exit(f"{sys.argv[1]}: the router failed, but not for want of pin access")
 others = sorted({instance for instance, _ in pins if not instance.startswith("spare_")})

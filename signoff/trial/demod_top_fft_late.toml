@@ -16,4 +16,5 @@ gds = "build/trial/final.gds"
 [frozen]
 start = "build/demod_top/eco/final.def"
 keep = ["base_layers", "placement", "pins", "outline", "ports"]
-reason = "a metal-only change on the release's routed top: spare cells take the new logic, and only wires and vias change"
+except = ["spare_*_sdfrbpq_1_2"]
+reason = "a metal-only change on the release's routed top: spare cells take the new logic, and only wires and vias change; a spare flip-flop taken as a register is renamed after that register, which equivalence pairs registers by, and stays the same cell in the same place"
