@@ -383,3 +383,52 @@ The review of release 1.0 found the cases below; release 1.1 answers each.
      - The top's flow takes sign-off's corner capacitance scale, with the
        ratio of its own extraction to sign-off's.
      - run record R22 (within 24 ps setup, 2 ps hold)
+
+
+7  Review of release 1.1
+========================
+
+The review of release 1.1 found the cases below; release 1.2 answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The specification's clock-gate table named six of the gates added in
+       release 1.1 and left out the sample input stage's data gate
+       (``u_sample_delay/u_input_gate``), and its power section still said
+       that the input stage runs on the free clock.
+     - lesser
+     - The table lists the gate, and sections 3.9 and 7 say which registers
+       of the input stage are gated and which run free.
+     - specification, sections 3.9 and 7
+   * - W2
+     - The top's mutant 30 (``~next_slot[0]`` inverted in the sequencer's
+       deadline update) survived the locked testbench, and no better test
+       had been written.
+     - serious
+     - An extra testbench (``tests/deadline_tb.sv``) sends a slot's first
+       symbol late or early while the previous slot's gather is still
+       pending, and checks the deadline that it must give. It joins the
+       testbench when the testbench next opens for a functional change.
+     - run record B01 (mutant 30 caught in a development run; 27 of 30)
+   * - W3
+     - The antenna check with only diodes counted (runs A01 to A03) was run
+       by hand.
+     - lesser
+     - ``checks/antenna_strict.py`` runs it in ``make checks`` on each
+       build's merged GDS, at both levels.
+     - runs A04 (seen to fail on a probe) and A05
+   * - W4
+     - The partition's flow kept the nominal capacitance, so its slack read
+       about 0.17 ns better than sign-off's.
+     - lesser
+     - The partition's flow takes sign-off's corner scale, with the ratio of
+       its own extraction to sign-off's measured on the partition.
+     - run record R24

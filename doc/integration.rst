@@ -249,6 +249,7 @@ Netlist  ``LEVEL.v``                               the routed netlist that sign-
 SPEF     ``LEVEL.CORNER.spef``                     parasitics that sign-off extracted, one file a corner
 SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    the constraints of both modes as committed
 SDC      ``LEVEL.MODE.CORNER.resolved.sdc``        the same, as sign-off resolved them at each corner
+Spares   ``LEVEL.spares.csv``                      spare and revision cells: instance, cell, place, cluster
 =======  ========================================  ===========================================================
 
 The committed constraints count port budgets from the mean clock arrival
@@ -262,6 +263,54 @@ For the chip only the ``demod_top`` views are needed, since the partitions are
 inside its GDS. The top's netlist names the partitions as instances of
 ``demod_ant``, whose netlist and SPEF come with it (each partition's SPEF is
 read with its instance path).
+
+
+7.1  Metal-only fixes
+---------------------
+
+Both levels carry spare cells in clusters, and the low byte of ``ID`` comes
+from a tie pair for each bit (specification, section 3.10). ``LEVEL.spares.csv``
+lists every spare and revision cell with its place and cluster. A fix made
+in metal alone keeps every cell where it is and changes only wires and vias.
+
+A fix is made from changed RTL and a changed testbench, kept as patches in
+``eco/NAME/`` and applied in a build folder of their own, by ``make trial
+TRIAL=NAME`` on the release's build:
+
+1. The changed RTL is synthesised as the base was (same script, settings
+   and partition views).
+2. The equivalence checker compares the base and changed netlists register by
+   register, and its differing points, with every endpoint that reads a
+   register that the base lacks, are the endpoints to change.
+3. Each such endpoint's new logic is taken from the changed netlist, net by
+   net back to a net that the base already has and the routed layout still
+   drives (matched by simulation signature, never a nearly constant one) or
+   to a register, macro or port. A revision bit that moves to the other
+   cell of its pair is rewired, not rebuilt.
+4. Each new cell is mapped onto spare kinds by a fixed rule (for example a
+   three-input NAND as two NANDs and an inverter). In the order of the
+   logic, each spare cell is the free one of its kind nearest to the mean
+   place of its sources and of the endpoints that it drives, and so comes
+   from the next cluster when a cluster has none left. A top cluster's
+   first flip-flop holds the cluster's clock gate closed and is never taken.
+   A new register's clock and reset come from the leaf of their tree
+   nearest to the spare flip-flop.
+5. The spares are connected, the endpoints and revision bits rewired, and
+   only the touched nets are routed, in a session in which every other wire
+   is held as a special wire. A spare whose open output a held wire covers
+   can't be reached, so it is skipped and the plan made again. The unused
+   cell of each revision pair has no such choice, so its output is kept
+   clear of Metal2 in the base by a small obstruction, which the routing
+   session removes.
+6. The routed nets are spliced into the patched layout, which is then
+   compared with the base: no cell added, moved or removed, and no wire of
+   an untouched net changed.
+
+The masks that such a fix changes are the metal and via layers of the
+rerouted nets (Metal1 to TopMetal1 and Via1 to TopVia1 at most). Active,
+poly, contacts, implants and wells stay those of the base, and so does
+TopMetal2. A spare flip-flop taken into use is not in a scan chain. The
+trial of the next change on release 1.2's base is run record T01.
 
 
 8  Power pins

@@ -220,12 +220,14 @@ other         none           RO      0x00000000   reads 0, writes ignored
 5.3  Register fields
 --------------------
 
-The fields of the control, configuration, status, error and measurement
-registers are as follows.
+The fields of the identifier, control, configuration, status, error and
+measurement registers are as follows.
 
 =============  =====  ==============  ======  ======================================================================================
 Register       Bits   Field           Access  Meaning
 =============  =====  ==============  ======  ======================================================================================
+``ID``         7:0    REVISION        RO      0x01; each bit comes from a tie pair in the base layers, so that a metal change can set it
+``ID``         31:8   DEVICE          RO      0x0DE400
 ``CTRL``       0      ENABLE          RW      a strobe may start a zone while set
 ``CTRL``       1      SWAP_ARM        W1S     writing 1 arms a bank swap, reads 1 while armed, writing 0 has no effect
 ``CTRL``       4      BANK            RO      tile-map bank used by the walker, the other is the next bank

@@ -349,40 +349,131 @@ sg13g2_slgcp_1). The gates are opened at a zone start and closed at its close.
 Every gate is opened by ``scan_en`` for shift.
 
 The top's own units have local gates, each opened by the state that needs
-the clock. The six gates added in release 1.1 (the queue, measure, user
-port, register port, register file and partition status gates) open under
-every state in which one of the unit's registers can change, so that a
-closed gate changes no register and no output; each is checked against an
-ungated copy of its unit over every bench run (``checks/gate_enables.py``).
-The datapath and sample-delay gates leave data registers stale where no
-valid marks them.
+the clock. The seven gates added in release 1.1 (the sample input, queue,
+measure, user port, register port, register file and partition status
+gates) open under every state in which one of the unit's registers can
+change, so that a closed gate changes no register and no output. Each is
+checked against an ungated copy of its unit over every bench run
+(``checks/gate_enables.py``). The datapath gate and the sample-delay gates
+leave data registers stale where no valid marks them.
 
-==============================  ================================================
-Gate                            Open while
-==============================  ================================================
-``u_gate_datapath``             a zone is active or the output queue holds tiles
-``u_sample_delay/u_gate``       a valid sample or strobe is in the input or
-                                middle stage (middle stage only)
-``u_out_queue/u_queue_gate``    an entry is written; the 29 entry gates hang
-                                below it, each open on a write to its entry
-``u_measure/u_gate``            a count runs below its limit, a full or ready
-                                flag differs from its last copy, or a round-trip
-                                measurement is armed, running or starting
-``u_user_port/u_gate``          a request, an access or read in flight, or an
-                                owner still moving down the read pipeline
-``u_regport_clk/u_gate``        a synchronized request, or the port is not idle
-                                (the request synchronizer stays on the free clock)
-``u_regfile/u_gate``            a host access, the map pipeline, a walker map
-                                request, an armed bank swap or an error event
-``u_sequencer/u_status_gate``   root_enable is high or was high in the cycle
-                                before: the partitions' control outputs are
-                                registers behind the root gates, so they change
-                                only after such a cycle
-==============================  ================================================
+================================  ================================================
+Gate                              Open while
+================================  ================================================
+``u_gate_datapath``               a zone is active or the output queue holds tiles
+``u_sample_delay/u_input_gate``   a valid sample is at the ports (data registers
+                                  of the input stage; its enable comes from the
+                                  ports and is timed from their input budget)
+``u_sample_delay/u_gate``         a valid sample or strobe is in the input or
+                                  middle stage (middle stage only)
+``u_out_queue/u_queue_gate``      an entry is written; the 29 entry gates hang
+                                  below it, each open on a write to its entry
+``u_measure/u_gate``              a count runs below its limit, a full or ready
+                                  flag differs from its last copy, or a round-trip
+                                  measurement is armed, running or starting
+``u_user_port/u_gate``            a request, an access or read in flight, or an
+                                  owner still moving down the read pipeline
+``u_regport_clk/u_gate``          a synchronized request, or the port is not idle
+                                  (the request synchronizer stays on the free clock)
+``u_regfile/u_gate``              a host access, the map pipeline, a walker map
+                                  request, an armed bank swap or an error event
+``u_sequencer/u_status_gate``     root_enable is high or was high in the cycle
+                                  before: the partitions' control outputs are
+                                  registers behind the root gates, so they change
+                                  only after such a cycle
+================================  ================================================
 
-The sequencer's zone, symbol, slot and frame logic, the input and launch
-stages of the sample registers, the reset synchronizers and the register
-port's request synchronizer stay on the free clock.
+The sequencer's zone, symbol, slot and frame logic, the valid and strobe
+registers of the sample input stage, the launch stage, the reset
+synchronizers and the register port's request synchronizer stay on the free
+clock. So do the partition's spare flip-flops (section 3.10).
+
+
+3.10  Spare cells and revision field
+------------------------------------
+
+Both levels carry spare cells in their base layers, so that a functional fix
+found after the base is made can be made in metal alone. The cells are
+grouped in clusters, fixed on the rows at the floorplan before any logic is
+placed, and kept by every later stage: they are placed (FIRM), the
+combinational spares and their tie nets are dont-touch, and scan stitching
+skips them. Their names begin with ``spare_NN_`` (NN the cluster). Every
+input is tied low through a tie cell of its own cluster, at most eight
+inputs to a tie cell (the kit's fanout limit), and every output is open.
+
+The mix follows what metal fixes most often need: a register for a new state
+bit (the design's own scan flip-flop with reset, sg13g2_sdfrbpq_1), two-input
+NAND and NOR gates, from which any function can be built, AND-OR and OR-AND
+inverters for compact decodes, inverters, buffers for long wires and drive, a
+two-input multiplexer for a select, an XOR for a compare, and tie cells. The
+trial of the next change (run record T01) maps every new cell onto NAND,
+NOR, AND-OR and OR-AND inverters, inverters and one flip-flop, which most
+clusters hold several of.
+
+The following table gives one cluster of each level.
+
+================  ======================================  =====================================
+Cell              Top, each of 40 clusters                Partition, 11 clusters in turn
+================  ======================================  =====================================
+sg13g2_sdfrbpq_1  2                                       1 in the first kind, 0 in the second
+sg13g2_slgcp_1    1 (clocks the cluster's flip-flops)     none
+sg13g2_nand2_1    4                                       2
+sg13g2_nor2_1     4                                       1
+sg13g2_a21oi_1    2                                       1
+sg13g2_o21ai_1    2                                       1
+sg13g2_inv_1      4                                       2
+sg13g2_buf_2      2                                       none (sg13g2_buf_1, 1)
+sg13g2_mux2_1     1                                       1
+sg13g2_xor2_1     1                                       0 in the first kind, 1 in the second
+sg13g2_tiehi      1 spare and 1 tie-off                   none
+sg13g2_tielo      1 spare and 6 tie-offs                  3 tie-offs
+Area              390 um2                                 161.5 or 112.5 um2
+================  ======================================  =====================================
+
+Sizes. The top's 40 clusters come to 15,604 um2, about 2.2% of its other
+standard cells (721,576 um2, development build R25). The partition's
+routed utilisation must stay within 52% +- 1 point (section 8.1), where one
+point is about 3,570 um2 of its 357,155 um2 of free core. Release 1.1 routed
+at 52.3%, and the flow's correlated capacitance (runs/R24) adds about
+0.3 point of repair, so the partition's spares are held to about 1,530 um2
+(0.8% of its cell area), which leaves about 0.2 point to the band's edge.
+
+Placement. Clusters stand on a regular grid: 200 x 220 um over the top's
+spine and 220 x 200 um over the partition's core, each grid point moved to
+the nearest free rows within 100 um (top) or 150 um (partition), and a point
+dropped when its cluster would stand nearer than that to another. The top
+adds a 150 um grid over the register file, the sequencer and the register
+port, which hold the status and error logic (the box from (540, 1020) to
+(1440, 1440) um where release 1.1 placed them, run E02). Rows exist only
+outside the SRAM halos and the channels between partitions, so no cluster
+stands there. The grid puts every cell of the partition and of the top's
+interior within 150 um of a cluster's centre. The top's rows reach 100 um
+past its first and last columns, so cells at the spine's two ends (the
+sample port buffers and input registers beside their pins) lie up to about
+170 um off, which is the distance that ``checks/spares.py`` holds.
+
+Clocking. A top cluster's two flip-flops hang on the cluster's own clock
+gate, whose clock pin is on the free clock and whose enable is the first
+flip-flop's output. That flip-flop has its data input tied low and its reset
+tied high, so the gate closes at the first clock edge and never opens again.
+The flip-flops are therefore clocked cells of the tree in timing analysis
+(a tie on the enable would leave them unclocked) and never toggle. The cost
+is one gate clock pin per cluster on the tree. The partition cannot spare
+the area of a gate, so its flip-flops are on the free clock, which the root
+gates stop outside a zone. No spare flip-flop is in a scan chain: its scan
+input and enable are tied, so that the chains, their lengths and their ports
+stay those of the base, and a spare flip-flop taken into use by a fix is not
+scanned.
+
+Revision field. The low byte of ``ID`` (section 5.2 of the interface
+document) comes from eight pairs of tie cells,
+``u_regfile/g_revision[N].u_high`` (sg13g2_tiehi) and ``.u_low``
+(sg13g2_tielo), one pair for each bit N. Each bit is wired to one cell of
+its pair, and the unused cell's output is open. The pairs are fixed side by
+side at the floorplan by the register file, and are dont-touch with their
+nets, so that no repair replaces them. A metal change that moves a bit's
+loads to the other cell of its pair sets any revision. Equivalence and LVS
+read each bit as the constant that its tie gives (0x01 in release 1.2).
 
 
 4  Arithmetic
@@ -641,10 +732,11 @@ while ``scan_mode`` is high.
 
 Uplink fills about a third of the TDD frame. Outside a zone the four root
 gates are closed, so the partitions, which hold about 83% of the cells,
-receive no clock. What still runs is the top's clock trunk, the input and
-launch stages of the sample registers, the sequencer's zone logic and the
-request synchronizer of the register port; the other units of the top are
-behind the gates of section 3.9. Standard-cell power while idle must be at
+receive no clock. What still runs is the top's clock trunk, the valid and
+strobe registers of the sample input stage, the launch stage, the
+sequencer's zone logic, the request synchronizer of the register port and
+the spare clusters' clock gates; the other units of the top are behind the
+gates of section 3.9. Standard-cell power while idle must be at
 most 15% of that at full load. Both are measured on the final netlist with
 extracted parasitics, over the idle and full-load windows that the workload
 run of the top testbench marks, at the typical corner, by the project's
@@ -652,10 +744,12 @@ power check (``checks/idle_power.py``).
 
 The sample registers do not hang on the root gates, on purpose. They carry
 the first strobe and samples of a zone while the gates open, so that the
-first symbol is captured from its first sample. The input and launch stages
-run on the free clock. The middle stage has a clock gate of its own, opened
-only while a valid sample or a strobe is in the input or middle stage, so it
-stops between zones.
+first symbol is captured from its first sample. The input stage's valid and
+strobe registers and the launch stage run on the free clock. The input
+stage's data registers are clocked only with a valid sample at the ports
+(``u_sample_delay/u_input_gate``), and the middle stage has a gate of its
+own, opened only while a valid sample or a strobe is in the input or middle
+stage, so both stop between zones.
 
 Release 1.1 targets, derived from release 1.0 (run C05, commit 1fed7c1):
 

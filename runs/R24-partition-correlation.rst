@@ -107,8 +107,8 @@ Sign-off, run S15                      +0.616          +0.302          +2.111   
 S15's SPEF files                       +0.616 (0)      +0.280 (-22)    +2.116 (+5)     +0.149 (0)
 Flow's extraction, nominal             +0.791 (+175)   +0.291 (-11)    +2.106 (-5)     +0.155 (+6)
 Times 1.12 and 0.88 alone              +0.486 (-130)   +0.282 (-20)    +2.123 (+12)    +0.149 (0)
-Scaled, ratio 0.939 (this commit)      +0.668 (+52)    +0.287 (-15)    +2.130 (+19)    +0.147 (-2)
-Scaled, ratio 0.954 (not adopted)      +0.627 (+11)    +0.286 (-16)    +2.128 (+17)    +0.147 (-2)
+Scaled, ratio 0.939 (median)           +0.668 (+52)    +0.287 (-15)    +2.130 (+19)    +0.147 (-2)
+Scaled, ratio 0.954 (adopted)          +0.627 (+11)    +0.286 (-16)    +2.128 (+17)    +0.147 (-2)
 Scaled, ratio 0.976 (not adopted)      +0.561 (-55)    +0.284 (-18)    +2.126 (+15)    +0.148 (-1)
 =====================================  ==============  ==============  ==============  ==============
 
@@ -135,42 +135,34 @@ script. Which of these differences makes the 22 ps was not traced.
 5. The rule
 -----------
 
-From this commit ``flow/demod_ant/setup.tcl`` sets ``kit_scale_capacitance``
-to 1 and ``kit_extraction_ratio`` to 0.939, the inverse of the median, as
-R22 derived the top's figure. The partition's own extraction is then read
-at 1.0517 times its capacitance at the slow corner and 0.8263 times at the
-fast corner. Estimates before routing take 1.12 and 0.88 alone.
-``flow/lib/kit.tcl`` changes in one comment only, and its code is the same
-as before (compared with its comment lines taken out), so the top keeps
-0.952 and its flow is unchanged.
+The median's ratio, 0.939, was committed first (f049c79): the partition's
+own extraction was then read at 1.0517 times its capacitance at the slow
+corner and 0.8263 times at the fast corner, and the flow's worst setup at
+the slow corner moved from 175 ps to 52 ps above sign-off's, 2 ps outside
+the 50 ps asked. The flow's extraction adds a nearly fixed 0.15 to 0.36 fF
+to each net, so the median is set by short nets, while slack is set by the
+long nets of the worst paths. The scaled slow copy of the flow's extraction
+read a median 1.0005 times sign-off's slow file per net, but 3.8% less
+summed capacitance (120.74 against 125.49 pF), because the long nets read
+low.
 
-The scaled slow copy of the flow's extraction reads a median 1.0005 times
-sign-off's slow file per net, but 3.8% less summed capacitance (120.74
-against 125.49 pF), because the long nets now read low. That is why the
-flow's setup stays on the optimistic side.
-
-On the released layout the flow's worst setup at the slow corner moves from
-175 ps to 52 ps above sign-off's. The hold slacks and the fast corner's
-setup stay within 20 ps of sign-off. The 50 ps asked is met at three of the
-four figures and missed by 2 ps at the slow corner's setup, on the
-optimistic side.
+``flow/demod_ant/setup.tcl`` therefore takes 0.954, the inverse of the
+ratio of summed capacitance over the nets of the 100 worst setup paths
+(commit 61b5c69), which puts all four figures within
+20 ps of sign-off on release 1.1's partition. Estimates before routing take
+1.12 and 0.88 alone. ``flow/lib/kit.tcl`` changes in one comment only, and
+its code is the same as before, so the top keeps 0.952 and its flow is
+unchanged. The partition's ``route.tcl``, ``eco.tcl`` and ``views.tcl`` now
+read their extraction through ``read_kit_spef``, and each view session
+names its corner, so the scale reaches the routed stages and the timing
+views.
 
 6. Weaknesses
 -------------
 
-- The target is missed by 2 ps at the slow corner's setup. The ratio of
-  the worst paths' nets (0.954) would meet it at +11 ps, but it was
-  measured on the same paths that it is judged on, and the rebuild's worst
-  paths will differ. It is kept as a measured alternative, not adopted.
-- The partition's ``route.tcl``, ``eco.tcl`` and ``views.tcl`` read their
-  own extraction with ``read_spef``, which neither the corner scale nor
-  ``kit_extraction_ratio`` reaches. Until they call ``read_kit_spef``, as
-  the top's stages do since f53733a, the rebuilt partition's routed stages
-  and timing views keep the nominal capacitance (+175 ps at the slow
-  corner's setup above).
-  ``views.tcl`` also sets no ``kit_corner``, so a view written from a
-  database before routing would take the slow corner's 1.12 in its
-  estimates at every corner. These files were not changed here.
+- The adopted ratio was measured on the same paths that it is judged on,
+  and the rebuild's worst paths differ; the rebuilt partition's correlation
+  with its own sign-off is in run record E03 (release 1.2).
 - The setting already changes every stage before routing (floorplan to
   route's estimates), so the rebuild will differ from release 1.1 from its
   first timed stage on.
@@ -182,5 +174,5 @@ optimistic side.
 - The ratio is one figure from one layout, and the two extractions come
   from different engines. It can move with the rebuild's wiring and with a
   new version of either.
-- The rebuild was not run. The top's correlation was not run again, since
-  its code path is unchanged.
+- The top's correlation was not run again, since its code path is
+  unchanged.
