@@ -137,6 +137,19 @@ def by_level(out_dir, groups):
             ("block", "cells"): whole_cells, ("block", "SRAMs"): whole_srams}
 
 
+def spare_power(out_dir):
+    """Power of the spare cells in W, the top's and the four partitions'."""
+    with open(common.need(os.path.join(out_dir, "spares.json"))) as handle:
+        entries = json.load(handle)
+    if not entries:
+        raise CheckError(f"{out_dir}/spares.json lists no spare cell")
+    totals = {"top": 0.0, "partitions": 0.0, "count": len(entries)}
+    for entry in entries:
+        level = "partitions" if entry["name"].split("/")[0] in common.PARTITIONS else "top"
+        totals[level] += sum(entry[kind] for kind in KINDS)
+    return totals
+
+
 def branch_power(out_dir):
     """Power of the top's own cells in W by clock branch, from the session's
     table of every instance."""
@@ -210,6 +223,9 @@ def body(tally):
         cells, groups, share, levels[(name, common.POWER_CORNER)] = window_power(inputs, folder, dump, name,
                                                                                  gate[start], gate[end])
         branches[name] = branch_power(os.path.join(folder, name))
+        spares = spare_power(os.path.join(folder, name))
+        tally.note(f"{name:<4} spare cells: top {1e3 * spares['top']:.4f} mW, partitions (all four) "
+                   f"{1e3 * spares['partitions']:.4f} mW, {spares['count']} cells")
         power[name] = cells
         tally.item(f"activity/{name}", share >= 95.0, f"{share:.1f}% of pins annotated from the dump")
         tally.note(f"{name:<4} {gate[start]}-{gate[end]} ns: cells {1e3 * cells:.3f} mW "

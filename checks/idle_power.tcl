@@ -15,6 +15,9 @@ report_power -highest_power_instances 40 > $out_dir/instances.rpt
 report_power -instances [get_cells {u_ant0 u_ant1 u_ant2 u_ant3}] -format json > $out_dir/partitions.json
 report_power -instances [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] -format json > $out_dir/srams.json
 
+# Spare cells and their tie-offs at both levels
+report_power -instances [get_cells -hierarchical spare_*] -format json > $out_dir/spares.json
+
 # Power of the top's own cells by clock branch: each register and clock gate
 # counts to the branch of its clock pin, each clock buffer to the branch of
 # the net it drives; the rest of the logic stands apart. A branch is named by
