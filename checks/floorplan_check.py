@@ -237,6 +237,8 @@ def check_pins(report, design, boxes, strips, halo, spine_patterns, sample_patte
 def check_scan(report, design, lef_pins, chains):
     scan_flops, buffers = set(), {}
     for name, (master, *_) in design["components"].items():
+        if name.startswith("spare_"):
+            continue
         if "SCD" in lef_pins.get(master, ()) and "SCE" in lef_pins.get(master, ()):
             scan_flops.add(name)
         elif re.match(r"sg13g2_(buf|dlygate)", master):
@@ -289,7 +291,8 @@ def check_scan(report, design, lef_pins, chains):
     if missing:
         faults.append(f"{missing} scan flip-flops on no chain")
     report.item("scan chains", not faults,
-                f"{chains} chains of {', '.join(map(str, lengths))} flip-flops, {len(scan_flops)} in all"
+                f"{chains} chains of {', '.join(map(str, lengths))} flip-flops, {len(scan_flops)} in all "
+                f"(spare cells, on no chain by design, left out)"
                 + ("; " + "; ".join(faults) if faults else ""))
 
 
