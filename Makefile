@@ -323,7 +323,7 @@ TRIAL_DIR := $(BUILD)/trial
 macro_lef = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(1).lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(1).lef))
 top_macros  = $(call setup_value,demod_top,macros)
-trial_libs  = $(CELL_LIB) $(foreach macro,$(top_macros),$(call sram_lib,$(macro))) $(abspath $(BUILD)/demod_ant/views/demod_ant_slow.lib)
+trial_libs  = $(CELL_LIB) $(foreach macro,$(top_macros),$(call sram_lib,$(macro))) $(realpath $(BUILD)/demod_ant/views/demod_ant_slow.lib)
 trial_lefs  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(top_macros),$(call macro_lef,$(macro))) $(abspath $(BUILD)/demod_ant/views/demod_ant.lef)
 

@@ -792,9 +792,9 @@ def main():
             patched = arguments.out + f".round{round_index}.v"
             write_patched(base, base_modules, arguments.top, patch, patched)
             report = arguments.out + f".round{round_index}.json"
-            status = subprocess.run(arguments.verify.format(golden=os.path.abspath(arguments.changed),
-                                                            candidate=os.path.abspath(patched),
-                                                            report=os.path.abspath(report)),
+            status = subprocess.run(arguments.verify.format(golden=os.path.realpath(arguments.changed),
+                                                            candidate=os.path.realpath(patched),
+                                                            report=os.path.realpath(report)),
                                     shell=True).returncode
             if status == 0:
                 print(f"patch proved equal to the changed netlist in round {round_index}")
