@@ -85,7 +85,9 @@ def body(tally):
     for chain in range(CHAINS):
         flops, fault = trace_chain(flat, chain)
         expected[chain] = (len(flops), fault)
-    scan_flops = [path for path in flat.cells if flat.is_sequential(path) and "SCD" in flat.cells[path][1]]
+    # Spare flip-flops stay off the chains by design (specification, 3.10)
+    scan_flops = [path for path in flat.cells if flat.is_sequential(path) and "SCD" in flat.cells[path][1]
+                  and not path.split("/")[-1].startswith("spare_")]
     in_chains = sum(length for length, _ in expected.values())
     tally.item("stitched", in_chains == len(scan_flops),
                f"{in_chains} of {len(scan_flops)} scan flip-flops lie on the {CHAINS} chains")
