@@ -230,17 +230,20 @@ antenna-probe:
 	CHECK_KLAYOUT='$(KLAYOUT)' BUILD=$(BUILD) python3 checks/antenna_strict.py --gds $(PROBE_GDS) \
 		--top antenna_probe --threads $(THREADS)
 
-# Power by level of release 1.0 (run C07, kept in runs/) and of the present
+# Power by level of release 1.1 (run C09, kept in runs/) and of the present
 # build's idle-power check, side by side
-POWER_BEFORE     ?= runs/power_table_r10.csv
-POWER_BEFORE_RUN ?= run C07 (the layout of release 1.0, commit 1fed7c1, measured by the checks of release 1.1)
+POWER_BEFORE     ?= runs/power_table_r11.csv
+POWER_BEFORE_RUN ?= run C09 (release 1.1, commit b24f102)
+POWER_BEFORE_RELEASE ?= 1.1
+POWER_AFTER_RELEASE  ?= 1.2
 POWER_AFTER_RUN  ?= the build's own idle-power check
 
 .PHONY: power-table
 power-table: runs/power_releases.rst
 runs/power_releases.rst: $(POWER_BEFORE) $(BUILD)/checks/power_table.csv flow/lib/power_table.py
 	python3 flow/lib/power_table.py --before $(POWER_BEFORE) --before-run '$(POWER_BEFORE_RUN)' \
-		--after $(BUILD)/checks/power_table.csv --after-run '$(POWER_AFTER_RUN)' > $@.new
+		--after $(BUILD)/checks/power_table.csv --after-run '$(POWER_AFTER_RUN)' \
+		--before-release $(POWER_BEFORE_RELEASE) --after-release $(POWER_AFTER_RELEASE) > $@.new
 	mv $@.new $@
 
 # Trace of the top's own power between the idle-power check and sign-off's

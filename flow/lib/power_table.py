@@ -42,14 +42,18 @@ def main():
     parser.add_argument("--before-run", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--after-run", required=True)
+    parser.add_argument("--before-release", required=True)
+    parser.add_argument("--after-release", required=True)
     args = parser.parse_args()
     before, after = read(args.before), read(args.after)
     if set(before) != set(after):
         sys.exit(f"power_table: the two tables have different rows: {sorted(set(before) ^ set(after))}")
 
     titles = ["Window", "Corner", "Level", "Part",
-              "1.0 int.", "1.0 sw.", "1.0 leak.", "1.0 total",
-              "1.1 int.", "1.1 sw.", "1.1 leak.", "1.1 total", "Change"]
+              f"{args.before_release} int.", f"{args.before_release} sw.", f"{args.before_release} leak.",
+              f"{args.before_release} total",
+              f"{args.after_release} int.", f"{args.after_release} sw.", f"{args.after_release} leak.",
+              f"{args.after_release} total", "Change"]
     rows = []
     for key in before:
         old = [float(before[key][kind]) for kind in KINDS]
@@ -62,8 +66,8 @@ def main():
              rule, "  ".join(title.ljust(width) for title, width in zip(titles, widths)).rstrip(), rule]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     lines += [rule, "",
-              f"Power in mW: internal, switching, leakage and their total. Release 1.0: {args.before_run}. "
-              f"Release 1.1: {args.after_run}. The partitions are counted all four together; 'block' is "
+              f"Power in mW: internal, switching, leakage and their total. Release {args.before_release}: {args.before_run}. "
+              f"Release {args.after_release}: {args.after_run}. The partitions are counted all four together; 'block' is "
               "both levels. The idle window is measured at the typical corner only."]
     sys.stdout.write("\n".join(lines) + "\n")
 
