@@ -117,6 +117,16 @@ proc eco_retie {from to} {
     }
     touch $old
     touch $new
+
+    # The obstruction that kept the cell's output clear goes with its use
+    set box [$to_inst getBBox]
+    foreach obstruction [$::block getObstructions] {
+        set area [$obstruction getBBox]
+        if {[$area xMin] < [$box xMax] && [$box xMin] < [$area xMax]
+            && [$area yMin] < [$box yMax] && [$box yMin] < [$area yMax]} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
 }
 
 proc tie_pin {inst} {

@@ -73,9 +73,17 @@ def main():
     added = [name for name in changed_cells if name not in base_cells]
     if moved or added:
         failures.append(f"cells changed {len(moved)}, added {len(added)}: {' '.join((moved + added)[:5])}")
-    for name in ("SPECIALNETS", "PINS", "BLOCKAGES", "DIEAREA"):
+    for name in ("SPECIALNETS", "PINS", "DIEAREA"):
         if base[name] != changed[name]:
             failures.append(f"{name} differs")
+
+    # Blockages are no shapes: a fix may only remove the ones over the
+    # outputs that it takes into use
+    base_blockages = [line.strip() for line in base["BLOCKAGES"].splitlines() if line.strip()]
+    changed_blockages = [line.strip() for line in changed["BLOCKAGES"].splitlines() if line.strip()]
+    added_blockages = [line for line in changed_blockages if line not in base_blockages]
+    if added_blockages:
+        failures.append(f"blockages added: {added_blockages[0]}")
 
     # Wires: the untouched nets exactly as they were
     base_nets = statements(base["NETS"])
@@ -102,6 +110,7 @@ def main():
     print(f"nets: {len(base_nets)} in the base, {len(changed_nets) - len(base_nets)} new, "
           f"{len(rerouted)} with new wires, {len(other)} of them outside the touched nets")
     print(f"masks with changed shapes: {', '.join(sorted(layers)) or 'none'}")
+    print(f"blockages: {len(base_blockages) - len(changed_blockages)} removed, none added")
     for failure in failures:
         print(f"FAIL  {failure}")
     print("DEF COMPARE " + ("FAIL" if failures else "PASS"))
