@@ -172,35 +172,35 @@ activity is the testbench's ``workload`` run simulated on those netlists:
 the full-load window from 81,335 to 756,729 ns (four uplink zones back to
 back) and the idle window from 757,534 to 781,339 ns (no zone open, every
 partition's clock gated off). The partitions are counted all four together;
-figures are the timer's power report. Release 1.0 is run C07 (the layout of
-run E01, commit 1fed7c1, measured by release 1.1's checks, which agree with
-run C05 where both measure); release 1.1 is run C09 (run E02, commit
-b24f102). ``make power-table`` writes the table from the two checks' tables.
+figures are the timer's power report. Release 1.1 is run C09 (run E02,
+commit b24f102); release 1.2 is run C10 (run E03, commit 50de1e9).
+``make power-table`` writes the table from the two checks' tables.
 
 .. include:: ../runs/power_releases.rst
 
-Release 1.1 gates the top's units that ran on the free clock between zones
-(specification, section 3.9). The top's own standard cells draw
-2.376 mW in the idle window against 5.290 mW in release 1.0, and
-the whole block 40.829 mW at full load against 43.229 mW; the
-standard-cell idle share is 6.5% (13.6% in release 1.0; the limit is
-15%). By clock branch, in ``build/checks/power_branches.rst`` of the check:
-in the idle window the free clock's tree and registers draw 1.793 mW and
-the measurement unit's branch 0.518 mW, since its counters run up
-to 8,191 cycles after the last transform starts and the workload's idle
-window lies within that tail; every other gate is closed.
+Release 1.2 adds the spare cells (specification, section 3.10). Their own
+power at full load is 0.210 mW in the top and 0.051 mW in the four
+partitions together (0.6% of the block), but the 40 spare clock gates of the
+top stretch the free clock's tree to the ends of the spine: in the idle
+window the free branch draws 2.164 mW against 1.793 mW in release 1.1. The
+top's own standard cells draw 2.844 mW in the idle window (2.376 mW in
+release 1.1; the release's target of 2.65 mW is missed) and the whole block
+41.829 mW at full load (40.829 mW; the bound of 1% more, 41.237 mW, is
+missed); the standard-cell idle share is 7.6% (6.5%; the limit is 15%). The
+measurement unit's branch draws 0.523 mW of the idle figure, since its
+counters run up to 8,191 cycles after the last transform starts. Run record
+R26 gives the cause and a change for the next base.
 
 Sign-off's own power figure for the top is made up differently (run S16,
 the same workload window, typical corner): the top's own cells over the
 workload, and for each partition the figure of the partition's own
-sign-off run (9.0 mW, run S15, the partition testbench's ``fft`` run, which
+sign-off run (9.1 mW, run S20, the partition testbench's ``fft`` run, which
 transforms symbols back to back), four times, as macro power. For the top's
-own cells it reads 14.885 mW (18.5 mW in release 1.0, run S11),
-against the check's 10.856 mW (13.3 mW). Run C06 traced the
-difference: the activity of both agrees to 0.4%, and sign-off's power
-engine counts each scan flip-flop's clock-pin energy about twice (it adds
-the Liberty's default internal-power group at full weight to the groups of
-each state). That is listed as the pending row ``power_model``; the figures
+own cells it reads 15.39 mW (14.885 mW in release 1.1, run S16), against
+the check's 11.544 mW (10.856 mW). Run C06 traced the difference: the
+activity of both agrees to 0.4%, and sign-off's power engine counts each
+scan flip-flop's clock-pin energy about twice (it adds the Liberty's default
+internal-power group at full weight to the groups of each state). That is listed as the pending row ``power_model``; the figures
 above are the check's. For a supply budget sign-off's larger figures are
 the safer ones.
 
@@ -310,7 +310,7 @@ The masks that such a fix changes are the metal and via layers of the
 rerouted nets (Metal1 to TopMetal1 and Via1 to TopVia1 at most). Active,
 poly, contacts, implants and wells stay those of the base, and so does
 TopMetal2. A spare flip-flop taken into use is not in a scan chain. The
-trial of the next change on release 1.2's base is run record T01.
+trial of the next change on release 1.2's base is run record T02.
 
 
 8  Power pins
@@ -331,16 +331,16 @@ pins, so the chip's own drop comes on top of it.
 - The SRAMs' insides (black boxes in LVS) and their built-in test (its
   inputs are tied inactive).
 - The partitions' insides at the top's DRC and LVS: each partition was
-  checked in its own sign-off run (S15), and the top's merged GDS was
-  checked for antennas on every net (A03), but the top's DRC and LVS read
-  the partitions by their abstracts.
+  checked in its own sign-off run (S20, S24), and both levels' merged GDS
+  were checked for antennas with only diodes counted (C10), but the top's
+  DRC and LVS read the partitions by their abstracts.
 - Glitch power, since the activity comes from simulations without cell
   delays.
 - IR drop from the chip's own grid and bumps: the block's figures count
   from ideal supplies at its TopMetal2 straps.
 - The proofs of the final netlists against the RTL leave 204 compare points
   of the partition's multiplier and 151 of the top's phasor generator to
-  20,000 random cycles (sign-off's notes in S15 and S16).
+  20,000 random cycles (sign-off's notes in S20 and S21).
 
 
 10  Status

@@ -406,7 +406,7 @@ bit (the design's own scan flip-flop with reset, sg13g2_sdfrbpq_1), two-input
 NAND and NOR gates, from which any function can be built, AND-OR and OR-AND
 inverters for compact decodes, inverters, buffers for long wires and drive, a
 two-input multiplexer for a select, an XOR for a compare, and tie cells. The
-trial of the next change (run record T01) maps every new cell onto NAND,
+trial of the next change (run record T02) maps every new cell onto NAND,
 NOR, AND-OR and OR-AND inverters, inverters and one flip-flop, which most
 clusters hold several of.
 
@@ -765,7 +765,13 @@ Release 1.1 targets, derived from release 1.0 (run C05, commit 1fed7c1):
   that the gates cost no more than they are worth while a zone runs.
 - The idle share of 15% held.
 
-All three are read on the activity that runs/C06 traced: the workload's
+Release 1.2 holds these and bounds the whole block's full-load power at 1%
+above release 1.1's (40.829 mW, so 41.237 mW), with the spare cells
+counted. Its base misses two of them (run C10): the top's idle power reads
+2.844 mW and the block's full load 41.829 mW, because the spare clusters'
+clock gates stretch the free clock's tree (run record R26).
+
+All of these are read on the activity that runs/C06 traced: the workload's
 dump on the final netlists, which gives the top's own cells the same power
 as sign-off's own activity file to within 0.4%. Sign-off's power figure
 counts the flip-flops' clock-pin energy about twice (runs/C06, pending row
