@@ -377,7 +377,7 @@ def signatures(flat, functions, salt="", known=None):
         return value
 
     sys.setrecursionlimit(1000000)
-    for net in set(flat.net_of.values()):
+    for net in sorted(set(flat.net_of.values())):
         visit(net)
     return memo
 
@@ -458,7 +458,7 @@ def supports(flat):
         memo[net] = value
         return value
 
-    for net in set(flat.net_of.values()):
+    for net in sorted(set(flat.net_of.values())):
         visit(net)
     return memo, index
 
@@ -753,7 +753,7 @@ def main():
     functions = liberty_functions(arguments.liberty)
     survivors = None
     if arguments.layout:
-        survivors = set()
+        survivors = {}
         inside = False
         for line in open(arguments.layout):
             if line.startswith("COMPONENTS"):
@@ -761,7 +761,8 @@ def main():
             elif line.startswith("END COMPONENTS"):
                 break
             elif inside and line.lstrip().startswith("- "):
-                survivors.add(line.split()[1].replace("\\", ""))
+                words = line.split()
+                survivors[words[1].replace("\\", "")] = words[2]
 
     outputs = lef_outputs(arguments.lef)
 
@@ -781,7 +782,16 @@ def main():
             for kind_pin, kit_pin in (("data", "D"), ("input", "GATE")):
                 if pin == kind_pin:
                     differing.add(f"{cell}|{kit_pin}")
-    usable = lambda name: survivors is None or name in survivors
+    # A base cell can be read only where the layout still holds it as the
+    # same kind of cell: repair may rebuild a cone and keep a name.
+    def usable(name):
+        if survivors is None:
+            return True
+        def family(cell):
+            return re.sub(r"_\d+$", "", cell.replace("sg13g2_sdf", "sg13g2_df"))
+
+        kind = base.cells.get(name, ("", {}))[0]
+        return name in survivors and family(survivors[name]) == family(kind)
     patch = difference(base, changed, functions, differing, usable)
 
     # Each round proves the patched base against the changed netlist, and a
