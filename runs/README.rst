@@ -81,6 +81,24 @@ A03    demod_top  b24f102  antennas      --        --        --       --        
 S17    demod_ant  d1b7696  release       +0.616    0         +0.096   0         0    186,930      `E02 <E02-release-1.1.rst>`_
 S18    demod_top  d1b7696  release       +0.448    0         +0.068   0         0    722,135      `E02 <E02-release-1.1.rst>`_
 H02    both       d1b7696  hand-off      --        --        --       --        --   --           `E02 <E02-release-1.1.rst>`_
+S19    demod_top  d1b7696  power         --        --        --       --        --   --           `E03 <E03-release-1.2.rst>`_
+R24    demod_ant  b24f102  correlation   +0.627    0         +0.147   --        --   --           `R24 <R24-partition-correlation.rst>`_
+B01    demod_top  c510735  extra bench   --        --        --       --        --   --           `B01 <B01-deadline-bench.rst>`_
+A04    probe      c12bae4  antenna       --        --        --       --        28   --           `A01 <A01-antenna-strict.rst>`_
+A05    both       c12bae4  antenna       --        --        --       --        0    --           `A01 <A01-antenna-strict.rst>`_
+R25    both       (11)     GDS           +1.016    0         +0.078   0         0    1,159,213    `R25 <R25-spare-cells.rst>`_
+E03    both       50de1e9  build         --        --        --       --        --   --           `E03 <E03-release-1.2.rst>`_
+S20    demod_ant  50de1e9  sign-off      +1.028    0         +0.103   0         0    188,716      `E03 <E03-release-1.2.rst>`_
+S21    demod_top  50de1e9  sign-off      +1.083    0         +0.072   0         0    740,805      `E03 <E03-release-1.2.rst>`_
+C10    both       61e9ac1  own checks    +1.135    0         +0.072   --        --   --           `E03 <E03-release-1.2.rst>`_
+S22    demod_ant  dd0c4de  release       +1.028    0         +0.103   0         0    188,716      `E03 <E03-release-1.2.rst>`_
+S23    demod_top  dd0c4de  release (12)  --        --        --       --        --   --           `E03 <E03-release-1.2.rst>`_
+S24    demod_ant  dd0c4de  release       +1.028    0         +0.103   0         0    188,716      `E03 <E03-release-1.2.rst>`_
+S25    demod_top  dd0c4de  release       +1.083    0         +0.072   0         0    740,805      `E03 <E03-release-1.2.rst>`_
+H03    both       dd0c4de  hand-off      --        --        --       --        --   --           `E03 <E03-release-1.2.rst>`_
+T02    demod_top  159d985  metal ECO     -2.449    -2.664    +0.077   --        0    --           `T02 <T02-eco-trial.rst>`_
+S26    demod_top  159d985  trial (13)    -2.596    -3.104    +0.073   --        4    740,805      `T02 <T02-eco-trial.rst>`_
+R26    demod_top  8e05c37  GDS           --        --        --       --        --   --           `R26 <R26-spare-clock-power.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -131,11 +149,28 @@ followed from a clean checkout of d1b7696 (the record) on its build. C07 is
 release 1.0's layout measured by release 1.1's checks. R23a and R23b give
 the flow's own slack, with sign-off's capacitance scale (R22).
 
+(11) R25a to R25f are development builds of both levels on commits d022a00
+to 83ed459 (run record R25); the row gives R25f's top, whose ECO trial on a
+development build also gave the first T02 figures. The slack is the flow's
+own and the cell area that of the top with its partitions' abstracts.
+
+(12) S23 was stopped in its LVS: the partition's GDS had been streamed again
+(same layout, new time stamp) by the ECO trial's ``make`` in another
+checkout on the same build folder, so it was no longer the GDS that S20
+signed off. S24 signed the partition off again and S25 passed. E03 is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 50de1e9
+beside ``../shared``; S20, S21 are its sign-off runs, C10 ``make checks`` of
+61e9ac1 on its build, and S22, S24 and S25 the release runs of dd0c4de (the
+record). S19 is sign-off's power check alone on release 1.1's top (50.92 mW
+again).
+
+(13) S26 is the whole sign-off of the ECO trial T02 (its own configuration,
+RTL and testbench, the release's routed top as frozen start); the trial is
+not released.
+
 2. Pictures
 -----------
 
 ``demod_ant_placed.png`` and ``demod_top_placed.png`` show the placed
-partition of run R20, which is also release 1.1's (E01 and E02 rebuilt it
-bit for bit), and the placed top of run R23b, release 1.1's (E02 rebuilt it
-bit for bit), drawn by
-``make picture-LEVEL`` from the placed DEF.
+partition and top of run E03, release 1.2's, drawn by the script of
+``make picture-LEVEL`` (``flow/lib/picture.tcl``) from the placed DEF.
