@@ -125,3 +125,18 @@ the 16 revision cells of the top, 143 of the partition).
 ``make handoff`` ran with the partition's GDS marked old (``-o``), since
 make would otherwise have streamed the top's GDS again from the newer
 partition GDS after its sign-off.
+
+5. Sign-off's power count
+-------------------------
+
+Sign-off's power check alone (run S19, ``--only power``, sign-off 1.6d) on
+release 1.1's top read 50.92 mW, as S16 did, so the pending row
+``power_model`` stays; the project's power check stands in (C10).
+
+6. Not checked here
+-------------------
+
+The top's own views were written for the hand-off after sign-off (H03), and
+were not read by any sign-off run. E03's build folder also holds the ECO
+trial's folders (``trial``, ``trial_fix``, ``trial_fix2``), which no release
+run read.
