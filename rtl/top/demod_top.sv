@@ -148,6 +148,7 @@ module demod_top (
   logic [5:0]  symbol_index;
   logic [7:0]  frame_count;
   logic [12:0] fft_cycles;
+  logic        fft_late;
   logic [3:0]  round_trip;
   logic        event_slot_dropped;
   logic        event_overrun;
@@ -207,6 +208,7 @@ module demod_top (
     .event_missing      (event_missing),
     .event_extra_strobe (event_extra_strobe),
     .event_clash        (event_clash),
+    .event_fft_late     (fft_late),
     .walk_map_req       (walk_map_req),
     .walk_map_addr      (walk_map_addr),
     .walk_map_done      (walk_map_done),
@@ -581,6 +583,7 @@ module demod_top (
     .issue_valid  (phasor_valid),
     .return_valid (gth_valid),
     .fft_cycles   (fft_cycles),
+    .fft_late     (fft_late),
     .round_trip   (round_trip)
   );
 

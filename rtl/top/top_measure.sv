@@ -12,10 +12,12 @@ module top_measure (
   input  logic        issue_valid,
   input  logic [3:0]  return_valid,
   output logic [12:0] fft_cycles,
+  output logic        fft_late,
   output logic [3:0]  round_trip
 );
 
   localparam logic [12:0] COUNT_LIMIT = 13'h1fff;
+  localparam logic [12:0] FFT_BOUND   = 13'd5400;
 
   logic [15:0] full_last;
   logic [15:0] ready_last;
@@ -86,6 +88,31 @@ module top_measure (
           last[a] <= (count[a] == COUNT_LIMIT) ? COUNT_LIMIT : count[a] + 13'd1;
         end
       end
+    end
+  end
+
+  // FFT_LATE set event. A transform is late once its count reaches the
+  // bound while its buffer is still full: ready then gives at least the bound
+  // plus one. The count runs on to its limit after ready, so the full flag
+  // tells a late transform from one that has ended. The count passes the
+  // bound once a transform, so the event is one cycle long. It is registered
+  // on the free clock and sets the flag in the register file one cycle later
+  // (specification, section 5.5), so that each of the two is one register stage
+  // that spare cells can build.
+  logic late_now;
+
+  always_comb begin
+    late_now = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      late_now = late_now | (count[a] == FFT_BOUND && |full_last[4 * a +: 4]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_late <= 1'b0;
+    end else begin
+      fft_late <= late_now;
     end
   end
 

@@ -39,6 +39,7 @@ module top_regfile (
   input  logic        event_missing,
   input  logic        event_extra_strobe,
   input  logic        event_clash,
+  input  logic        event_fft_late,
 
   // Tile-map reads of the walker
   input  logic        walk_map_req,
@@ -79,7 +80,7 @@ module top_regfile (
   localparam logic [9:0] ADDR_STATUS    = 10'h004;
   localparam logic [9:0] ADDR_ERRORS    = 10'h005;
   localparam logic [9:0] ADDR_MEASURE   = 10'h006;
-  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0001;
+  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0002;
 
   typedef enum logic [2:0] {
     ACCESS_IDLE,
@@ -172,6 +173,20 @@ module top_regfile (
     assign revision[bit_index] = ID_VALUE[bit_index] ? high : low;
   end
 
+  // FFT_LATE (ERRORS bit 7), set by the measurement unit's registered event
+  // and cleared by writing 1, the set winning. It is kept on the free clock,
+  // so that the file's clock gate needs no new term for it.
+  logic fft_late_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_late_flag <= 1'b0;
+    end else begin
+      fft_late_flag <= (fft_late_flag & ~(register_write && access_addr == ADDR_ERRORS && access_wdata[7]))
+                       | event_fft_late;
+    end
+  end
+
   // Register read
   always_comb begin
     case (access_addr)
@@ -181,7 +196,7 @@ module top_regfile (
       ADDR_LOOP_GAIN: register_rdata = {16'd0, loop_gain};
       ADDR_STATUS:    register_rdata = {frame_count, 2'd0, symbol_index, slots_gathered,
                                         ant_idle, 2'd0, gather_busy, zone_active};
-      ADDR_ERRORS:    register_rdata = {25'd0, errors};
+      ADDR_ERRORS:    register_rdata = {24'd0, fft_late_flag, errors};
       ADDR_MEASURE:   register_rdata = {12'd0, round_trip, 3'd0, fft_cycles};
       default:        register_rdata = '0;
     endcase
