@@ -92,10 +92,15 @@ compare_netlists = rm -rf $(4) && mkdir -p $(4)/in && cp $(1) $(4)/in/base.v && 
 		--threads $(THREADS) --wall 1800 --report report.json --log eqcheck.log > compare.log 2>&1; \
 		status=$$?; test $$status -le 2 || { tail -20 compare.log; false; }; }
 
-# $(call metal_eco,TRIAL_DIR,SCRIPT)
-metal_eco = BUILD_DIR=$(BUILD)/demod_top ECO_DIR=$(1)/layout ECO_PLAN=$(1)/plan.tcl ECO_ROUTE_HOOK=tools/eco_route_hook.tcl \
+# $(call metal_eco,CHANGE_DIR,SCRIPT,BASE_DEF)
+metal_eco = BUILD_DIR=$(BUILD)/demod_top ECO_DIR=$(1)/layout ECO_PLAN=$(1)/plan.tcl ECO_BASE=$(3) \
+	ECO_ROUTE_HOOK=tools/eco_route_hook.tcl \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) -log $(1)/layout/$(2).log \
 	flow/demod_top/$(2).tcl > /dev/null 2>&1 || { tail -30 $(1)/layout/$(2).log; false; }
+
+# A change's patch netlist mapped onto the spare kinds alone, for speed
+# $(call eco_synth,SOURCE,MODULE,OUT_FILE,SPARE_CELLS)
+eco_synth = $(GATESYN) tools/eco_synth.tcl $(1) $(2) $(3) $(4) > $(3).log 2>&1 || { tail -30 $(3).log; false; }
 
 # The proof that a patched base equals the changed netlist, for the ECO's
 # rounds: {golden}, {candidate} and {report} are filled in by the script.
