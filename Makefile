@@ -14,6 +14,27 @@ VIEWS_FROM ?= eco/final
 
 include tools/tools.mk
 
+# The change that the release makes in metal on the base (eco/CHANGE/). The
+# top's base stages read the released RTL with that change taken out again,
+# which is written to BASE_RTL whenever make starts.
+CHANGE   ?= fft_late
+BASE_RTL := $(BUILD)/base/rtl
+ifneq ($(wildcard eco/$(CHANGE)/rtl.patch),)
+ifneq ($(shell python3 flow/lib/base_rtl.py --rtl rtl --patch eco/$(CHANGE)/rtl.patch --out $(BASE_RTL) >&2 && echo ok),ok)
+$(error the base RTL can't be made from eco/$(CHANGE)/rtl.patch)
+endif
+FILE_LIST_demod_top ?= $(BASE_RTL)/top/files.f
+endif
+
+# The change's own build: its RTL's netlist, patch, plan and layout
+METAL_DIR      ?= $(BUILD)/demod_top/metal
+METAL_RTL_LIST ?= rtl/top/files.f
+METAL_BASE     ?= $(BUILD)/demod_top/eco/final.def
+METAL_DIGEST   ?= eco/base/demod_top.digest
+BASE_SYNTH     ?= $(BUILD)/demod_top/synth/synth.v
+METAL_CHANGE   ?= $(CHANGE)
+METAL_FROZEN   ?= signoff/demod_top.frozen.toml
+
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 PICTURE_WIDTH ?= 800
@@ -152,7 +173,8 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/eco/final.def flow/lib/stream_gds.py
 	test -s $@
 
 # The top also takes each partition's own layout in place of its abstract.
-$(BUILD)/demod_top/final/final.gds: $(BUILD)/demod_top/eco/final.def flow/lib/stream_blocks.py \
+# Its layout is the base's with the release's metal-only change.
+$(BUILD)/demod_top/final/final.gds: $(METAL_DIR)/layout/final.def flow/lib/stream_blocks.py \
 		$(partition_views_demod_top) $(BUILD)/demod_ant/final/final.gds
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ \
@@ -167,8 +189,9 @@ $(call view_files,demod_ant) &: $(BUILD)/demod_ant/views/inputs.sha
 	$(foreach corner,$(VIEW_CORNERS),$(call write_views,demod_ant,$(corner)) && ) true
 	$(call unmatched_sdc,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/demod_ant/views/$(corner).log))
 
-# The top's own views for the chip, always from its database after the ECO
-$(BUILD)/demod_top/views/inputs.sha: $(BUILD)/demod_top/eco/final.def flow/demod_top/views.tcl \
+# The top's own views for the chip, from its database after the metal-only
+# change
+$(BUILD)/demod_top/views/inputs.sha: $(METAL_DIR)/layout/final.def flow/demod_top/views.tcl \
 		flow/demod_top/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl constraints/demod_top.func.sdc \
 		$(partition_views_demod_top) FORCE
 	$(stamp)
@@ -313,91 +336,114 @@ ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) bash checks/ci.sh
 
 # ----------------------------------------------------------------------------
-# Metal-only ECO trial
+# Metal-only change on the released base
 # ----------------------------------------------------------------------------
-# A trial change is a pair of patches (eco/TRIAL/), applied to copies of the
-# RTL and the testbench in a folder of its own. Its RTL is synthesised as the
-# base was, the logic that it adds to the base netlist is found and mapped
-# onto the routed top's spare cells, and only the touched nets are routed
-# again (doc/integration.rst, section 7).
-TRIAL     ?= fft_late
-TRIAL_DIR := $(BUILD)/trial
+# The top's base layers are release 1.2's (run E03): its stages, from
+# synthesis to the routed database, are built from the released RTL with the
+# change taken out again (BASE_RTL, made when make starts), and the routed
+# base must equal the committed digest of E03's. The change is then made in
+# metal on that base: the changed RTL is synthesised as the base was, the
+# patch of eco/CHANGE/ is mapped onto the spare kinds by synthesis and proved
+# against it, planned onto spares and estimated before routing, and only the
+# touched nets are routed (doc/integration.rst, section 7).
+FILE_LIST_metal = $(METAL_RTL_LIST)
 
 macro_lef = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(1).lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(1).lef))
 top_macros  = $(call setup_value,demod_top,macros)
-trial_libs  = $(CELL_LIB) $(foreach macro,$(top_macros),$(call sram_lib,$(macro))) $(realpath $(BUILD)/demod_ant/views/demod_ant_slow.lib)
-trial_lefs  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+metal_libs  = $(CELL_LIB) $(foreach macro,$(top_macros),$(call sram_lib,$(macro))) $(realpath $(BUILD)/demod_ant/views/demod_ant_slow.lib)
+metal_lefs  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(top_macros),$(call macro_lef,$(macro))) $(abspath $(BUILD)/demod_ant/views/demod_ant.lef)
+spare_kinds = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 sg13g2_buf_2 \
+	sg13g2_mux2_1 sg13g2_xor2_1
 
-.PHONY: trial trial-signoff
-trial: $(TRIAL_DIR)/final.gds
+.PHONY: metal base-digest trial trial-signoff
+metal: $(METAL_DIR)/layout/final.def
 
-$(TRIAL_DIR)/sources.sha: eco/$(TRIAL)/rtl.patch eco/$(TRIAL)/bench.patch eco/$(TRIAL)/design.json \
-		$(call rtl_sources,demod_top) rtl/top/files.f tb/demod_top_tb.sv FORCE
+# The routed base against the digest of E03's
+$(BUILD)/demod_top/base.check: $(METAL_BASE) $(METAL_DIGEST) flow/lib/layout_digest.py
+	python3 flow/lib/layout_digest.py --def $(METAL_BASE) --compare $(METAL_DIGEST) > $@.new && mv $@.new $@
+
+base-digest:
+	python3 flow/lib/layout_digest.py --def $(METAL_BASE) > $(METAL_DIGEST)
+
+$(METAL_DIR)/synth/inputs.sha: $(METAL_RTL_LIST) $(call rtl_sources,metal) $(wildcard rtl/common/*.sv) \
+		tools/synth.tcl flow/demod_top/setup.tcl constraints/demod_top.func.sdc $(partition_views_demod_top) FORCE
 	$(stamp)
 
-$(TRIAL_DIR)/rtl/top/files.f: $(TRIAL_DIR)/sources.sha
-	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/tb
-	cp -r rtl tb $(TRIAL_DIR)/
-	cd $(TRIAL_DIR) && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/rtl.patch && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/bench.patch
-	sed -e 's@^rtl/@$(TRIAL_DIR)/rtl/@' rtl/top/files.f > $@.new && mv $@.new $@
-	cp eco/$(TRIAL)/design.json $(TRIAL_DIR)/design.json
+$(METAL_DIR)/synth/synth.v: $(METAL_DIR)/synth/inputs.sha
+	$(call synthesize,demod_top,$(METAL_RTL_LIST),$(@D))
 
-$(TRIAL_DIR)/synth/synth.v: $(TRIAL_DIR)/rtl/top/files.f tools/synth.tcl flow/demod_top/setup.tcl \
-		constraints/demod_top.func.sdc $(partition_views_demod_top)
+$(METAL_DIR)/compare/report.json: $(BASE_SYNTH) $(METAL_DIR)/synth/synth.v
+	$(call compare_netlists,$(BASE_SYNTH),$(METAL_DIR)/synth/synth.v,$(metal_libs),$(@D))
+
+$(METAL_DIR)/patch/mapped.v: eco/$(METAL_CHANGE)/patch.v tools/eco_synth.tcl
 	@mkdir -p $(@D)
-	$(call synthesize,demod_top,$<,$(@D))
+	$(call eco_synth,eco/$(METAL_CHANGE)/patch.v,$(METAL_CHANGE)_patch,$@,$(spare_kinds))
 
-$(TRIAL_DIR)/compare/report.json: $(BUILD)/demod_top/synth/synth.v $(TRIAL_DIR)/synth/synth.v
-	$(call compare_netlists,$(BUILD)/demod_top/synth/synth.v,$(TRIAL_DIR)/synth/synth.v,$(trial_libs),$(@D))
+# The patch acts only at the points that the comparison finds different,
+# and the base with the patch is proved equal to the changed netlist.
+$(METAL_DIR)/patch.json: $(METAL_DIR)/patch/mapped.v $(METAL_DIR)/compare/report.json eco/$(METAL_CHANGE)/eco.json \
+		flow/lib/eco_patch.py flow/lib/netlist_diff.py
+	rm -rf $(METAL_DIR)/verify && mkdir -p $(METAL_DIR)/verify
+	python3 flow/lib/eco_patch.py prove --eco eco/$(METAL_CHANGE)/eco.json --mapped $< \
+		--base $(BASE_SYNTH) --changed $(METAL_DIR)/synth/synth.v \
+		--differ $(METAL_DIR)/compare/report.json --top demod_top $(foreach lef,$(metal_lefs),--lef $(lef)) \
+		--verify '$(call eco_verify,$(METAL_DIR)/verify,$(metal_libs))' --work $(METAL_DIR)/verify --out $@
 
-# Each round proves the patched base against the changed netlist, until
-# they are equal, and a counterexample sharpens the next round's matching.
-$(TRIAL_DIR)/patch.json: $(TRIAL_DIR)/compare/report.json $(BUILD)/demod_top/eco/final.def flow/lib/netlist_diff.py
-	mkdir -p $(TRIAL_DIR)/verify
-	python3 flow/lib/netlist_diff.py --base $(BUILD)/demod_top/synth/synth.v --changed $(TRIAL_DIR)/synth/synth.v \
-		--top demod_top $(foreach lef,$(trial_lefs),--lef $(lef)) \
-		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		--differ $< --layout $(BUILD)/demod_top/eco/final.def \
-		--verify '$(call eco_verify,$(TRIAL_DIR)/verify,$(trial_libs))' --out $@
+# Plan, patch with the estimate of its timing and slew, then the touched
+# nets routed with every other wire held, spliced back, and the result timed
+# on its own extraction. A spare whose open output a held wire shuts in is
+# skipped, and the plan is made again without it (at most METAL_ATTEMPTS).
+METAL_ATTEMPTS ?= 6
+plan_metal = python3 flow/lib/eco_patch.py plan --patch $(METAL_DIR)/patch.json --layout $(METAL_BASE) \
+	$(foreach lef,$(metal_lefs),--lef $(lef)) --tcl $(METAL_DIR)/plan.tcl --table $(METAL_DIR)/spares_used.csv \
+	--exclude $(METAL_DIR)/skipped.txt --prefer '$(dense_box)'
+dense_box  = $(wordlist 1,4,$(subst {,,$(subst },,$(call setup_value,demod_top,spare_dense))))
 
-# Patch, then the touched nets routed with every other wire held, spliced
-# back, and the result timed on its own extraction. A spare whose open
-# output a held wire shuts in is skipped, and the plan is made again
-# without it (at most TRIAL_ATTEMPTS times).
-TRIAL_ATTEMPTS ?= 6
-plan_trial = python3 flow/lib/eco_plan.py --patch $(TRIAL_DIR)/patch.json --layout $(BUILD)/demod_top/eco/final.def \
-	--tcl $(TRIAL_DIR)/plan.tcl --table $(TRIAL_DIR)/spares_used.csv --exclude $(TRIAL_DIR)/skipped.txt
-
-$(TRIAL_DIR)/layout/final.def: $(TRIAL_DIR)/patch.json flow/lib/eco_plan.py flow/demod_top/metal_eco.tcl \
+$(METAL_DIR)/layout/final.def: $(METAL_DIR)/patch.json flow/lib/eco_patch.py flow/demod_top/metal_eco.tcl \
 		flow/demod_top/metal_route.tcl flow/demod_top/metal_report.tcl flow/lib/def_splice.py \
-		$(BUILD)/demod_top/eco/final.def
-	rm -f $(TRIAL_DIR)/skipped.txt
-	for attempt in $$(seq $(TRIAL_ATTEMPTS)); do \
-		rm -rf $(@D) && mkdir -p $(@D) && $(plan_trial) && \
-		$(call metal_eco,$(TRIAL_DIR),metal_eco) && \
-		{ $(call metal_eco,$(TRIAL_DIR),metal_route) && break || true; } && \
-		python3 flow/lib/shut_pins.py $(@D)/metal_route.log >> $(TRIAL_DIR)/skipped.txt || exit 1; \
-		test $$attempt -lt $(TRIAL_ATTEMPTS) || { echo "trial: spares still shut in after $$attempt plans"; exit 1; }; \
+		flow/lib/def_compare.py $(METAL_BASE) $(if $(METAL_DIGEST),$(BUILD)/demod_top/base.check)
+	rm -f $(METAL_DIR)/skipped.txt
+	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
+		rm -rf $(@D) && mkdir -p $(@D) && $(plan_metal) && \
+		$(call metal_eco,$(METAL_DIR),metal_eco,$(METAL_BASE)) && \
+		{ $(call metal_eco,$(METAL_DIR),metal_route,$(METAL_BASE)) && break || true; } && \
+		python3 flow/lib/shut_pins.py $(@D)/metal_route.log >> $(METAL_DIR)/skipped.txt || exit 1; \
+		test $$attempt -lt $(METAL_ATTEMPTS) || { echo "metal: spares still shut in after $$attempt plans"; exit 1; }; \
 	done
 	python3 flow/lib/def_splice.py --into $(@D)/patched.def --routed $(@D)/routed_touched.def \
-		--nets $(@D)/touched_nets.txt --out $@
-	$(call metal_eco,$(TRIAL_DIR),metal_report)
-	python3 flow/lib/def_compare.py --base $(BUILD)/demod_top/eco/final.def --changed $@ \
+		--nets $(@D)/touched_nets.txt --out $@.new
+	mv $@.new $@
+	$(call metal_eco,$(METAL_DIR),metal_report,$(METAL_BASE))
+	python3 flow/lib/def_compare.py --base $(METAL_BASE) --changed $@ \
 		--touched $(@D)/touched_nets.txt --renamed $(@D)/renamed.txt > $(@D)/compare.rpt \
-		|| { cat $(@D)/compare.rpt; false; }
+		|| { cat $(@D)/compare.rpt; rm -f $@; false; }
+	python3 flow/lib/eco_patch.py frozen --table $(METAL_DIR)/spares_used.csv --renamed $(@D)/renamed.txt \
+		--change $(METAL_CHANGE) --include signoff/demod_top.common.toml --start $(METAL_BASE) \
+		--out $(METAL_DIR)/frozen.toml
+	$(if $(METAL_FROZEN),cmp -s $(METAL_DIR)/frozen.toml $(METAL_FROZEN) || \
+		{ echo "$(METAL_FROZEN) lists other spares than this plan takes: see $(METAL_DIR)/frozen.toml"; \
+		rm -f $@; false; })
 
-$(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/layout/final.def flow/lib/stream_blocks.py $(BUILD)/demod_ant/final/final.gds
-	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ \
-		-rd macros='$(top_macros)' \
-		-rd blocks='$(BUILD)/demod_ant/views/demod_ant.lef:$(BUILD)/demod_ant/final/final.gds' \
-		> $(TRIAL_DIR)/gds.log 2>&1 || { tail -20 $(TRIAL_DIR)/gds.log; false; }
-	test -s $@
+# A trial of the next change, on the release's own layout: a pair of
+# patches (eco/TRIAL/rtl.patch and bench.patch) and the change's patch
+# netlist and references (patch.v, eco.json), each in a folder of its own.
+TRIAL     ?=
+TRIAL_DIR := $(BUILD)/trial
+
+trial:
+	test -n "$(TRIAL)" || { echo "trial: name the change with TRIAL=NAME (eco/NAME/)"; exit 1; }
+	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/tb && mkdir -p $(TRIAL_DIR) && cp -r rtl tb $(TRIAL_DIR)/
+	cd $(TRIAL_DIR) && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/rtl.patch && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/bench.patch
+	sed -e 's@^rtl/@$(TRIAL_DIR)/rtl/@' rtl/top/files.f > $(TRIAL_DIR)/rtl/top/files.f
+	$(MAKE) metal METAL_CHANGE=$(TRIAL) METAL_DIR=$(TRIAL_DIR) METAL_RTL_LIST=$(TRIAL_DIR)/rtl/top/files.f \
+		METAL_BASE=$(METAL_DIR)/layout/final.def METAL_DIGEST= METAL_FROZEN= \
+		BASE_SYNTH=$(METAL_DIR)/layout/final.v
 
 # The trial's whole sign-off, against its own RTL and bench, with the
-# release's routed top as the frozen start
-trial-signoff: $(TRIAL_DIR)/final.gds
+# release's layout as the frozen start
+trial-signoff:
 	signoff run signoff/trial/demod_top_$(TRIAL).toml -j 8 --out $(BUILD)/signoff/trial_$(TRIAL)
 
 # ----------------------------------------------------------------------------

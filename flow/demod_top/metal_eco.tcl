@@ -11,7 +11,13 @@ source flow/demod_top/setup.tcl
 set out $::env(ECO_DIR)
 file mkdir $out
 
-load_top_stage eco final $macros $partition $views $synth_sdc
+# The routed base, as a database beside its DEF
+read_db [file rootname $::env(ECO_BASE)].odb
+read_kit_corners $macros
+read_partition_corners $partition $views
+read_sdc $synth_sdc
+read_kit_rc
+dont_use_cells
 set ::clock_tree_built 1
 read_sdc $synth_sdc
 set_propagated_clock [all_clocks]
@@ -75,6 +81,14 @@ proc source_net {inst_name pin kind args} {
             }
             if {$pin in {CLK RESET_B}} {
                 set net [nearest_leaf $net [instance $inst_name]]
+            }
+            return $net
+        }
+        driven {
+            lassign $args driver driver_pin
+            set net [[[instance $driver] findITerm $driver_pin] getNet]
+            if {$net eq "NULL"} {
+                error "$driver/$driver_pin drives no net in the routed top"
             }
             return $net
         }
@@ -175,6 +189,18 @@ proc nearest_leaf {net inst} {
     return $best
 }
 
+# A cluster whose spare flip-flop is taken gets its clock gate opened: the
+# gate's enable moves from the holding flip-flop to the cluster's tie-high.
+proc eco_open_gate {gate tie} {
+    set gate_inst [instance $gate]
+    set high [[[instance $tie] findITerm L_HI] getNet]
+    set enable [$gate_inst findITerm GATE]
+    touch [$enable getNet]
+    $enable disconnect
+    $enable connect $high
+    touch $high
+}
+
 # A spare flip-flop taken as a register is renamed after it. Names are no
 # part of the masks; the list lets the comparison with the base follow them.
 set renamed {}
@@ -189,6 +215,78 @@ source $::env(ECO_PLAN)
 set fh [open $out/renamed.txt w]
 puts $fh [join $renamed \n]
 close $fh
+
+# ----------------------------------------------------------------------------
+# Estimate before routing
+# ----------------------------------------------------------------------------
+# Every path through the patch, and every pin that it drives or loads, on
+# wires estimated from placement. Routing costs some of this slack, so the
+# stage stops short of the margins below.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.5}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set patch_outputs {}
+dict for {name net} $outputs {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        foreach pair $renamed {
+            if {[lindex $pair 0] eq $name} {
+                set inst [$block findInst [lindex $pair 1]]
+            }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend patch_outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        }
+    }
+}
+set patch_outputs [lsort -unique [concat {*}$patch_outputs]]
+
+report_checks -path_delay max -through $patch_outputs -group_path_count 10 -corner slow \
+    -fields {slew capacitance fanout} -digits 3 > $out/estimate.setup.rpt
+report_checks -path_delay min -through $patch_outputs -group_path_count 10 -corner fast \
+    -digits 3 > $out/estimate.hold.rpt
+set setup_slack 1e30
+foreach path [find_timing_paths -path_delay max -through $patch_outputs -group_path_count 1000 -corner slow] {
+    set setup_slack [expr {min($setup_slack, [get_property $path slack])}]
+}
+set hold_slack 1e30
+foreach path [find_timing_paths -path_delay min -through $patch_outputs -group_path_count 1000 -corner fast] {
+    set hold_slack [expr {min($hold_slack, [get_property $path slack])}]
+}
+
+# Limits on the touched nets
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/estimate.limits.rpt
+set touched_pins [dict create]
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        dict set touched_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+    dict set touched_pins [$net getName] 1
+}
+set limit_faults {}
+foreach line [split [exec cat $out/estimate.limits.rpt] \n] {
+    set word [lindex $line 0]
+    if {$word ne "" && [dict exists $touched_pins $word]} {
+        lappend limit_faults $line
+    }
+}
+
+set fh [open $out/estimate.rpt w]
+puts $fh [format "%-24s %10.3f ns (margin %.3f)" setup_slack_slow $setup_slack $setup_margin]
+puts $fh [format "%-24s %10.3f ns (margin %.3f)" hold_slack_fast $hold_slack $hold_margin]
+puts $fh [format "%-24s %10d" limit_faults [llength $limit_faults]]
+foreach line $limit_faults {
+    puts $fh "  $line"
+}
+close $fh
+puts [exec cat $out/estimate.rpt]
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $limit_faults]} {
+    error "the patch's estimate misses its margins or limits ($out/estimate.rpt)"
+}
 
 # ----------------------------------------------------------------------------
 # Patched layout, touched nets unrouted

@@ -21,6 +21,7 @@ read_sdc $synth_sdc
 set_propagated_clock [all_clocks]
 
 write_verilog $out/final.v
+write_db $out/final.odb
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_kit_spef $out/final.spef
