@@ -384,7 +384,7 @@ $(METAL_DIR)/patch/mapped.v: eco/$(METAL_CHANGE)/patch.v tools/eco_synth.tcl
 # The patch acts only at the points that the comparison finds different,
 # and the base with the patch is proved equal to the changed netlist.
 $(METAL_DIR)/patch.json: $(METAL_DIR)/patch/mapped.v $(METAL_DIR)/compare/report.json eco/$(METAL_CHANGE)/eco.json \
-		flow/lib/eco_patch.py flow/lib/netlist_diff.py
+		flow/lib/eco_patch.py flow/lib/netlist_flat.py
 	rm -rf $(METAL_DIR)/verify && mkdir -p $(METAL_DIR)/verify
 	python3 flow/lib/eco_patch.py prove --eco eco/$(METAL_CHANGE)/eco.json --mapped $< \
 		--base $(BASE_SYNTH) --changed $(METAL_DIR)/synth/synth.v \
@@ -463,7 +463,7 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
-		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds check-spares
+		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds $(METAL_DIR)/layout/final.def check-spares
 	@mkdir -p $(HANDOFF)
 	for level in demod_ant demod_top; do \
 		test -s $(BUILD)/signoff/$$level/layout/final.v || { echo "no sign-off of $$level"; exit 1; }; \
@@ -480,4 +480,8 @@ handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
 			cp $$sdc $(HANDOFF)/$$level.$$mode.$$corner.resolved.sdc; \
 		done; done || exit 1; \
 	done
+	cp $(METAL_DIR)/spares_used.csv $(HANDOFF)/demod_top.eco_spares.csv
+	cp $(METAL_DIR)/plan.tcl $(HANDOFF)/demod_top.eco_connections.tcl
+	cp $(METAL_DIR)/layout/touched_nets.txt $(HANDOFF)/demod_top.eco_nets.txt
+	cp $(METAL_DIR)/layout/compare.rpt $(HANDOFF)/demod_top.eco_masks.rpt
 	ls -l $(HANDOFF)

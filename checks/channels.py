@@ -83,7 +83,7 @@ def read_def(path):
 # Channels
 # ----------------------------------------------------------------------------
 def check_channels(tally):
-    path = latest("demod_top", [("eco", "final"), ("route", "final"), ("place", "placed")])
+    path = latest("demod_top", [("metal/layout", "final"), ("eco", "final"), ("route", "final"), ("place", "placed")])
     _, components = read_def(path)
     sizes = lef_sizes([os.path.join(common.BUILD, "demod_ant", "views", "demod_ant.lef")])
     width, height = sizes["demod_ant"]

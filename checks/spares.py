@@ -21,7 +21,7 @@ DENSE_UNITS = ("u_regfile", "u_sequencer", "u_regport_clk")
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antenna)")
 SPARE = re.compile(r"spare_(\d+)_")
 REVISION = re.compile(r"u_regfile[./]g_revision\\?\[(\d)\\?\][./]u_(high|low)$")
-STAGES = [("eco", "final"), ("route", "final"), ("clock", "clock"), ("place", "placed")]
+STAGES = [("metal/layout", "final"), ("eco", "final"), ("route", "final"), ("clock", "clock"), ("place", "placed")]
 
 
 # ----------------------------------------------------------------------------
@@ -52,8 +52,39 @@ def tie_nets(path):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+def taken_spares(path, renamed):
+    """Spares that a metal-only change took: output pin to its new net."""
+    with open(common.need(path)) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path} has no NETS")
+    spare_of = {register: spare for spare, register in renamed.items()}
+    taken = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
+            name = spare_of.get(plain(instance), plain(instance))
+            if SPARE.match(name) and pin in ("Y", "X", "Q") and not words[1].endswith("_enable"):
+                taken[name] = (plain(instance), plain(words[1]))
+    return taken
+
+
+def read_renamed(level):
+    path = os.path.join(common.BUILD, level, "metal", "layout", "renamed.txt")
+    if not os.path.isfile(path):
+        return {}
+    return dict(line.split() for line in open(path).read().splitlines() if line.strip())
+
+
 def check_level(tally, level, path, reach_limit, listing):
     _, components = read_def(path)
+    renamed = read_renamed(level)
+    register_of = {register: spare for spare, register in renamed.items()}
+    components = {register_of.get(plain(name), name): value for name, value in components.items()}
+    taken = taken_spares(path, renamed)
     sizes = lef_sizes(kit_lefs(common.MACROS[level]) +
                       ([os.path.join(common.BUILD, "demod_ant", "views", "demod_ant.lef")]
                        if level == "demod_top" else []))
@@ -111,11 +142,12 @@ def check_level(tally, level, path, reach_limit, listing):
             wrong.append(f"{net} crosses clusters {sorted(numbers)}")
         if drivers and len(loads) > 8:
             wrong.append(f"{net} ties {len(loads)} inputs")
-        if any(SPARE.match(instance) for instance, pin in pins if pin in ("Y", "X")) and \
+        if any(SPARE.match(instance) and instance not in taken for instance, pin in pins if pin in ("Y", "X")) and \
                 not any(pin == "GATE" for _, pin in pins):
-            wrong.append(f"{net} is driven by a spare output")
+            wrong.append(f"{net} is driven by a spare output that no change took")
     tally.item(f"{level} tie-offs", not wrong, "; ".join(wrong[:5]) or
-               "every spare input tied within its own cluster, at most 8 a tie cell, every output open")
+               "every spare input tied within its own cluster, at most 8 a tie cell, every output open "
+               f"but those of the {len(taken)} spares that a change took")
 
     # Denser clusters where the register file, sequencer and register port lie
     if level == "demod_top":
@@ -140,12 +172,14 @@ def check_level(tally, level, path, reach_limit, listing):
 
     with open(listing, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["level", "kind", "instance", "cell", "x_um", "y_um", "cluster"])
+        writer.writerow(["level", "kind", "instance", "cell", "x_um", "y_um", "cluster", "taken_as", "new_net"])
         for number in sorted(clusters):
             for name, master, x, y, _, _ in sorted(clusters[number]):
-                writer.writerow([level, "spare", plain(name), master, f"{x:.2f}", f"{y:.2f}", number])
+                instance, net = taken.get(plain(name), ("", ""))
+                writer.writerow([level, "spare", plain(name), master, f"{x:.2f}", f"{y:.2f}", number,
+                                 instance if instance != plain(name) else "", net])
         for (bit, side), (name, master, x, y) in sorted(revision.items()):
-            writer.writerow([level, f"revision bit {bit} {side}", name, master, f"{x:.2f}", f"{y:.2f}", ""])
+            writer.writerow([level, f"revision bit {bit} {side}", name, master, f"{x:.2f}", f"{y:.2f}", "", "", ""])
 
 
 def body(tally):

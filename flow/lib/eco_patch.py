@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import netlist_diff  # noqa: E402
+import netlist_flat  # noqa: E402
 
 MAX_FANOUT = 8
 SPARE = re.compile(r"spare_(\d+)_(\w+?)_(\d+)$")
@@ -24,7 +24,7 @@ OUTPUT_PIN = {"inv_1": "Y", "buf_2": "X", "nand2_1": "Y", "nor2_1": "Y", "a21oi_
 # Patch netlist from synthesis
 # ----------------------------------------------------------------------------
 def read_mapped(path, module):
-    modules = netlist_diff.read_netlist(path)
+    modules = netlist_flat.read_netlist(path)
     if module not in modules:
         sys.exit(f"{path} holds no module {module}")
     top = modules[module]
@@ -56,7 +56,7 @@ def split_reference(reference):
 
 
 def build_patch(eco, mapped, outputs_of):
-    """The patch in the form that netlist_diff writes and proves."""
+    """The patch as cells, rewired pins and retied revision bits."""
     ports, cells, assigns = read_mapped(mapped, eco["module"])
     registers = eco["registers"]
     source_of_bit = {}
@@ -156,7 +156,7 @@ def reads_register(flat, instance, pin, registers):
         if driver[0] in registers:
             return True
         kind, pins = flat.cells[driver[0]]
-        if netlist_diff.is_leaf_cell(kind):
+        if netlist_flat.is_leaf_cell(kind):
             continue
         for other, key in pins.items():
             if other.split("[")[0] not in flat.outputs_of(kind):
@@ -166,7 +166,7 @@ def reads_register(flat, instance, pin, registers):
 
 def prove(arguments):
     eco = json.load(open(arguments.eco))
-    outputs = netlist_diff.lef_outputs(arguments.lef)
+    outputs = netlist_flat.lef_outputs(arguments.lef)
 
     def outputs_of(kind):
         if kind not in outputs:
@@ -174,8 +174,8 @@ def prove(arguments):
         return outputs[kind]
 
     patch = build_patch(eco, arguments.mapped, outputs_of)
-    base_modules = netlist_diff.read_netlist(arguments.base)
-    base = netlist_diff.Flat(base_modules, arguments.top, outputs_of)
+    base_modules = netlist_flat.read_netlist(arguments.base)
+    base = netlist_flat.Flat(base_modules, arguments.top, outputs_of)
     for name, cell in patch["cells"].items():
         for reference in cell["pins"].values():
             if "base" in reference and reference["base"][0] not in base.cells:
@@ -188,7 +188,7 @@ def prove(arguments):
     # comparison finds different, or one whose cone in the changed netlist
     # reads a new register, which the comparison leaves without a partner.
     differing = differing_points(arguments.differ)
-    changed = netlist_diff.Flat(netlist_diff.read_netlist(arguments.changed), arguments.top, outputs_of)
+    changed = netlist_flat.Flat(netlist_flat.read_netlist(arguments.changed), arguments.top, outputs_of)
     for point in patch["rewire"]:
         instance, pin = point.split("|")
         if instance in changed.cells and reads_register(changed, instance, pin, set(eco["registers"])):
@@ -205,7 +205,7 @@ def prove(arguments):
 
     patched = os.path.join(arguments.work, "patched.v")
     report = os.path.join(arguments.work, "proof.json")
-    netlist_diff.write_patched(base, base_modules, arguments.top, patch, patched)
+    netlist_flat.write_patched(base, base_modules, arguments.top, patch, patched)
     status = subprocess.run(arguments.verify.format(golden=os.path.realpath(arguments.changed),
                                                     candidate=os.path.realpath(patched),
                                                     report=os.path.realpath(report)),
@@ -233,7 +233,7 @@ class Layout:
         self.nets = {}
         self.net_of = {}
         self.sizes = {}
-        self.outputs = netlist_diff.lef_outputs(lefs)
+        self.outputs = netlist_flat.lef_outputs(lefs)
         for lef in lefs:
             macro = None
             for line in open(lef):
@@ -488,8 +488,9 @@ def plan(arguments):
         new_loads.setdefault(net, []).append((name, pin))
     for point in patch["rewire"]:
         instance, pin = point.split("|")
-        net = layout.net_of[(instance, pin)]
-        new_loads.setdefault(net, []).append(("-", point))
+        net = layout.net_of.get((instance, pin))
+        if net:
+            new_loads.setdefault(net, []).append(("-", point))
     for net, added in sorted(new_loads.items()):
         gained = sum(1 for name, _ in added if name != "-")
         lost = sum(1 for name, _ in added if name == "-")
