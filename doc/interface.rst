@@ -205,7 +205,7 @@ acknowledged. ``RW1C`` bits are cleared by writing 1.
 ============  =============  ======  ===========  =================================================
 Address       Name           Access  Reset        Contents
 ============  =============  ======  ===========  =================================================
-0x000         ``ID``         RO      0x0DE40001   identifier
+0x000         ``ID``         RO      0x0DE40002   identifier
 0x001         ``CTRL``       RW      0x00000000   enable, swap and bank (section 5.3)
 0x002         ``FRAME_CFG``  RW      0x00060100   tiles per slot and symbols per zone
 0x003         ``LOOP_GAIN``  RW      0x00000000   slope loop gain in bits 15 to 0, unsigned
@@ -226,7 +226,7 @@ measurement registers are as follows.
 =============  =====  ==============  ======  ======================================================================================
 Register       Bits   Field           Access  Meaning
 =============  =====  ==============  ======  ======================================================================================
-``ID``         7:0    REVISION        RO      0x01; each bit comes from a tie pair in the base layers, so that a metal change can set it
+``ID``         7:0    REVISION        RO      0x02; each bit comes from a tie pair in the base layers, so that a metal change can set it
 ``ID``         31:8   DEVICE          RO      0x0DE400
 ``CTRL``       0      ENABLE          RW      a strobe may start a zone while set
 ``CTRL``       1      SWAP_ARM        W1S     writing 1 arms a bank swap, reads 1 while armed, writing 0 has no effect
@@ -246,6 +246,7 @@ Register       Bits   Field           Access  Meaning
 ``ERRORS``     4      MISSING_STROBE  RW1C    a symbol was counted missing
 ``ERRORS``     5      EXTRA_STROBE    RW1C    a strobe came after the last symbol of a zone
 ``ERRORS``     6      GATHER_CLASH    RW1C    a partition refused a gather request
+``ERRORS``     7      FFT_LATE        RW1C    a partition's transform ran past 5,400 cycles
 ``MEASURE``    12:0   FFT             RO      cycles from ``ctl_full`` to ``ctl_ready`` of the last transform, largest over antennas
 ``MEASURE``    19:16  TRIP            RO      cycles from the first issue to the first return of the last gathered slot
 =============  =====  ==============  ======  ======================================================================================
@@ -253,7 +254,8 @@ Register       Bits   Field           Access  Meaning
 Values of NT or NZ outside the ranges given are not supported. A slot counts
 as gathered when its gather ends, even if tiles were dropped at its
 deadline. An error that occurs in the cycle in which a write clears its flag
-leaves the flag set.
+leaves the flag set. The set rule of ``FFT_LATE`` and the cycle in which it
+reads 1 are given in section 5.5 of the specification.
 
 5.4  User table window
 ----------------------
