@@ -196,7 +196,9 @@ write data cross as data held stable by the handshake, and the read data is
 held in a ``clk`` register that does not change while the acknowledge
 crosses. The register file in ``clk`` holds the control, frame configuration,
 loop gain, status, sticky errors and measurements, with windows onto the
-next bank of the tile map and onto the user table.
+next bank of the tile map and onto the user table. The sticky errors are set
+by events of the sequencer and the partitions, and ``FFT_LATE`` by the
+measurement unit when a transform runs past the FFT bound (section 5.5).
 
 3.2  Sequencer
 --------------
@@ -386,7 +388,8 @@ Gate                              Open while
 The sequencer's zone, symbol, slot and frame logic, the valid and strobe
 registers of the sample input stage, the launch stage, the reset
 synchronizers and the register port's request synchronizer stay on the free
-clock. So do the partition's spare flip-flops (section 3.10).
+clock. So do the two registers of ``FFT_LATE`` (section 5.5) and the
+partition's spare flip-flops (section 3.10).
 
 
 3.10  Spare cells and revision field
@@ -406,9 +409,9 @@ bit (the design's own scan flip-flop with reset, sg13g2_sdfrbpq_1), two-input
 NAND and NOR gates, from which any function can be built, AND-OR and OR-AND
 inverters for compact decodes, inverters, buffers for long wires and drive, a
 two-input multiplexer for a select, an XOR for a compare, and tie cells. The
-trial of the next change (run record T02) maps every new cell onto NAND,
-NOR, AND-OR and OR-AND inverters, inverters and one flip-flop, which most
-clusters hold several of.
+trial of release 1.3's change on release 1.2's base (run record T02) mapped
+every new cell onto NAND, NOR, AND-OR and OR-AND inverters, inverters and one
+flip-flop, which most clusters hold several of.
 
 The following table gives one cluster of each level.
 
@@ -473,7 +476,20 @@ its pair, and the unused cell's output is open. The pairs are fixed side by
 side at the floorplan by the register file, and are dont-touch with their
 nets, so that no repair replaces them. A metal change that moves a bit's
 loads to the other cell of its pair sets any revision. Equivalence and LVS
-read each bit as the constant that its tie gives (0x01 in release 1.2).
+read each bit as the constant that its tie gives (0x01 in release 1.2, 0x02
+in release 1.3).
+
+Release 1.3. The release makes its one functional change, the flag
+``FFT_LATE`` (section 5.5), in metal alone on release 1.2's base layers. The
+patch logic and the flag's two registers are built from spare cells of the
+top, and the two spare flip-flops taken are renamed ``u_measure/fft_late``
+and ``u_regfile/fft_late_flag``. The clock gate of each cluster whose
+flip-flop is taken is opened by moving its enable from the holding
+flip-flop to the cluster's tie-high, so the new registers run on the free
+clock. They are not in a scan chain. Revision bits 0 and 1 are moved to the
+other cell of their tie pairs, so ``ID`` reads 0x0DE40002 (revision 0x02),
+and no other bit of ``ID`` changes. The stage that makes the change is
+described in the integration notes, section 7.1.
 
 
 4  Arithmetic
@@ -702,6 +718,35 @@ Gather round trip           9       issue edge 0 to the top's return register
 Tile                        12      one bin position per cycle
 ==========================  ======  =========================================================
 
+5.5  Late transform
+-------------------
+
+A transform that runs past the FFT bound sets the sticky flag ``FFT_LATE``
+(bit 7 of ``ERRORS``). The measurement unit (``u_measure``) counts each
+partition's transform in ``count[a]``, from 0 when one of the partition's
+buffer-full flags rises, so the count passes 5,400 once in every transform.
+The flag is made by the two registers below. Both reset to 0 and run on the
+free clock, so the register file's clock gate takes no new term.
+
+=============================  ====================================================================
+Register                       Next value
+=============================  ====================================================================
+``u_measure/fft_late``         1 if, for any partition a, ``count[a]`` equals 5,400 while any of the
+                               partition's four buffer-full flags (``full_last[4a+3:4a]``) is set,
+                               otherwise 0
+``u_regfile/fft_late_flag``    1 if ``u_measure/fft_late`` is 1, otherwise its own value, cleared
+                               by a write of 1 to bit 7 of ``ERRORS``
+=============================  ====================================================================
+
+The set event is high for one cycle, the cycle after the one in which the
+count equals 5,400. The flag is set one cycle after the event, so it reads 1
+from the second clock edge after the cycle in which the count equals 5,400.
+A set and a clear in the same cycle leave the flag set. A transform of
+5,400 cycles or fewer never sets it. The event is registered, and not taken
+into the flag in the cycle of the compare, so that each of the two is one
+register stage that spare cells can build in a metal-only change (section
+3.10).
+
 
 6  Clocks, resets and scan
 ==========================
@@ -776,6 +821,10 @@ dump on the final netlists, which gives the top's own cells the same power
 as sign-off's own activity file to within 0.4%. Sign-off's power figure
 counts the flip-flops' clock-pin energy about twice (runs/C06, pending row
 ``power_model``); the figures above are the power check's.
+
+Release 1.3 adds two flip-flops on the free clock, behind the two spare
+clock gates that its change opens (section 3.10), and the patch logic of
+that change. Its figures are in the README's power table.
 
 8  Floorplan
 ============
