@@ -207,7 +207,10 @@ the safer ones.
 6  Scan
 =======
 
-Every flip-flop is on a scan chain. There are 21 chains, four in each
+Every flip-flop of the logic is on a scan chain. The two registers that
+release 1.3 adds (``u_measure/fft_late`` and ``u_regfile/fft_late_flag``)
+are spare flip-flops outside the chains, whose number, lengths and scan
+ports are those of release 1.2. There are 21 chains, four in each
 partition, four for the top's ``clk`` registers and one for its ``rclk``
 registers, numbered on ``scan_in`` and ``scan_out`` as given in section 1.1 of
 the interface. The scan controls are listed below.
@@ -237,20 +240,28 @@ no memory test.
 ``make handoff`` collects the views of both levels in ``build/handoff/``,
 after ``make signoff`` has built and signed off both levels from a clean
 checkout. They are listed below, with LEVEL standing for ``demod_ant`` or
-``demod_top``.
+``demod_top``. The last four files are the top's alone and record its
+metal-only change (section 7.1).
 
-=======  ========================================  ===========================================================
-View     File                                      Notes
-=======  ========================================  ===========================================================
-GDS      ``LEVEL.gds``                             the top's GDS holds the partition's own layout four times
-LEF      ``LEVEL.lef``                             abstract with pins and blockages
-Liberty  ``LEVEL_slow.lib``                        timing model at the slow corner, also ``_typ`` and ``_fast``
-Netlist  ``LEVEL.v``                               the routed netlist that sign-off read
-SPEF     ``LEVEL.CORNER.spef``                     parasitics that sign-off extracted, one file a corner
-SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    the constraints of both modes as committed
-SDC      ``LEVEL.MODE.CORNER.resolved.sdc``        the same, as sign-off resolved them at each corner
-Spares   ``LEVEL.spares.csv``                      spare and revision cells: instance, cell, place, cluster
-=======  ========================================  ===========================================================
+=======  ==========================================  ====================================================================
+View     File                                        Notes
+=======  ==========================================  ====================================================================
+GDS      ``LEVEL.gds``                               the top's GDS holds the partition's own layout four times
+LEF      ``LEVEL.lef``                               abstract with pins and blockages
+Liberty  ``LEVEL_slow.lib``                          timing model at the slow corner, also ``_typ`` and ``_fast``
+Netlist  ``LEVEL.v``                                 the routed netlist that sign-off read
+SPEF     ``LEVEL.CORNER.spef``                       parasitics that sign-off extracted, one file a corner
+SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``      the constraints of both modes as committed
+SDC      ``LEVEL.MODE.CORNER.resolved.sdc``          the same, as sign-off resolved them at each corner
+Spares   ``LEVEL.spares.csv``                        spare and revision cells: instance, cell, place, cluster, and for a
+                                                     spare that a change took, the net that its output drives
+                                                     (``new_net``) and, for a flip-flop, the register that it became
+                                                     (``taken_as``)
+Change   ``demod_top.eco_spares.csv``                each patch cell with its spare, kind, cluster and place
+Change   ``demod_top.eco_connections.tcl``           the connections that the change made
+Change   ``demod_top.eco_nets.txt``                  the nets routed again
+Change   ``demod_top.eco_masks.rpt``                 the comparison with the base, with the masks that changed
+=======  ==========================================  ====================================================================
 
 The committed constraints count port budgets from the mean clock arrival
 through a helper of the sign-off command (``at_mean_arrival``), which a
@@ -265,52 +276,98 @@ inside its GDS. The top's netlist names the partitions as instances of
 read with its instance path).
 
 
-7.1  Metal-only fixes
----------------------
+7.1  Metal-only changes
+-----------------------
 
 Both levels carry spare cells in clusters, and the low byte of ``ID`` comes
 from a tie pair for each bit (specification, section 3.10). ``LEVEL.spares.csv``
-lists every spare and revision cell with its place and cluster. A fix made
-in metal alone keeps every cell where it is and changes only wires and vias.
+lists every spare and revision cell with its place and cluster. A change
+made in metal alone keeps every cell where it is and changes only wires and
+vias.
 
-A fix is made from changed RTL and a changed testbench, kept as patches in
-``eco/NAME/`` and applied in a build folder of their own, by ``make trial
-TRIAL=NAME`` on the release's build:
+Release 1.3 makes its one functional change, the flag ``FFT_LATE`` with
+revision 0x02 (specification, sections 3.10 and 5.5), in metal alone on
+release 1.2's base (commit dd0c4de, run E03). A change is kept in a folder
+of its own (``eco/NAME/``, ``fft_late`` for release 1.3). It holds the
+change to the RTL (``rtl.patch``), the patch netlist (``patch.v``) and its
+references (``eco.json``). The patch is written at the points where the
+function differs, over the base's registers and pins. The references name
+each patch input as a base register's output or a base pin, and each output
+as a base pin or a new register, and give each new register's clock, the
+base register whose reset tree it joins, and the revision.
 
-1. The changed RTL is synthesised as the base was (same script, settings
-   and partition views).
-2. The equivalence checker compares the base and changed netlists register by
-   register, and its differing points, with every endpoint that reads a
-   register that the base lacks, are the endpoints to change.
-3. Each such endpoint's new logic is taken from the changed netlist, net by
-   net back to a net that the base already has and the routed layout still
-   drives (matched by simulation signature, never a nearly constant one) or
-   to a register, macro or port. A revision bit that moves to the other
-   cell of its pair is rewired, not rebuilt.
-4. Each new cell is mapped onto spare kinds by a fixed rule (for example a
-   three-input NAND as two NANDs and an inverter). In the order of the
-   logic, each spare cell is the free one of its kind nearest to the mean
-   place of its sources and of the endpoints that it drives, and so comes
-   from the next cluster when a cluster has none left. A top cluster's
-   first flip-flop holds the cluster's clock gate closed and is never taken.
-   A new register's clock and reset come from the leaf of their tree
-   nearest to the spare flip-flop.
-5. The spares are connected, the endpoints and revision bits rewired, and
-   only the touched nets are routed, in a session in which every other wire
-   is held as a special wire. A spare whose open output a held wire covers
-   can't be reached, so it is skipped and the plan made again. The unused
-   cell of each revision pair has no such choice, so its output is kept
-   clear of Metal2 in the base by a small obstruction, which the routing
-   session removes.
-6. The routed nets are spliced into the patched layout, which is then
-   compared with the base: no cell added, moved or removed, and no wire of
-   an untouched net changed.
+The change is made by a stage of ``make signoff``, in the steps below.
 
-The masks that such a fix changes are the metal and via layers of the
-rerouted nets (Metal1 to TopMetal1 and Via1 to TopVia1 at most). Active,
-poly, contacts, implants and wells stay those of the base, and so does
-TopMetal2. A spare flip-flop taken into use is not in a scan chain. The
-trial of the next change on release 1.2's base is run record T02.
+1. Base. The top's stages, from synthesis to the routed database, are built
+   from the released RTL with the change taken out (``rtl.patch`` reversed).
+   The routed base must equal a committed digest of release 1.2's routed top
+   (``eco/base/demod_top.digest``) in each of its sections: die, cells,
+   places, pins, connections, wires and supplies. The build stops on any
+   difference.
+2. Changed netlist. The released RTL is synthesised as the base was, with
+   the same script, settings and partition views.
+3. Patch and proof. The patch netlist is synthesised onto the spare kinds
+   alone (NAND2, NOR2, AOI21, OAI21, inverter, BUF2, MUX2 and XOR2), with
+   speed as the goal. The equivalence checker compares the base and changed
+   netlists register by register. The patch may act only at points where
+   that comparison finds a difference, or whose logic in the changed netlist
+   reads a new register, and it must leave no differing point alone except
+   the read-data bits that the revision sets. The base with the patch is
+   then proved equal to the changed netlist. A revision bit that changes is
+   moved to the other cell of its tie pair, not rebuilt.
+4. Plan. Each patch cell is put on the nearest free spare of its kind to the
+   centre of its drivers and loads, the cells joined to the most base cells
+   first. Clusters outside the dense grid over the register file, the
+   sequencer and the register port count as 150 um farther. A patch net
+   longer than 300 um is driven through a spare buffer, because the spares
+   are the kit's smallest cells. No base net may drive more than 8 loads
+   (the kit's fanout limit). A new register takes a cluster's second spare
+   flip-flop, since the first holds the cluster's clock gate closed. The
+   gate is opened by moving its enable from that holding flip-flop to the
+   cluster's tie-high, so the register runs on the free clock. Its reset
+   comes from the nearest leaf of its reference register's reset tree that
+   has room for another load.
+5. Estimate. Before routing, the placed patch is timed on wires estimated
+   from placement. Every path through the patch needs 0.5 ns of setup slack
+   at the slow corner and 0.05 ns of hold slack at the fast corner, and no
+   touched net may break a slew, capacitance or fanout limit. The stage
+   stops otherwise. The margins leave room for what routing costs.
+6. Routing. Only the touched nets are routed, in a session in which every
+   other wire is held. A spare whose open output a held wire covers can't be
+   reached, so it is skipped and the plan made again, at most six times. The
+   obstruction that keeps a revision cell's output clear in the base is
+   removed when the change takes that cell into use.
+7. Comparison. The routed nets are spliced into the patched layout, which is
+   timed on its own extraction and compared with the base. No cell may be
+   added, moved or removed, and no wire of an untouched net may change. The
+   comparison lists the masks with changed shapes. The spare flip-flops
+   taken are renamed after the registers that they become, and the
+   comparison follows the new names. The stage also writes the spares taken
+   into the exceptions of sign-off's ``frozen`` check, which holds the base
+   layers, placement, pins, outline and ports of release 1.2's routed top,
+   and stops when they differ from the committed list.
+
+In the development run the patch had 91 cells (44 NOR2, 31 NAND2, 7
+inverters, 6 AOI21, 1 OAI21 and 2 flip-flops), and 6 spare buffers drove its
+nets over 300 um, so it took 97 spares from 15 clusters. The spare
+flip-flops of clusters 09 and 10 became ``u_measure/fft_late`` and
+``u_regfile/fft_late_flag``. The hand-off's ``demod_top.eco_spares.csv``
+lists the spares that the release takes. Neither new register is in a scan
+chain (section 6).
+
+A change can alter the metal and via layers up to TopMetal1 and TopVia1,
+which the top routes its signals on. Active, poly, contacts, implants, wells
+and TopMetal2 stay those of the base. In the development run release 1.3
+changed Metal1 to Metal5 and Via1 to Via4 from release 1.2, and left
+TopMetal1, TopMetal2 and every base layer as they were. The release's own
+list is in the hand-off's change list (``demod_top.eco_masks.rpt``).
+
+``make trial TRIAL=NAME`` runs the same stage for a next change on the
+release's own layout, with the change's patches and references in
+``eco/NAME/``, and ``make trial-signoff`` signs it off with its own
+configuration. Run record T02 is the trial of release 1.3's change on
+release 1.2's base with the earlier stage, which built its patch cell by
+cell from the changed netlist (design review, section 8).
 
 
 8  Power pins
