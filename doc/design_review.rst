@@ -432,3 +432,62 @@ The review of release 1.1 found the cases below; release 1.2 answers each.
      - The partition's flow takes sign-off's corner scale, with the ratio of
        its own extraction to sign-off's measured on the partition.
      - run record R24
+
+
+8  Review of release 1.2
+========================
+
+The review of release 1.2 and of the trial of its next change (run record
+T02) found the cases below. Release 1.3 answers the first three, and the
+fourth is left to the next base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The ECO built its patch cell by cell from the changed netlist, which
+       was synthesised with the whole kit, and broke each cell into
+       two-input spare forms. The 96 cells became 199 spares over 22
+       clusters and about fifteen levels. The read term was sought as a net
+       of the changed netlist, which has none.
+     - serious
+     - The patch is written at the points where the function differs from
+       base registers and pins, with the read bit as the base's own next
+       value ORed with the new term. Synthesis maps it onto the spare kinds
+       for speed, and it is proved against the changed netlist.
+     - the ECO stage's proof, and sign-off's ``equiv`` (run record of
+       release 1.3)
+   * - X2
+     - The ECO checked neither fanout nor slew before routing and took no
+       spare buffer. ``u_regfile/_1047_`` drove 12 loads, and six pins
+       reached 2.83 ns of slew against 2.507 ns.
+     - serious
+     - The plan keeps base nets within 8 loads and drives nets over 300 um
+       through spare buffers, and the placed patch is timed and its limits
+       checked before routing. The stage stops on a miss.
+     - the stage's estimate report, and sign-off's electrical check
+   * - X3
+     - The flag's set ran in one cycle from the measurement counters through
+       four 13-bit compares to the flag, and missed setup by 0.215 ns.
+     - serious
+     - The set event is registered in the measurement unit, and the flag is
+       set one cycle later (specification, section 5.5).
+     - ``fft_late`` runs of the top testbench
+   * - X4
+     - Release 1.2's base limits a metal-only change. The spare clusters'
+       clock gates run along the whole spine (run record R26), the spare
+       reach is 166 um at the spine's ends against about 150 um, some spare
+       outputs lie under base wires (eight skipped in T02), every spare has
+       the kit's smallest drive, and the status registers' unused bits are
+       optimised out of the read logic, so a fix must rebuild the read
+       decode.
+     - lesser, for the next base
+     - None in release 1.3, which keeps release 1.2's base layers. Listed
+       as open for the next base.
+     - README, open points
