@@ -465,8 +465,8 @@ fourth is left to the next base.
        release 1.3)
    * - X2
      - The ECO checked neither fanout nor slew before routing and took no
-       spare buffer. ``u_regfile/_1047_`` drove 12 loads, and six pins
-       reached 2.83 ns of slew against 2.507 ns.
+       spare buffer. ``u_regfile/_1047_`` drove 12 loads, and six pins had
+       up to 2.83 ns of slew against 2.507 ns.
      - serious
      - The plan keeps base nets within 8 loads and drives nets over 300 um
        through spare buffers, and the placed patch is timed and its limits
