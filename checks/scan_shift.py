@@ -18,6 +18,22 @@ PATTERN_MARGIN = 64
 # ----------------------------------------------------------------------------
 # Chains in the netlists
 # ----------------------------------------------------------------------------
+def plain(path):
+    return path.replace("\\", "").replace(".", "/")
+
+
+def taken_spares():
+    """Spares that the top's metal-only change took, by layout name: a taken
+    flip-flop carries its register's name."""
+    folder = os.path.join(common.BUILD, "demod_top", "metal")
+    table = os.path.join(folder, "spares_used.csv")
+    if not os.path.isfile(table):
+        return set(), set()
+    renamed = dict(line.split() for line in open(common.need(os.path.join(folder, "layout", "renamed.txt")))
+                   if line.strip())
+    taken = {plain(renamed.get(row.split(",")[1], row.split(",")[1]))
+             for row in open(table).read().splitlines()[1:] if row}
+    return taken, {plain(register) for register in renamed.values()}
 def trace_chain(flat, chain):
     """Scan flip-flops from scan_in[chain] to scan_out[chain], in order.
 
@@ -85,12 +101,24 @@ def body(tally):
     for chain in range(CHAINS):
         flops, fault = trace_chain(flat, chain)
         expected[chain] = (len(flops), fault)
-    # Spare flip-flops stay off the chains by design (specification, 3.10)
+    # Spare flip-flops stay off the chains by design (specification, 3.10),
+    # also those that a metal-only change took and renamed after its registers
+    taken, changed = taken_spares()
     scan_flops = [path for path in flat.cells if flat.is_sequential(path) and "SCD" in flat.cells[path][1]
-                  and not path.split("/")[-1].startswith("spare_")]
+                  and not path.split("/")[-1].startswith("spare_") and plain(path) not in changed]
     in_chains = sum(length for length, _ in expected.values())
     tally.item("stitched", in_chains == len(scan_flops),
-               f"{in_chains} of {len(scan_flops)} scan flip-flops lie on the {CHAINS} chains")
+               f"{in_chains} of {len(scan_flops)} scan flip-flops lie on the {CHAINS} chains"
+               + (f", and {len(changed)} spare flip-flops of a change off them" if changed else ""))
+    if taken:
+        faults = lambda paths: sum(2 * len(flat.cells[path][1]) for path in paths)
+        used = [path for path in flat.cells if plain(path) in taken]
+        if len(used) != len(taken):
+            raise CheckError(f"{len(used)} of the {len(taken)} spares that the change took are in the netlist")
+        everything = [path for path in flat.cells if not path.startswith("u_ant")]
+        tally.note(f"the change's {len(used)} spare cells hold {faults(used)} stuck-at faults on their pins, "
+                   f"{100 * faults(used) / faults(everything):.3f}% of the top's own {faults(everything)}; "
+                   "their flip-flops are off the chains, so these are counted as outside scan test")
 
     longest = max(length for length, _ in expected.values())
     shifts = 2 * longest + PATTERN_MARGIN

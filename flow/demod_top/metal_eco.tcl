@@ -258,7 +258,14 @@ foreach path [find_timing_paths -path_delay min -through $patch_outputs -group_p
     set hold_slack [expr {min($hold_slack, [get_property $path slack])}]
 }
 
-# Limits on the touched nets
+# Limits on the touched nets. The router detours around the held wires (a
+# 225 um connection came out at 878 um in the first plan), so the estimate
+# holds slew to a share of the kit's limit.
+set slew_share [expr {[info exists ::env(ECO_SLEW_SHARE)] ? $::env(ECO_SLEW_SHARE) : 0.5}]
+set fh [open $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+regexp {default_max_transition\s*:\s*([0-9.]+)} [read $fh] -> kit_max_slew
+close $fh
+set_max_transition [expr {$slew_share * $kit_max_slew}] [current_design]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/estimate.limits.rpt
 set touched_pins [dict create]
 dict for {name net} $touched {
@@ -278,7 +285,7 @@ foreach line [split [exec cat $out/estimate.limits.rpt] \n] {
 set fh [open $out/estimate.rpt w]
 puts $fh [format "%-24s %10.3f ns (margin %.3f)" setup_slack_slow $setup_slack $setup_margin]
 puts $fh [format "%-24s %10.3f ns (margin %.3f)" hold_slack_fast $hold_slack $hold_margin]
-puts $fh [format "%-24s %10d" limit_faults [llength $limit_faults]]
+puts $fh [format "%-24s %10d (slew at most %.3f ns)" limit_faults [llength $limit_faults] [expr {$slew_share * $kit_max_slew}]]
 foreach line $limit_faults {
     puts $fh "  $line"
 }

@@ -26,3 +26,26 @@ extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_kit_spef $out/final.spef
 report_stage $out final
+
+# ----------------------------------------------------------------------------
+# Limits on the touched nets, routed
+# ----------------------------------------------------------------------------
+set touched [dict create]
+foreach name [split [string trim [exec cat $out/touched_nets.txt]] \n] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    dict set touched $name 1
+    foreach iterm [$net getITerms] {
+        dict set touched "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+}
+set faults {}
+foreach line [split [exec cat $out/final.limits.rpt] \n] {
+    if {[lindex $line 0] ne "" && [dict exists $touched [lindex $line 0]]} {
+        lappend faults $line
+    }
+}
+if {[llength $faults]} {
+    error "routed touched nets break a limit: [join $faults {; }]"
+}
+puts "metal report: no limit broken on the [dict size $touched] touched nets and pins"

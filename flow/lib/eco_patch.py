@@ -617,7 +617,7 @@ def main():
     planning.add_argument("--prefer", type=lambda text: [float(word) for word in text.split()], default=[0, 0, 1e9, 1e9],
                           help="box x0 y0 x1 y1 in um whose spares come first")
     planning.add_argument("--outside-cost", type=float, default=150.0)
-    planning.add_argument("--long-net", type=float, default=300.0)
+    planning.add_argument("--long-net", type=float, default=150.0)
     listing = commands.add_parser("frozen")
     listing.add_argument("--table", required=True)
     listing.add_argument("--renamed", required=True)
