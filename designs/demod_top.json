@@ -72,8 +72,8 @@
       "+test=workload",
       "+test=backpressure",
       "+test=strobe_missing",
-      "+test=strobe_early",
-      "+test=strobe_late",
+      "+test=strobe_early +then=deadline_early",
+      "+test=strobe_late +then=deadline_late",
       "+test=lost_sample",
       "+test=extra_sample",
       "+test=reg_traffic",
