@@ -76,7 +76,7 @@
       "+test=strobe_late +then=deadline_late",
       "+test=lost_sample",
       "+test=extra_sample",
-      "+test=reg_traffic",
+      "+test=reg_traffic +then=fft_late",
       "+test=bank_swap",
       "+test=reset_clk",
       "+test=reset_rclk",
