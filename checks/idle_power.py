@@ -89,6 +89,12 @@ def window_power(inputs, folder, dump, name, begin_ns, end_ns, corner=common.POW
     env = common.flat_env(inputs, "func", corner, out_dir)
     env.update({"CHECK_VCD": dump, "CHECK_VCD_SCOPE": SCOPE,
                 "CHECK_BEGIN": str(round(begin_ns * scale)), "CHECK_END": str(round(end_ns * scale))})
+    change = change_cells()
+    if change:
+        os.makedirs(out_dir, exist_ok=True)
+        with open(os.path.join(out_dir, "change_cells.txt"), "w") as handle:
+            handle.write("\n".join(change) + "\n")
+        env["CHECK_CHANGE_CELLS"] = os.path.abspath(os.path.join(out_dir, "change_cells.txt"))
     common.run(common.tool("CHECK_TIMER") + ["checks/idle_power.tcl"], os.path.join(out_dir, "session.log"), env)
     with open(common.need(os.path.join(out_dir, "power.json"))) as handle:
         groups = json.load(handle)
@@ -135,6 +141,31 @@ def by_level(out_dir, groups):
     return {("partitions", "cells"): ant_cells, ("partitions", "SRAMs"): ant_sram,
             ("top", "cells"): top_cells, ("top", "SRAMs"): top_sram,
             ("block", "cells"): whole_cells, ("block", "SRAMs"): whole_srams}
+
+
+def change_cells():
+    """Cells of the top's metal-only change: the spares it took, a taken
+    flip-flop by its register's name."""
+    folder = os.path.join(common.BUILD, "demod_top", "metal")
+    table = os.path.join(folder, "spares_used.csv")
+    if not os.path.isfile(table):
+        return []
+    with open(common.need(os.path.join(folder, "layout", "renamed.txt"))) as handle:
+        renamed = dict(line.split() for line in handle if line.strip())
+    with open(table) as handle:
+        return sorted(renamed.get(row.split(",")[1], row.split(",")[1]) for row in handle.read().splitlines()[1:] if row)
+
+
+def change_power(out_dir):
+    """Power of the change's cells in W, or None for a build without one."""
+    path = os.path.join(out_dir, "change.json")
+    if not change_cells():
+        return None
+    with open(common.need(path)) as handle:
+        entries = json.load(handle)
+    if len(entries) != len(change_cells()):
+        raise CheckError(f"{path} lists {len(entries)} of the change's {len(change_cells())} cells")
+    return sum(sum(entry[kind] for kind in KINDS) for entry in entries)
 
 
 def spare_power(out_dir):
@@ -226,6 +257,9 @@ def body(tally):
         spares = spare_power(os.path.join(folder, name))
         tally.note(f"{name:<4} spare cells: top {1e3 * spares['top']:.4f} mW, partitions (all four) "
                    f"{1e3 * spares['partitions']:.4f} mW, {spares['count']} cells")
+        change = change_power(os.path.join(folder, name))
+        if change is not None:
+            tally.note(f"{name:<4} the metal-only change's {len(change_cells())} cells: {1e3 * change:.4f} mW")
         power[name] = cells
         tally.item(f"activity/{name}", share >= 95.0, f"{share:.1f}% of pins annotated from the dump")
         tally.note(f"{name:<4} {gate[start]}-{gate[end]} ns: cells {1e3 * cells:.3f} mW "

@@ -18,6 +18,14 @@ report_power -instances [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13
 # Spare cells and their tie-offs at both levels
 report_power -instances [get_cells -hierarchical spare_*] -format json > $out_dir/spares.json
 
+# Cells of a metal-only change, a taken flip-flop under its register's name
+if {[info exists ::env(CHECK_CHANGE_CELLS)]} {
+    set fh [open $::env(CHECK_CHANGE_CELLS)]
+    set names [split [string trim [read $fh]] \n]
+    close $fh
+    report_power -instances [get_cells $names] -format json > $out_dir/change.json
+}
+
 # Power of the top's own cells by clock branch: each register and clock gate
 # counts to the branch of its clock pin, each clock buffer to the branch of
 # the net it drives; the rest of the logic stands apart. A branch is named by
