@@ -215,6 +215,22 @@ def prove(arguments):
     kinds = {}
     for cell in patch["cells"].values():
         kinds[cell["cell"]] = kinds.get(cell["cell"], 0) + 1
+
+    # Logic levels from the base's registers and pins to each patch output
+    depth = {}
+
+    def level(name):
+        if name in eco["registers"]:
+            return 0
+        if name not in depth:
+            depth[name] = 0
+            depth[name] = 1 + max([level(reference["new"]) for pin, reference in patch["cells"][name]["pins"].items()
+                                   if "new" in reference and reference["new"] != name] or [0])
+        return depth[name]
+
+    outputs = {register: level(patch["cells"][register]["pins"]["D"]["new"]) for register in eco["registers"]}
+    outputs.update({point: level(reference["new"]) for point, reference in patch["rewire"].items()})
+    print("patch levels: " + ", ".join(f"{point.split('|')[0]} {count}" for point, count in sorted(outputs.items())))
     patch["points"] = {"differing": sorted(differing), "rewired": sorted(rewired),
                        "registers": sorted(eco["registers"]), "revision": revision}
     json.dump(patch, open(arguments.out, "w"), indent=1, sort_keys=True)
