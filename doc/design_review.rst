@@ -461,17 +461,19 @@ fourth is left to the next base.
        base registers and pins, with the read bit as the base's own next
        value ORed with the new term. Synthesis maps it onto the spare kinds
        for speed, and it is proved against the changed netlist.
-     - the ECO stage's proof, and sign-off's ``equiv`` (run record of
-       release 1.3)
+     - the ECO stage's proof, and sign-off's ``equiv`` (run records R27 and
+       E04)
    * - X2
      - The ECO checked neither fanout nor slew before routing and took no
        spare buffer. ``u_regfile/_1047_`` drove 12 loads, and six pins had
        up to 2.83 ns of slew against 2.507 ns.
      - serious
-     - The plan keeps base nets within 8 loads and drives nets over 300 um
+     - The plan keeps base nets within 8 loads and drives nets over 150 um
        through spare buffers, and the placed patch is timed and its limits
-       checked before routing. The stage stops on a miss.
-     - the stage's estimate report, and sign-off's electrical check
+       checked before routing, slew at half the kit's limit. The stage stops
+       on a miss, and again when a routed touched net breaks a limit.
+     - the stage's estimate report, sign-off's electrical check (a first
+       plan with buffers over 300 um failed it, run record R27)
    * - X3
      - The flag's set ran in one cycle from the measurement counters through
        four 13-bit compares to the flag, and missed setup by 0.215 ns.

@@ -319,8 +319,9 @@ The change is made by a stage of ``make signoff``, in the steps below.
    centre of its drivers and loads, the cells joined to the most base cells
    first. Clusters outside the dense grid over the register file, the
    sequencer and the register port count as 150 um farther. A patch net
-   longer than 300 um is driven through a spare buffer, because the spares
-   are the kit's smallest cells. No base net may drive more than 8 loads
+   longer than 150 um is driven through a spare buffer, because the spares
+   are the kit's smallest cells and the router detours round the held wires
+   (a 225 um connection came out at 878 um in run record R27). No base net may drive more than 8 loads
    (the kit's fanout limit). A new register takes a cluster's second spare
    flip-flop, since the first holds the cluster's clock gate closed. The
    gate is opened by moving its enable from that holding flip-flop to the
@@ -330,27 +331,31 @@ The change is made by a stage of ``make signoff``, in the steps below.
 5. Estimate. Before routing, the placed patch is timed on wires estimated
    from placement. Every path through the patch needs 0.5 ns of setup slack
    at the slow corner and 0.05 ns of hold slack at the fast corner, and no
-   touched net may break a slew, capacitance or fanout limit. The stage
-   stops otherwise. The margins leave room for what routing costs.
+   touched net may break a capacitance or fanout limit or reach half the
+   kit's slew limit (1.254 ns). The stage stops otherwise. The margins leave
+   room for what routing costs.
 6. Routing. Only the touched nets are routed, in a session in which every
    other wire is held. A spare whose open output a held wire covers can't be
    reached, so it is skipped and the plan made again, at most six times. The
    obstruction that keeps a revision cell's output clear in the base is
-   removed when the change takes that cell into use.
+   removed when the change takes that cell into use. The stage stops when a
+   routed touched net breaks a slew, capacitance or fanout limit in the
+   flow's own extraction.
 7. Comparison. The routed nets are spliced into the patched layout, which is
    timed on its own extraction and compared with the base. No cell may be
    added, moved or removed, and no wire of an untouched net may change. The
    comparison lists the masks with changed shapes. The spare flip-flops
    taken are renamed after the registers that they become, and the
-   comparison follows the new names. The stage also writes the spares taken
-   into the exceptions of sign-off's ``frozen`` check, which holds the base
-   layers, placement, pins, outline and ports of release 1.2's routed top,
-   and stops when they differ from the committed list.
+   comparison follows the new names. The stage also writes sign-off's
+   ``frozen`` settings, which hold the base layers, placement, pins, outline
+   and ports of release 1.2's routed top and except the renamed spare
+   flip-flops (the spare gates keep their names and places), and stops when
+   they differ from the committed ``signoff/demod_top.frozen.toml``.
 
-In the development run the patch had 91 cells (44 NOR2, 31 NAND2, 7
-inverters, 6 AOI21, 1 OAI21 and 2 flip-flops), and 6 spare buffers drove its
-nets over 300 um, so it took 97 spares from 15 clusters. The spare
-flip-flops of clusters 09 and 10 became ``u_measure/fft_late`` and
+The patch has 91 cells (44 NOR2, 31 NAND2, 7 inverters, 6 AOI21, 1 OAI21
+and 2 flip-flops), and 30 spare buffers drive its nets over 150 um, so it
+takes 121 spares from 20 clusters (run record R27). The spare flip-flops of
+clusters 09 and 10 become ``u_measure/fft_late`` and
 ``u_regfile/fft_late_flag``. The hand-off's ``demod_top.eco_spares.csv``
 lists the spares that the release takes. Neither new register is in a scan
 chain (section 6).
