@@ -88,9 +88,16 @@ rerouted. The worst setup path is bit 7 of the read data, the base's read
 logic with the patch's last AOI21 and inverter, against +1.083 ns for the
 top in release 1.2.
 
+The whole sign-off of plan 2 with the release's testbench (S29) then passed
+every check it finished, 28 in all, among them bench, gate simulation,
+coverage (lines and branches above release 1.2's), mutants, equivalence,
+rtl, frozen, routing, antenna, power, IR drop and LVS. It was stopped in
+its DRC after 25 minutes to free the machine for run E04, so DRC was not
+judged in it, and it has no verdict.
+
 4. Not done here
 ----------------
 
-The whole sign-off of plan 2, the project's checks on it and the release
-build are run E04's. The placement estimate does not model the router's
-detours, which the margins above stand in for.
+The DRC of plan 2, the project's checks on it and the release build are run
+E04's. The placement estimate does not model the router's detours, which
+the margins above stand in for.

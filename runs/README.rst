@@ -99,6 +99,11 @@ H03    both       dd0c4de  hand-off      --        --        --       --        
 T02    demod_top  159d985  metal ECO     -2.449    -2.664    +0.077   --        0    --           `T02 <T02-eco-trial.rst>`_
 S26    demod_top  159d985  trial (13)    -2.596    -3.104    +0.073   --        4    740,805      `T02 <T02-eco-trial.rst>`_
 R26    demod_top  8e05c37  GDS           --        --        --       --        --   --           `R26 <R26-spare-clock-power.rst>`_
+R27a   demod_top  8906901  metal ECO     +1.010    0         +0.076   --        0    --           `R27 <R27-metal-change.rst>`_
+S27    demod_top  8906901  sign-off (14) --        --        --       --        --   --           `R27 <R27-metal-change.rst>`_
+R27b   demod_top  2472381  metal ECO     +0.947    0         +0.078   --        0    --           `R27 <R27-metal-change.rst>`_
+S28    demod_top  0036dfb  partial (14)  +0.941    0         +0.073   --        --   --           `R27 <R27-metal-change.rst>`_
+S29    demod_top  32244a1  sign-off (14) --        --        --       --        --   --           `R27 <R27-metal-change.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -167,6 +172,17 @@ again).
 (13) S26 is the whole sign-off of the ECO trial T02 (its own configuration,
 RTL and testbench, the release's routed top as frozen start); the trial is
 not released.
+
+(14) R27a and R27b are the metal-only change of release 1.3 on release 1.2's
+rebuilt base, its first plan (buffers on nets over 300 um) and its second
+(over 150 um); their slack is the flow's own after routing the touched nets.
+S27 is the whole sign-off of R27a with release 1.2's testbench, stopped in
+its DRC; of the checks that ended it failed bench, gate simulation and the
+checks that run the testbench (the ID), electrical (slew of two patch pins)
+and frozen (its list), and passed slack and the rest. S28 is sign-off's
+electrical, slack, frozen and equiv checks of R27b, all passed, and S29 its
+whole sign-off with the release's testbench, which passed every one of its
+28 checks that ended and was stopped in its DRC.
 
 2. Pictures
 -----------
