@@ -25,11 +25,11 @@ demod_top,core_area_um2,1.29566e+06
 demod_top,die_area_um2,7.39128e+06
 demod_top,excepted_endpoints,341
 demod_top,exceptions,28
-demod_top,hold_slack_ns,0.071544
+demod_top,hold_slack_ns,0.073474
 demod_top,max_delays_ns,49.523
 demod_top,period_ns,9.523
-demod_top,power_mw,51.7815
-demod_top,setup_slack_ns,1.08263
-demod_top,synth_cells,26109
-demod_top,timed_endpoints,37413
-demod_top,wire_length_um,3.08842e+06
+demod_top,power_mw,51.8527
+demod_top,setup_slack_ns,0.941228
+demod_top,synth_cells,26166
+demod_top,timed_endpoints,37415
+demod_top,wire_length_um,3.11241e+06
