@@ -172,8 +172,8 @@ activity is the testbench's ``workload`` run simulated on those netlists:
 the full-load window from 81,335 to 756,729 ns (four uplink zones back to
 back) and the idle window from 757,534 to 781,339 ns (no zone open, every
 partition's clock gated off). The partitions are counted all four together;
-figures are the timer's power report. Release 1.1 is run C09 (run E02,
-commit b24f102); release 1.2 is run C10 (run E03, commit 50de1e9).
+figures are the timer's power report. Release 1.2 is run C10 (run E03,
+commit 50de1e9); release 1.3 is run C11 (run E04, commit 660afaf).
 ``make power-table`` writes the table from the two checks' tables.
 
 .. include:: ../runs/power_releases.rst
@@ -190,6 +190,15 @@ missed); the standard-cell idle share is 7.6% (6.5%; the limit is 15%). The
 measurement unit's branch draws 0.523 mW of the idle figure, since its
 counters run up to 8,191 cycles after the last transform starts. Run record
 R26 gives the cause and a change for the next base.
+
+Release 1.3 keeps that base. Its change takes 121 spares, which draw 0.015
+mW at full load and 0.014 mW idle, and opens two spare clock gates. The
+table's block totals come from the timer's group totals, given to three
+significant figures (about 0.1 mW at full load), so the change shows in the
+idle window alone: the top's own cells draw 2.893 mW there (2.844 mW). Summed
+cell by cell, the top's own cells draw 11.571 mW at full load (11.514 mW in
+release 1.2) and 2.892 mW idle (2.846 mW), so the whole block draws 41.886
+mW at full load, 0.057 mW above release 1.2. The idle share is 7.7%.
 
 Sign-off's own power figure for the top is made up differently (run S16,
 the same workload window, typical corner): the top's own cells over the
@@ -362,10 +371,10 @@ chain (section 6).
 
 A change can alter the metal and via layers up to TopMetal1 and TopVia1,
 which the top routes its signals on. Active, poly, contacts, implants, wells
-and TopMetal2 stay those of the base. In the development run release 1.3
-changed Metal1 to Metal5 and Via1 to Via4 from release 1.2, and left
-TopMetal1, TopMetal2 and every base layer as they were. The release's own
-list is in the hand-off's change list (``demod_top.eco_masks.rpt``).
+and TopMetal2 stay those of the base. Release 1.3 changes Metal1 to
+Metal5 and Via1 to Via4 from release 1.2, and leaves TopMetal1, TopMetal2
+and every base layer as they were (run E04). The list is also
+in the hand-off's change list (``demod_top.eco_masks.rpt``).
 
 ``make trial TRIAL=NAME`` runs the same stage for a next change on the
 release's own layout, with the change's patches and references in

@@ -67,19 +67,19 @@ Only the two renamed spare flip-flops are now listed.
 
 The table gives both plans on the same base.
 
-====================================  ==============  ==============
-Figure                                Plan 1          Plan 2
-====================================  ==============  ==============
-Spares taken                          97              121
-Spare buffers                         6               30
-Clusters                              15              20
-Spares skipped (output shut in)       1               7
-Estimate, setup through the patch     +1.077 ns       +1.077 ns
-Estimate, hold through the patch      +0.207 ns       +0.207 ns
-Flow after routing, setup / hold      +1.010 / +0.076 +0.947 / +0.078
-Nets routed again                     226             276
-Sign-off slew                         2 pins over     passed (S28)
-====================================  ==============  ==============
+====================================  ================  ================
+Figure                                Plan 1            Plan 2
+====================================  ================  ================
+Spares taken                          97                121
+Spare buffers                         6                 30
+Clusters                              15                20
+Spares skipped (output shut in)       1                 7
+Estimate, setup through the patch     +1.077 ns         +1.077 ns
+Estimate, hold through the patch      +0.207 ns         +0.207 ns
+Flow after routing, setup / hold      +1.010 / +0.076   +0.947 / +0.078
+Nets routed again                     226               276
+Sign-off slew                         2 pins over       passed (S28)
+====================================  ================  ================
 
 Sign-off of plan 2 with ``--only electrical,slack,frozen,equiv`` (S28)
 passed all four: setup +0.941 ns at the slow corner, hold +0.073 ns at the
