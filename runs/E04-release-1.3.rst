@@ -200,7 +200,29 @@ observed through the scan flip-flop that they feed.
 7. Not done
 -----------
 
-The release runs follow in section 8. No ATPG was run for the change's
+No ATPG was run for the change's
 cells. The GDS files are not compared with E03's (their stream time stamps
 differ); the databases and DEF are. The top's own views for the hand-off
 were written after sign-off and not read by any sign-off run.
+
+8. Release runs
+---------------
+
+The record was committed as 871425e, the clone was brought to that commit,
+and ``signoff run signoff/LEVEL.toml --release`` ran on E04's build, each
+into a folder of its own (``build/signoff/LEVEL_release``), with no make
+call between E04 and them::
+
+    SIGNOFF PASS demod_ant: 30 passed; not applicable: frozen, rebuilt, levels, faults      (S32)
+    SIGNOFF PASS demod_top: 32 passed; not applicable: rebuilt, faults                      (S33)
+
+``lock`` and ``record`` passed at both levels (16 and 22 record items), and
+S33's ``frozen``, DRC (1,046 s) and LVS passed on the same GDS that S31
+signed off. ``make handoff`` then ran on E04's build with both GDS files and
+the change's layout marked old (``-o``), so that nothing was streamed or
+routed again (H04, 40 files): both levels' GDS, LEF, Liberty by corner,
+netlists, SPEF and constraints, the spare lists (``demod_top.spares.csv``
+marks the 121 spares taken, with their new nets) and the change list
+(``demod_top.eco_spares.csv``, ``eco_connections.tcl``, ``eco_nets.txt``,
+``eco_masks.rpt``). The top's views were written from the changed layout
+for the hand-off and read by no sign-off run.

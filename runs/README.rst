@@ -100,10 +100,17 @@ T02    demod_top  159d985  metal ECO     -2.449    -2.664    +0.077   --        
 S26    demod_top  159d985  trial (13)    -2.596    -3.104    +0.073   --        4    740,805      `T02 <T02-eco-trial.rst>`_
 R26    demod_top  8e05c37  GDS           --        --        --       --        --   --           `R26 <R26-spare-clock-power.rst>`_
 R27a   demod_top  8906901  metal ECO     +1.010    0         +0.076   --        0    --           `R27 <R27-metal-change.rst>`_
-S27    demod_top  8906901  sign-off (14) --        --        --       --        --   --           `R27 <R27-metal-change.rst>`_
+S27    demod_top  8906901  whole (14)    --        --        --       --        --   --           `R27 <R27-metal-change.rst>`_
 R27b   demod_top  2472381  metal ECO     +0.947    0         +0.078   --        0    --           `R27 <R27-metal-change.rst>`_
 S28    demod_top  0036dfb  partial (14)  +0.941    0         +0.073   --        --   --           `R27 <R27-metal-change.rst>`_
-S29    demod_top  32244a1  sign-off (14) --        --        --       --        --   --           `R27 <R27-metal-change.rst>`_
+S29    demod_top  32244a1  whole (14)    --        --        --       --        --   --           `R27 <R27-metal-change.rst>`_
+E04    both       660afaf  build         --        --        --       --        --   --           `E04 <E04-release-1.3.rst>`_
+S30    demod_ant  660afaf  sign-off      +1.028    0         +0.103   0         0    188,716      `E04 <E04-release-1.3.rst>`_
+S31    demod_top  660afaf  sign-off      +0.941    0         +0.073   0         0    740,805      `E04 <E04-release-1.3.rst>`_
+C11    both       660afaf  own checks    +0.941    0         +0.073   --        --   --           `E04 <E04-release-1.3.rst>`_
+S32    demod_ant  871425e  release (15)  +1.028    0         +0.103   0         0    188,716      `E04 <E04-release-1.3.rst>`_
+S33    demod_top  871425e  release (15)  +0.941    0         +0.073   0         0    740,805      `E04 <E04-release-1.3.rst>`_
+H04    both       871425e  hand-off      --        --        --       --        --   --           `E04 <E04-release-1.3.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -183,6 +190,12 @@ and frozen (its list), and passed slack and the rest. S28 is sign-off's
 electrical, slack, frozen and equiv checks of R27b, all passed, and S29 its
 whole sign-off with the release's testbench, which passed every one of its
 28 checks that ended and was stopped in its DRC.
+
+(15) E04 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of 660afaf beside ``../shared`` into an empty build folder, release 1.3's
+build: S30 and S31 are its sign-off runs, C11 its own checks. S32 and S33
+are the release runs of 871425e (the record) on its build, into folders of
+their own, and H04 ``make handoff`` there (40 files).
 
 2. Pictures
 -----------
