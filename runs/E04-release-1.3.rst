@@ -226,3 +226,9 @@ marks the 121 spares taken, with their new nets) and the change list
 (``demod_top.eco_spares.csv``, ``eco_connections.tcl``, ``eco_nets.txt``,
 ``eco_masks.rpt``). The top's views were written from the changed layout
 for the hand-off and read by no sign-off run.
+
+9. CI
+-----
+
+``.ci/run`` from a fresh clone of 17a7f88 with an empty HOME passed 10 of
+10 steps in 10 min 55 s; the later commits change this record alone.
