@@ -14,26 +14,15 @@ VIEWS_FROM ?= eco/final
 
 include tools/tools.mk
 
-# The change that the release makes in metal on the base (eco/CHANGE/). The
-# top's base stages read the released RTL with that change taken out again,
-# which is written to BASE_RTL whenever make starts.
-CHANGE   ?= fft_late
-BASE_RTL := $(BUILD)/base/rtl
-ifneq ($(wildcard eco/$(CHANGE)/rtl.patch),)
-ifneq ($(shell python3 flow/lib/base_rtl.py --rtl rtl --patch eco/$(CHANGE)/rtl.patch --out $(BASE_RTL) >&2 && echo ok),ok)
-$(error the base RTL can't be made from eco/$(CHANGE)/rtl.patch)
-endif
-FILE_LIST_demod_top ?= $(BASE_RTL)/top/files.f
-endif
-
-# The change's own build: its RTL's netlist, patch, plan and layout
-METAL_DIR      ?= $(BUILD)/demod_top/metal
+# A metal-only change on the released base (make trial, make metal): its
+# folder, its RTL, the routed base it starts from and that base's digest
+METAL_DIR      ?= $(BUILD)/trial
 METAL_RTL_LIST ?= rtl/top/files.f
 METAL_BASE     ?= $(BUILD)/demod_top/eco/final.def
 METAL_DIGEST   ?= eco/base/demod_top.digest
 BASE_SYNTH     ?= $(BUILD)/demod_top/synth/synth.v
-METAL_CHANGE   ?= $(CHANGE)
-METAL_FROZEN   ?= signoff/demod_top.frozen.toml
+METAL_CHANGE   ?=
+METAL_FROZEN   ?=
 
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
@@ -173,8 +162,7 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/eco/final.def flow/lib/stream_gds.py
 	test -s $@
 
 # The top also takes each partition's own layout in place of its abstract.
-# Its layout is the base's with the release's metal-only change.
-$(BUILD)/demod_top/final/final.gds: $(METAL_DIR)/layout/final.def flow/lib/stream_blocks.py \
+$(BUILD)/demod_top/final/final.gds: $(BUILD)/demod_top/eco/final.def flow/lib/stream_blocks.py \
 		$(partition_views_demod_top) $(BUILD)/demod_ant/final/final.gds
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ \
@@ -189,9 +177,8 @@ $(call view_files,demod_ant) &: $(BUILD)/demod_ant/views/inputs.sha
 	$(foreach corner,$(VIEW_CORNERS),$(call write_views,demod_ant,$(corner)) && ) true
 	$(call unmatched_sdc,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/demod_ant/views/$(corner).log))
 
-# The top's own views for the chip, from its database after the metal-only
-# change
-$(BUILD)/demod_top/views/inputs.sha: $(METAL_DIR)/layout/final.def flow/demod_top/views.tcl \
+# The top's own views for the chip, from its database after the ECO
+$(BUILD)/demod_top/views/inputs.sha: $(BUILD)/demod_top/eco/final.def flow/demod_top/views.tcl \
 		flow/demod_top/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl constraints/demod_top.func.sdc \
 		$(partition_views_demod_top) FORCE
 	$(stamp)
@@ -338,14 +325,12 @@ ci:
 # ----------------------------------------------------------------------------
 # Metal-only change on the released base
 # ----------------------------------------------------------------------------
-# The top's base layers are release 1.2's (run E03): its stages, from
-# synthesis to the routed database, are built from the released RTL with the
-# change taken out again (BASE_RTL, made when make starts), and the routed
-# base must equal the committed digest of E03's. The change is then made in
-# metal on that base: the changed RTL is synthesised as the base was, the
-# patch of eco/CHANGE/ is mapped onto the spare kinds by synthesis and proved
-# against it, planned onto spares and estimated before routing, and only the
-# touched nets are routed (doc/integration.rst, section 7).
+# A change is made in metal on the released top: its routed base must equal
+# the committed digest of the release's (eco/base/), the changed RTL is
+# synthesised as the base was, the patch of eco/CHANGE/ is mapped onto the
+# spare kinds by synthesis and proved against it, planned onto spares and
+# estimated before routing, and only the touched nets are routed
+# (doc/integration.rst, section 7).
 FILE_LIST_metal = $(METAL_RTL_LIST)
 
 macro_lef = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(1).lef \
@@ -437,9 +422,7 @@ trial:
 	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/tb && mkdir -p $(TRIAL_DIR) && cp -r rtl tb $(TRIAL_DIR)/
 	cd $(TRIAL_DIR) && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/rtl.patch && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/bench.patch
 	sed -e 's@^rtl/@$(TRIAL_DIR)/rtl/@' rtl/top/files.f > $(TRIAL_DIR)/rtl/top/files.f
-	$(MAKE) metal METAL_CHANGE=$(TRIAL) METAL_DIR=$(TRIAL_DIR) METAL_RTL_LIST=$(TRIAL_DIR)/rtl/top/files.f \
-		METAL_BASE=$(METAL_DIR)/layout/final.def METAL_DIGEST= METAL_FROZEN= \
-		BASE_SYNTH=$(METAL_DIR)/layout/final.v
+	$(MAKE) metal METAL_CHANGE=$(TRIAL) METAL_DIR=$(TRIAL_DIR) METAL_RTL_LIST=$(TRIAL_DIR)/rtl/top/files.f
 
 # The trial's whole sign-off, against its own RTL and bench, with the
 # release's layout as the frozen start
@@ -463,7 +446,7 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
-		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds $(METAL_DIR)/layout/final.def check-spares
+		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds check-spares
 	@mkdir -p $(HANDOFF)
 	for level in demod_ant demod_top; do \
 		test -s $(BUILD)/signoff/$$level/layout/final.v || { echo "no sign-off of $$level"; exit 1; }; \
@@ -480,8 +463,4 @@ handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
 			cp $$sdc $(HANDOFF)/$$level.$$mode.$$corner.resolved.sdc; \
 		done; done || exit 1; \
 	done
-	cp $(METAL_DIR)/spares_used.csv $(HANDOFF)/demod_top.eco_spares.csv
-	cp $(METAL_DIR)/plan.tcl $(HANDOFF)/demod_top.eco_connections.tcl
-	cp $(METAL_DIR)/layout/touched_nets.txt $(HANDOFF)/demod_top.eco_nets.txt
-	cp $(METAL_DIR)/layout/compare.rpt $(HANDOFF)/demod_top.eco_masks.rpt
 	ls -l $(HANDOFF)

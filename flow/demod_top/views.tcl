@@ -28,7 +28,7 @@ close $fh
 # ----------------------------------------------------------------------------
 # Design at one corner
 # ----------------------------------------------------------------------------
-read_db $::env(BUILD_DIR)/metal/layout/final.odb
+read_db $::env(BUILD_DIR)/eco/final.odb
 set kit_corner [lindex [split $corner _] 0]
 read_kit_liberty $macros $corner
 read_liberty $views/${partition}_$corner_kind.lib
