@@ -233,7 +233,7 @@ swap_scan_flops scan_en
 # ----------------------------------------------------------------------------
 # Fixed on the rows before any logic is placed, so that the placer works
 # around them and a metal-only fix finds one within reach.
-place_spare_clusters [spare_grid {*}$spare_pitch {}] $spare_cluster $spare_reach $spare_spacing clk
+place_spare_clusters [spare_grid {*}$spare_pitch {}] $spare_cluster $spare_reach $spare_spacing
 
 # ----------------------------------------------------------------------------
 # Power grid

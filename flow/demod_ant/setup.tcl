@@ -34,9 +34,9 @@ set outline          {}
 
 # Spare cells: at each point of a 220 x 200 um grid that has free rows
 # within reach (the band's and the spine gap's), a cluster of 161.5 um2 with
-# a flip-flop and one of 112.5 um2 without, in turn. The flip-flops are on
-# the free clock, since a gate of their own would take the partition out of
-# its utilisation band (doc/spec.rst, section 3.10).
+# a flip-flop and one of 112.5 um2 without, in turn. Every input is tied
+# low, the flip-flops' clock and reset too, so that no clock tree reaches a
+# cluster (doc/spec.rst, section 3.10).
 set spare_cluster {
     {sg13g2_sdfrbpq_1 1  sg13g2_nand2_1 2  sg13g2_nor2_1 1  sg13g2_a21oi_1 1
      sg13g2_o21ai_1 1    sg13g2_inv_1 2    sg13g2_buf_1 1   sg13g2_mux2_1 1}

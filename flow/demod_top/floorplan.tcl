@@ -200,11 +200,16 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 # Fixed on the spine's rows before any logic is placed, on a regular grid
 # and denser where release 1.1 placed the register file, the sequencer and
 # the register port, which hold the error and status logic.
-place_spare_clusters [spare_grid {*}$spare_pitch $spare_dense] $spare_cluster $spare_reach $spare_spacing clk
+place_spare_clusters [spare_grid {*}$spare_pitch $spare_dense] $spare_cluster $spare_reach $spare_spacing
 
 # The revision tie pairs sit together, fixed, where release 1.1 placed the
 # register file's read path.
 place_fixed_group {u_regfile/g_revision*} {*}$revision_place $spare_reach
+
+# So do the ties of the reserved status and error bits, each kept with the
+# one read input that a metal change reconnects; the layout's tie repair
+# would otherwise merge them.
+place_fixed_group {u_regfile/g_*_reserved*} {*}$revision_place $spare_reach
 
 source flow/demod_top/pdn.tcl
 

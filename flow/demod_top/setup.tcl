@@ -44,17 +44,20 @@ set west_pins       {smp* clk rst_n scan_*}
 set east_pins       {tile_*}
 set north_pins      {rclk rrst_n reg_*}
 
-# Spare cells: one cluster of 397 um2 at each point of a 200 x 220 um grid
-# over the spine, and of a 150 um grid over the register file, sequencer and
+# Spare cells: one cluster at each point of a 160 x 180 um grid over the
+# spine, and of a 150 um grid over the register file, sequencer and
 # register port as release 1.1 placed them (run E02), moved to the nearest
 # free rows within reach. Points nearer than the spacing to a placed
-# cluster are dropped (doc/spec.rst, section 3.10).
+# cluster are dropped (doc/spec.rst, section 3.10). Every input is tied low,
+# the flip-flops' clock and reset too; release 1.3's change took 30 buffers
+# from 20 clusters (run record R27), hence two of the kit's drive-4 buffers
+# and inverters in each cluster beside the smallest.
 set spare_cluster {
-    {sg13g2_slgcp_1 1  sg13g2_sdfrbpq_1 2  sg13g2_nand2_1 4  sg13g2_nor2_1 4
-     sg13g2_a21oi_1 2  sg13g2_o21ai_1 2    sg13g2_inv_1 4    sg13g2_buf_2 2
-     sg13g2_mux2_1 1   sg13g2_xor2_1 1     sg13g2_tiehi 1    sg13g2_tielo 1}
+    {sg13g2_sdfrbpq_1 2  sg13g2_nand2_1 4  sg13g2_nor2_1 4  sg13g2_a21oi_1 2
+     sg13g2_o21ai_1 2    sg13g2_inv_1 4    sg13g2_buf_2 2   sg13g2_buf_4 2
+     sg13g2_inv_4 2      sg13g2_mux2_1 1   sg13g2_xor2_1 1}
 }
-set spare_pitch   {200.0 220.0}
+set spare_pitch   {160.0 180.0}
 set spare_dense   {{540.0 1020.0 1440.0 1440.0 150.0}}
 set spare_reach   100.0
 set spare_spacing 100.0
@@ -87,6 +90,10 @@ set clock_cluster_size 8
 set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_layers       Metal4-TopMetal1
 set hold_margin        0.03
+# Setup repair aims this far above zero, so that the routed top keeps the
+# +0.3 ns that the next metal change takes at sign-off, with 0.1 ns for the
+# flow's estimate against sign-off's extraction (runs/R22).
+set setup_margin       0.40
 # The flow pads the paths from the scan inputs for this much more than the
 # shift constraints ask (see add_shift_mode in flow/lib/levels.tcl).
 set scan_in_hold_margin 0.15

@@ -2,13 +2,36 @@
 # checks.tcl : gates that stop a stage
 # ============================================================================
 
-# Every endpoint timed, every clock pin clocked, no loop
+# Every endpoint timed, every clock pin clocked, no loop. A register clock
+# pin or endpoint that a tie cell holds at a constant (a spare flip-flop)
+# never switches and needs no clock, as sign-off judges it too.
 proc check_constraints {} {
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     }
-    if {[string trim $text] ne ""} {
-        puts $text
+    set kept {}
+    set header {}
+    set names {}
+    foreach line [concat [split $text \n] {{}}] {
+        if {[regexp {^\s+(\S+)$} $line -> name]} {
+            set pins [get_pins -quiet $name]
+            if {[llength $pins] == 1 && [sta::pin_sim_logic_value $pins] in {0 1}} continue
+            lappend names $name
+            continue
+        }
+        if {$header ne {} && [llength $names]} {
+            lappend kept $header {*}[lmap name $names {string cat "  " $name}]
+        }
+        set header [string trim $line]
+        set names {}
+        if {$header ne {} && ![string match "Warning: There * pin*" $header]
+                && ![string match "Warning: There * endpoint*" $header]} {
+            lappend kept $header
+            set header {}
+        }
+    }
+    if {[llength $kept]} {
+        puts [join $kept \n]
         error "constraints leave parts of the design untimed"
     }
 }

@@ -3,9 +3,11 @@
 # ============================================================================
 
 # Cells of one cluster in the order in which they are laid out, as
-# {master count ...}, and clusters take the given mixes in turn. Every input
-# is tied low through the cluster's own tie cells, at most spare_tie_fanout
-# inputs each, and the outputs stay open.
+# {master count ...}, and clusters take the given mixes in turn. Every input,
+# the flip-flops' clock and reset pins too, is tied low through the
+# cluster's own tie cells, at most spare_tie_fanout inputs each, and the
+# outputs stay open. No spare is on a clock net, so no clock tree reaches a
+# cluster; a metal change gives a spare flip-flop its clock and reset.
 set spare_tie_fanout 8
 
 proc spare_masters {cluster} {
@@ -59,9 +61,9 @@ proc spare_obstacles {block} {
     return $boxes
 }
 
-# Lays the cluster's cells out on two neighbouring rows, left to right,
-# starting at x on the row at y. Returns {inst_name x y orientation ...} or
-# {} where the rows there are cut or taken.
+# Lays the cluster's cells out on the row at y and the one above, left to
+# right, centred on x. Returns {inst_name x y orientation ...} or {} where
+# the rows there are cut or taken.
 proc spare_layout {block segments obstacles masters x y} {
     set db [ord::get_db]
     set site [[lindex [$block getRows] 0] getSite]
@@ -76,7 +78,7 @@ proc spare_layout {block segments obstacles masters x y} {
         incr total $width
     }
     set row_span [expr {(($total / 2 + $site_width - 1) / $site_width) * $site_width + 8 * $site_width}]
-    set x [expr {($x / $site_width) * $site_width}]
+    set x [expr {(($x - $row_span / 2) / $site_width) * $site_width}]
 
     # Two stacked rows that both hold the whole span
     set rows {}
@@ -145,32 +147,24 @@ proc spare_find_place {block segments obstacles masters x y reach} {
 # reach, skips points nearer than spacing to a placed cluster, ties every
 # input, and fixes the cells so that no later stage moves, resizes or
 # removes them. Points are {x y} in um.
-proc place_spare_clusters {points clusters reach spacing clock_name} {
+proc place_spare_clusters {points clusters reach spacing} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
     set segments [spare_row_segments $block]
     set obstacles [spare_obstacles $block]
 
-    set clock [$block findNet $clock_name]
     set mixes {}
     foreach cluster $clusters {
         set masters [spare_masters $cluster]
         set size [llength $masters]
-        set gated [expr {[lsearch -glob $masters *gcp*] >= 0}]
         set tie_count 0
         foreach master $masters {
-            incr tie_count [llength [lsearch -all -inline -not -regexp [spare_inputs $master] {^(CLK|GATE)$}]]
-        }
-        if {$gated} {
-            incr tie_count -1
+            incr tie_count [llength [spare_inputs $master]]
         }
         set tie_count [expr {($tie_count + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
         for {set index 0} {$index < $tie_count} {incr index} {
             lappend masters sg13g2_tielo
-        }
-        if {$gated} {
-            lappend masters sg13g2_tiehi
         }
         lappend mixes [list $size $masters]
     }
@@ -211,7 +205,7 @@ proc place_spare_clusters {points clusters reach spacing clock_name} {
             lassign $place master x y orientation
             set kind [regsub {^sg13g2_} $master {}]
             if {$index >= $cluster_size} {
-                set kind [expr {$master eq "sg13g2_tiehi" ? "tieoff_high" : "tieoff"}]
+                set kind tieoff
             }
             dict incr counts $kind
             set name [format "spare_%02d_%s_%d" $number $kind [dict get $counts $kind]]
@@ -226,45 +220,11 @@ proc place_spare_clusters {points clusters reach spacing clock_name} {
             }
             incr index
         }
-        # The flip-flops hang on the cluster's own clock gate. Its enable is
-        # the first spare flip-flop's output, whose data input is tied low and
-        # reset tied off, so the branch closes at its first edge and never
-        # toggles again. A constant there instead would stop the clock in
-        # timing analysis and leave the flip-flops unclocked.
-        set gated_clock $clock
-        set gate {}
-        set holder {}
-        foreach inst $cells {
-            if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-                set gate $inst
-                set gated_clock [odb::dbNet_create $block [format "spare_%02d_clk" $number]]
-                [$inst findITerm CLK] connect $clock
-                [$inst findITerm GCLK] connect $gated_clock
-            } elseif {$holder eq {} && [[$inst getMaster] isSequential]} {
-                set holder $inst
-            }
-        }
-        if {$gate ne {}} {
-            set hold_net [odb::dbNet_create $block [format "spare_%02d_enable" $number]]
-            [$holder findITerm Q] connect $hold_net
-            set high [lindex $ties end]
-            set high_net [odb::dbNet_create $block [format "spare_%02d_tie_high" $number]]
-            [$high findITerm L_HI] connect $high_net
-            [$holder findITerm RESET_B] connect $high_net
-            [$gate findITerm GATE] connect $hold_net
-        }
-        foreach inst $cells {
-            if {[[$inst getMaster] isSequential] && $inst ne $gate} {
-                [$inst findITerm CLK] connect $gated_clock
-            }
-        }
         set tie_index 0
         set loads 0
         set net {}
         foreach inst $cells {
             foreach pin [spare_inputs [[$inst getMaster] getName]] {
-                if {$pin eq "GATE" || ($gate ne {} && $inst eq $holder && $pin eq "RESET_B")} continue
-                if {$pin eq "CLK"} continue
                 if {$net eq {} || $loads == $::spare_tie_fanout} {
                     set tie [lindex $ties $tie_index]
                     set net [odb::dbNet_create $block [format "spare_%02d_tie_%d" $number $tie_index]]
@@ -276,13 +236,14 @@ proc place_spare_clusters {points clusters reach spacing clock_name} {
                 incr loads
             }
         }
+        foreach inst $cells {
+            spare_reserve_outputs $inst
+        }
         incr number
     }
 
-    # Clock cells stay free of dont-touch, which stops the tree builder.
     foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]
-                && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        if {[string match spare_* [$inst getName]]} {
             $inst setDoNotTouch 1
         }
     }
@@ -291,8 +252,112 @@ proc place_spare_clusters {points clusters reach spacing clock_name} {
             $net setDoNotTouch 1
         }
     }
-    puts "spares: $number clusters"
+    puts "spares: $number clusters, [dict size $::spare_reserved] outputs with a reserved landing"
     return $number
+}
+
+# A landing kept free on one Metal2 track over each open spare output, where
+# a metal change drops its via, so that no wire of the base covers the pin.
+# The obstruction is one wire wide and sits on a track that the cell's other
+# pins do not need, so that the tie-offs keep theirs (a box over the pin's
+# middle took those too, run record R25).
+set spare_reserved [dict create]
+set spare_landing_length 0.40
+
+proc spare_pin_boxes {inst mterm} {
+    # The pin's Metal1 rectangles in the block's coordinates, in dbu
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set location [$inst getLocation]
+    set ox [lindex $location 0]
+    set oy [lindex $location 1]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "Metal1"} continue
+            set x0 [$shape xMin]
+            set x1 [$shape xMax]
+            set y0 [$shape yMin]
+            set y1 [$shape yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+            }
+            lappend boxes [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]
+        }
+    }
+    return $boxes
+}
+
+# Scores {fits free length}, compared in that order
+proc spare_compare_scores {a b} {
+    foreach x $a y $b {
+        if {$x != $y} {
+            return [expr {$x < $y ? -1 : 1}]
+        }
+    }
+    return 0
+}
+
+proc spare_reserve_outputs {inst} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer Metal2]
+    set dbu [$block getDbUnitsPerMicron]
+    if {![info exists ::spare_track_pattern]} {
+        set grid_x [[$block findTrackGrid $layer] getGridX]
+        set ::spare_track_pattern [list [lindex $grid_x 0] [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]]
+    }
+    lassign $::spare_track_pattern origin pitch
+    set half_width [expr {[$layer getWidth] / 2}]
+    set half_length [expr {round($::spare_landing_length * $dbu / 2)}]
+    set clear [expr {round(0.30 * $dbu)}]
+    set master [$inst getMaster]
+
+    # Other signal pins' rectangles, which the chosen track keeps clear of
+    set others {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "OUTPUT"} continue
+        lappend others {*}[spare_pin_boxes $inst $mterm]
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "OUTPUT"} continue
+        set best {}
+        foreach box [spare_pin_boxes $inst $mterm] {
+            lassign $box x0 y0 x1 y1
+            set first [expr {$origin + (($x0 - $origin + $pitch - 1) / $pitch) * $pitch}]
+            for {set track $first} {$track <= $x1} {incr track $pitch} {
+                set length [expr {$y1 - $y0}]
+                set ya [expr {max($y0, ($y0 + $y1) / 2 - $half_length)}]
+                set yb [expr {min($y1, $ya + 2 * $half_length)}]
+                set ya [expr {$yb - 2 * $half_length}]
+
+                # Another pin near the landing would lose its own access
+                set free 1
+                foreach other $others {
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$ox0 < $track + $half_width + $clear && $track - $half_width - $clear < $ox1
+                            && $oy0 < $yb + $clear && $ya - $clear < $oy1} {
+                        set free 0
+                    }
+                }
+                set score [list [expr {$length >= 2 * $half_length}] $free $length]
+                if {$best eq {} || [spare_compare_scores $score [lindex $best 0]] > 0} {
+                    set best [list $score $track $ya $yb]
+                }
+            }
+        }
+        if {$best eq {}} {
+            error "[$inst getName]/[$mterm getName]: no Metal2 track crosses the pin"
+        }
+        lassign $best score track ya yb
+        odb::dbObstruction_create $block $layer [expr {$track - $half_width}] $ya [expr {$track + $half_width}] $yb
+        dict set ::spare_reserved "[$inst getName]/[$mterm getName]" [list $track $ya]
+    }
 }
 
 # Regular grid points with the given pitch over the span of the rows, plus

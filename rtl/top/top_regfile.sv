@@ -173,6 +173,21 @@ module top_regfile (
     assign revision[bit_index] = ID_VALUE[bit_index] ? high : low;
   end
 
+  // Reserved bits of STATUS (3:2) and ERRORS (31:8). Each reads the output
+  // of a tie-low cell of its own, which synthesis can't see through, so that
+  // the read decode keeps an input for the bit and a metal change can connect
+  // a new flag there in place of the tie (specification, section 3.10).
+  logic [1:0]  status_reserved;
+  logic [23:0] errors_reserved;
+
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_status_reserved
+    sg13g2_tielo u_tie (.L_LO(status_reserved[bit_index]));
+  end
+
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_errors_reserved
+    sg13g2_tielo u_tie (.L_LO(errors_reserved[bit_index]));
+  end
+
   // FFT_LATE (ERRORS bit 7), set by the measurement unit's registered event
   // and cleared by writing 1, the set winning. It is kept on the free clock,
   // so that the file's clock gate needs no new term for it.
@@ -195,8 +210,8 @@ module top_regfile (
       ADDR_FRAME_CFG: register_rdata = {10'd0, frame_nz, 7'd0, frame_nt};
       ADDR_LOOP_GAIN: register_rdata = {16'd0, loop_gain};
       ADDR_STATUS:    register_rdata = {frame_count, 2'd0, symbol_index, slots_gathered,
-                                        ant_idle, 2'd0, gather_busy, zone_active};
-      ADDR_ERRORS:    register_rdata = {24'd0, fft_late_flag, errors};
+                                        ant_idle, status_reserved, gather_busy, zone_active};
+      ADDR_ERRORS:    register_rdata = {errors_reserved, fft_late_flag, errors};
       ADDR_MEASURE:   register_rdata = {12'd0, round_trip, 3'd0, fft_cycles};
       default:        register_rdata = '0;
     endcase
