@@ -78,7 +78,7 @@ proc report_insertion {file} {
 # Setup is repaired at the slow corner and hold at both. Setup repair can
 # leave a buffer over the fanout limit, so the limits are repaired between.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_design
 add_shift_mode $partition $views $macros $synth_sdc constraints/demod_top.shift.sdc $scan_in_hold_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -44,11 +44,11 @@ add_shift_mode $partition $views $macros $synth_sdc constraints/demod_top.shift.
 # locked, so that the rest of the routing stands, destroy the wires of every
 # net whose pins changed or moved, and route them again.
 proc eco_round {round timing} {
-    global placed_before block dir route_iterations limit_margin hold_margin
+    global placed_before block dir route_iterations limit_margin hold_margin setup_margin
     global_route -start_incremental
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
     if {$timing} {
-        repair_timing -setup
+        repair_timing -setup -setup_margin $setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin
 

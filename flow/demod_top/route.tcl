@@ -93,7 +93,7 @@ report_stage $dir global_route
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 add_shift_mode $partition $views $macros $synth_sdc constraints/demod_top.shift.sdc $scan_in_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
