@@ -2,7 +2,7 @@
 # ============================================================================
 # gate_enables.py : each clock gate of the top against an ungated copy
 # ============================================================================
-# Every unit of the top that sits behind a clock gate of release 1.1 gets a
+# Every unit of the top that sits behind a clock gate of its own gets a
 # shadow copy in the simulation, with that gate's output forced to the free
 # clock, fed from the same inputs as the unit inside the design. (An enable
 # that is a port can't be forced without forcing the design's net too.) Over
@@ -23,6 +23,7 @@ from common import CheckError
 # in the unit
 GATES = (
     ("measure", "u_measure", "top_measure", "u_gate"),
+    ("measure_capture", "u_measure", "top_measure", "u_capture_gate"),
     ("user_port", "u_user_port", "top_user_port", "u_gate"),
     ("register_port", "u_regport_clk", "top_regport_clk", "u_gate"),
     ("register_file", "u_regfile", "top_regfile", "u_gate"),

@@ -26,19 +26,24 @@ module top_measure (
   logic [3:0]  full_rise;
   logic [3:0]  ready_rise;
   logic        counting;
-  logic        measure_busy;
+  logic        flags_moved;
+  logic        count_busy;
+  logic        capture_busy;
+  logic        count_clk;
   logic        measure_clk;
   logic        armed;
   logic        running;
   logic [3:0]  trip;
 
   // ---------------------------------------------------------------------------
-  // Clock gate
+  // Clock gates
   // ---------------------------------------------------------------------------
-  // Every register of the unit holds its value unless a count runs below its
-  // limit, a partition's full or ready flag differs from its last copy, or a
-  // round-trip measurement is armed, running or starting. Idle, all counts
-  // sit at their limit and the flags are steady, so the unit gets no clock.
+  // The counts get a clock while one runs below its limit or a full flag may
+  // restart one. The flag copies, the captured times and the round trip get
+  // theirs only when a flag differs from its copy or a round-trip measurement
+  // is armed, running or starting. A count runs for 8,191 cycles after each
+  // transform starts, well into an idle spell, and on one gate it kept the
+  // whole unit clocked there (run record R28).
   always_comb begin
     counting = 1'b0;
     for (int a = 0; a < 4; a++) begin
@@ -46,12 +51,20 @@ module top_measure (
     end
   end
 
-  assign measure_busy = counting | (full_seen != full_last) | (ready_seen != ready_last)
-                        | slot_start | armed | running;
+  assign flags_moved  = (full_seen != full_last) | (ready_seen != ready_last);
+  assign count_busy   = counting | flags_moved;
+  assign capture_busy = flags_moved | slot_start | armed | running;
 
   clock_gate u_gate (
     .clk     (clk),
-    .enable  (measure_busy),
+    .enable  (count_busy),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture_busy),
     .scan_en (scan_en),
     .gclk    (measure_clk)
   );
@@ -72,20 +85,30 @@ module top_measure (
       full_last <= '0;
       ready_last <= '0;
       for (int a = 0; a < 4; a++) begin
-        count[a] <= '0;
         last[a] <= '0;
       end
     end else begin
       full_last <= full_seen;
       ready_last <= ready_seen;
       for (int a = 0; a < 4; a++) begin
+        if (ready_rise[a]) begin
+          last[a] <= (count[a] == COUNT_LIMIT) ? COUNT_LIMIT : count[a] + 13'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int a = 0; a < 4; a++) begin
+        count[a] <= '0;
+      end
+    end else begin
+      for (int a = 0; a < 4; a++) begin
         if (full_rise[a]) begin
           count[a] <= '0;
         end else if (count[a] != COUNT_LIMIT) begin
           count[a] <= count[a] + 13'd1;
-        end
-        if (ready_rise[a]) begin
-          last[a] <= (count[a] == COUNT_LIMIT) ? COUNT_LIMIT : count[a] + 13'd1;
         end
       end
     end
