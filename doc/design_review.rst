@@ -438,8 +438,8 @@ The review of release 1.1 found the cases below; release 1.2 answers each.
 ========================
 
 The review of release 1.2 and of the trial of its next change (run record
-T02) found the cases below. Release 1.3 answers the first three, and the
-fourth is left to the next base.
+T02) found the cases below. Release 1.3 answers the first three, and
+release 1.4, the next base, the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +490,13 @@ fourth is left to the next base.
        optimised out of the read logic, so a fix must rebuild the read
        decode.
      - lesser, for the next base
-     - None in release 1.3, which keeps release 1.2's base layers. Listed
-       as open for the next base.
-     - README, open points
+     - Release 1.4's base (specification, section 3.10): no spare is on a
+       clock net, and a taken spare flip-flop gets its clock and reset in
+       metal; clusters on a 160 x 180 um grid centred on its points; a
+       Metal2 landing kept free over each open spare output; two drive-4
+       buffers and inverters in each top cluster; a tie-low read input
+       for each reserved bit of ``STATUS`` and ``ERRORS``, fixed and
+       dont-touch.
+     - ``checks/spares.py`` (reach, clocking, pin access, drive, reserved
+       inputs; each fails on release 1.3's base), run record R28 and the
+       trial of run record T03

@@ -353,10 +353,10 @@ Every gate is opened by ``scan_en`` for shift.
 The top's own units have local gates, each opened by the state that needs
 the clock. The seven gates added in release 1.1 (the sample input, queue,
 measure, user port, register port, register file and partition status
-gates) open under every state in which one of the unit's registers can
-change, so that a closed gate changes no register and no output. Each is
-checked against an ungated copy of its unit over every bench run
-(``checks/gate_enables.py``). The datapath gate and the sample-delay gates
+gates) and the measurement unit's capture gate of release 1.4 open under
+every state in which one of their registers can change, so that a closed
+gate changes no register and no output. Each is checked against an ungated
+copy of its unit over every bench run (``checks/gate_enables.py``). The datapath gate and the sample-delay gates
 leave data registers stale where no valid marks them.
 
 ================================  ================================================
@@ -370,9 +370,11 @@ Gate                              Open while
                                   middle stage (middle stage only)
 ``u_out_queue/u_queue_gate``      an entry is written; the 29 entry gates hang
                                   below it, each open on a write to its entry
-``u_measure/u_gate``              a count runs below its limit, a full or ready
-                                  flag differs from its last copy, or a round-trip
-                                  measurement is armed, running or starting
+``u_measure/u_gate``              a count runs below its limit, or a full or ready
+                                  flag differs from its last copy (the four counts)
+``u_measure/u_capture_gate``      a full or ready flag differs from its last copy,
+                                  or a round-trip measurement is armed, running or
+                                  starting (flag copies, captured times, round trip)
 ``u_user_port/u_gate``            a request, an access or read in flight, or an
                                   owner still moving down the read pipeline
 ``u_regport_clk/u_gate``          a synchronized request, or the port is not idle
@@ -388,8 +390,8 @@ Gate                              Open while
 The sequencer's zone, symbol, slot and frame logic, the valid and strobe
 registers of the sample input stage, the launch stage, the reset
 synchronizers and the register port's request synchronizer stay on the free
-clock. So do the two registers of ``FFT_LATE`` (section 5.5) and the
-partition's spare flip-flops (section 3.10).
+clock. So do the two registers of ``FFT_LATE`` (section 5.5). No spare
+flip-flop is on a clock (section 3.10).
 
 
 3.10  Spare cells and revision field
@@ -398,98 +400,103 @@ partition's spare flip-flops (section 3.10).
 Both levels carry spare cells in their base layers, so that a functional fix
 found after the base is made can be made in metal alone. The cells are
 grouped in clusters, fixed on the rows at the floorplan before any logic is
-placed, and kept by every later stage: they are placed (FIRM), the
-combinational spares and their tie nets are dont-touch, and scan stitching
-skips them. Their names begin with ``spare_NN_`` (NN the cluster). Every
-input is tied low through a tie cell of its own cluster, at most eight
-inputs to a tie cell (the kit's fanout limit), and every output is open.
+placed, and kept by every later stage: they are placed (FIRM) and
+dont-touch with their tie nets, and scan stitching skips them. Their names
+begin with ``spare_NN_`` (NN the cluster). Every input, a flip-flop's clock
+and reset included, is tied low through a tie cell of its own cluster, at
+most eight inputs to a tie cell (the kit's fanout limit), and every output
+is open.
 
 The mix follows what metal fixes most often need: a register for a new state
 bit (the design's own scan flip-flop with reset, sg13g2_sdfrbpq_1), two-input
 NAND and NOR gates, from which any function can be built, AND-OR and OR-AND
 inverters for compact decodes, inverters, buffers for long wires and drive, a
-two-input multiplexer for a select, an XOR for a compare, and tie cells. The
-trial of release 1.3's change on release 1.2's base (run record T02) mapped
-every new cell onto NAND, NOR, AND-OR and OR-AND inverters, inverters and one
-flip-flop, which most clusters hold several of.
+two-input multiplexer for a select and an XOR for a compare. Release 1.3's
+change took 121 spares of the top, among them 30 buffers from 20 clusters
+for its nets over 150 um, and its first plan failed the slew limit on the
+kit's smallest drives (run record R27). Each top cluster therefore holds two
+drive-4 buffers and two drive-4 inverters beside the smallest ones.
 
 The following table gives one cluster of each level.
 
 ================  ======================================  =====================================
-Cell              Top, each of 40 clusters                Partition, 11 clusters in turn
+Cell              Top, each of 44 clusters                Partition, 11 clusters in turn
 ================  ======================================  =====================================
 sg13g2_sdfrbpq_1  2                                       1 in the first kind, 0 in the second
-sg13g2_slgcp_1    1 (clocks the cluster's flip-flops)     none
 sg13g2_nand2_1    4                                       2
 sg13g2_nor2_1     4                                       1
 sg13g2_a21oi_1    2                                       1
 sg13g2_o21ai_1    2                                       1
 sg13g2_inv_1      4                                       2
+sg13g2_inv_4      2                                       none
 sg13g2_buf_2      2                                       none (sg13g2_buf_1, 1)
+sg13g2_buf_4      2                                       none
 sg13g2_mux2_1     1                                       1
 sg13g2_xor2_1     1                                       0 in the first kind, 1 in the second
-sg13g2_tiehi      1 spare and 1 tie-off                   none
-sg13g2_tielo      1 spare and 6 tie-offs                  3 tie-offs
-Area              390 um2                                 161.5 or 112.5 um2
+sg13g2_tielo      7 tie-offs                              3 tie-offs
 ================  ======================================  =====================================
 
-Sizes. The top's 40 clusters come to 15,604 um2, about 2.2% of its other
-standard cells (721,576 um2, development build R25). The partition's
-routed utilisation must stay within 52% +- 1 point (section 8.1), where one
-point is about 3,570 um2 of its 357,155 um2 of free core. Release 1.1 routed
-at 52.3%, and the flow's correlated capacitance (runs/R24) adds about
-0.3 point of repair, so the partition's spares are held to about 1,530 um2
-(0.8% of its cell area), which leaves about 0.2 point to the band's edge.
+Sizes. The top's 44 clusters come to about 17,400 um2, 2.4% of its other
+standard cells (development build of release 1.4, run record R28). The
+partition's routed utilisation must stay within 52% +- 1 point (section
+8.1), where one point is about 3,570 um2 of its 357,155 um2 of free core,
+so its spares are held to about 1,530 um2 (0.8% of its cell area).
 
-Placement. Clusters stand on a regular grid: 200 x 220 um over the top's
-spine and 220 x 200 um over the partition's core, each grid point moved to
-the nearest free rows within 100 um (top) or 150 um (partition), and a point
-dropped when its cluster would stand nearer than that to another. The top
-adds a 150 um grid over the register file, the sequencer and the register
-port, which hold the status and error logic (the box from (540, 1020) to
-(1440, 1440) um where release 1.1 placed them, run E02). Rows exist only
-outside the SRAM halos and the channels between partitions, so no cluster
-stands there. The grid puts every cell of the partition and of the top's
-interior within 150 um of a cluster's centre. The top's rows reach 100 um
-past its first and last columns, so cells at the spine's two ends (the
-sample port buffers and input registers beside their pins) lie up to about
-170 um off, which is the distance that ``checks/spares.py`` holds.
+Placement. Clusters stand on a regular grid, centred on its points: 160 x
+180 um over the top's spine and 220 x 200 um over the partition's core,
+each point moved to the nearest free rows within 100 um (top) or 150 um
+(partition), and a point dropped when its cluster would stand nearer than
+that to another. The top adds a 150 um grid over the register file, the
+sequencer and the register port, which hold the status and error logic (the
+box from (540, 1020) to (1440, 1440) um where release 1.1 placed them, run
+E02). Rows exist only outside the SRAM halos and the channels between
+partitions, so no cluster stands there. Every logic cell of both levels,
+the spine's two ends included, lies within 150 um of a cluster's centre,
+which ``checks/spares.py`` holds.
 
-Clocking. A top cluster's two flip-flops hang on the cluster's own clock
-gate, whose clock pin is on the free clock and whose enable is the first
-flip-flop's output. That flip-flop has its data input tied low and its reset
-tied high, so the gate closes at the first clock edge and never opens again.
-The flip-flops are therefore clocked cells of the tree in timing analysis
-(a tie on the enable would leave them unclocked) and never toggle. The cost
-is one gate clock pin per cluster on the tree. The partition cannot spare
-the area of a gate, so its flip-flops are on the free clock, which the root
-gates stop outside a zone. No spare flip-flop is in a scan chain: its scan
-input and enable are tied, so that the chains, their lengths and their ports
-stay those of the base, and a spare flip-flop taken into use by a fix is not
-scanned.
+Clocking. No spare is on a clock net. A spare flip-flop's clock, reset,
+data and scan pins are tied low like every other spare input, so it holds
+0, draws no clock power and brings no clock tree to its cluster. Timing
+analysis and sign-off pass over a clock pin that a tie holds constant. A
+metal change that takes a spare flip-flop connects its clock to the nearest
+leaf of the clock tree with room for a load and its reset to the nearest
+leaf of the reset tree, in metal alone (integration notes, section 7.1).
+No spare flip-flop is in a scan chain, so the chains, their lengths and
+their ports stay those of the base, and a spare flip-flop taken into use by
+a fix is not scanned.
+
+Pin access. A fix that holds every other wire of the base can reach an open
+spare output only where no base wire covers it. Each open output therefore
+keeps one Via1 landing free under a Metal2 obstruction one wire wide
+(0.20 x 0.40 um) on one Metal2 track that crosses the pin where it is tall,
+away from the cell's other pins, so that the tie-offs keep their tracks. A
+metal change removes the obstruction of every spare it takes.
+
+Reserved read inputs. Bits 3:2 of ``STATUS`` and 31:8 of ``ERRORS`` read 0.
+Each reads the output of a tie-low cell of its own,
+``u_regfile/g_status_reserved[N].u_tie`` (bit N + 2) and
+``u_regfile/g_errors_reserved[N].u_tie`` (bit N + 8), which synthesis does
+not see through, so that the read decode keeps one input for each bit. The
+26 ties are fixed beside the revision pairs and are dont-touch with their
+nets. A metal change that adds a status or error flag connects that input
+to the flag and leaves the tie's output open, so the read decode is not
+rebuilt. The hand-off's spare list names each tie and its read input.
 
 Revision field. The low byte of ``ID`` (section 5.2 of the interface
 document) comes from eight pairs of tie cells,
 ``u_regfile/g_revision[N].u_high`` (sg13g2_tiehi) and ``.u_low``
 (sg13g2_tielo), one pair for each bit N. Each bit is wired to one cell of
-its pair, and the unused cell's output is open. The pairs are fixed side by
-side at the floorplan by the register file, and are dont-touch with their
-nets, so that no repair replaces them. A metal change that moves a bit's
-loads to the other cell of its pair sets any revision. Equivalence and LVS
-read each bit as the constant that its tie gives (0x01 in release 1.2, 0x02
-in release 1.3).
+its pair, and the unused cell's output is open and kept clear of Metal2.
+The pairs are fixed side by side at the floorplan by the register file, and
+are dont-touch with their nets, so that no repair replaces them. A metal
+change that moves a bit's loads to the other cell of its pair sets any
+revision. Equivalence and LVS read each bit as the constant that its tie
+gives (0x02 since release 1.3).
 
-Release 1.3. The release makes its one functional change, the flag
-``FFT_LATE`` (section 5.5), in metal alone on release 1.2's base layers. The
-patch logic and the flag's two registers are built from spare cells of the
-top, and the two spare flip-flops taken are renamed ``u_measure/fft_late``
-and ``u_regfile/fft_late_flag``. The clock gate of each cluster whose
-flip-flop is taken is opened by moving its enable from the holding
-flip-flop to the cluster's tie-high, so the new registers run on the free
-clock. They are not in a scan chain. Revision bits 0 and 1 are moved to the
-other cell of their tie pairs, so ``ID`` reads 0x0DE40002 (revision 0x02),
-and no other bit of ``ID`` changes. The stage that makes the change is
-described in the integration notes, section 7.1.
+Releases. Release 1.3 made ``FFT_LATE`` (section 5.5) and revision 0x02 in
+metal alone on release 1.2's base, from spare cells of the top. Release 1.4
+is a new base built from the same RTL: ``FFT_LATE`` and its two registers
+are ordinary scanned logic, and ``ID`` still reads 0x0DE40002.
 
 
 4  Arithmetic
@@ -744,8 +751,9 @@ from the second clock edge after the cycle in which the count equals 5,400.
 A set and a clear in the same cycle leave the flag set. A transform of
 5,400 cycles or fewer never sets it. The event is registered, and not taken
 into the flag in the cycle of the compare, so that each of the two is one
-register stage that spare cells can build in a metal-only change (section
-3.10).
+register stage, as the metal-only change of release 1.3 built them from
+spare cells (section 3.10). Since release 1.4 both are ordinary registers
+of the base, in the top's scan chains.
 
 
 6  Clocks, resets and scan
@@ -780,8 +788,8 @@ gates are closed, so the partitions, which hold about 83% of the cells,
 receive no clock. What still runs is the top's clock trunk, the valid and
 strobe registers of the sample input stage, the launch stage, the
 sequencer's zone logic, the request synchronizer of the register port and
-the spare clusters' clock gates; the other units of the top are behind the
-gates of section 3.9. Standard-cell power while idle must be at
+the two registers of ``FFT_LATE``; the other units of the top are behind
+the gates of section 3.9. Standard-cell power while idle must be at
 most 15% of that at full load. Both are measured on the final netlist with
 extracted parasitics, over the idle and full-load windows that the workload
 run of the top testbench marks, at the typical corner, by the project's
@@ -823,8 +831,13 @@ counts the flip-flops' clock-pin energy about twice (runs/C06, pending row
 ``power_model``); the figures above are the power check's.
 
 Release 1.3 adds two flip-flops on the free clock, behind the two spare
-clock gates that its change opens (section 3.10), and the patch logic of
-that change. Its figures are in the README's power table.
+clock gates that its change opens, and the patch logic of that change.
+Release 1.4 removes the causes of release 1.2's misses on a new base: no
+spare is clocked (section 3.10), and the measurement unit's flag copies,
+captured times and round trip have a gate of their own, since its counts
+run for 8,191 cycles after each transform starts, into the idle window
+(section 3.9; run record R28). The figures of each release are in the
+README's power table.
 
 8  Floorplan
 ============

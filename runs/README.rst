@@ -111,6 +111,14 @@ C11    both       660afaf  own checks    +0.941    0         +0.073   --        
 S32    demod_ant  871425e  release (15)  +1.028    0         +0.103   0         0    188,716      `E04 <E04-release-1.3.rst>`_
 S33    demod_top  871425e  release (15)  +0.941    0         +0.073   0         0    740,805      `E04 <E04-release-1.3.rst>`_
 H04    both       871425e  hand-off      --        --        --       --        --   --           `E04 <E04-release-1.3.rst>`_
+R28a   demod_ant  (16)     ECO           +0.549    0         +0.142   --        0    --           `R28 <R28-next-base.rst>`_
+R28a   demod_top  (16)     ECO           +0.050    0         +0.078   --        0    --           `R28 <R28-next-base.rst>`_
+R28b   demod_ant  (16)     ECO           +0.427    0         +0.148   --        0    --           `R28 <R28-next-base.rst>`_
+R28b   demod_top  (16)     ECO           +0.509    0         +0.078   --        0    --           `R28 <R28-next-base.rst>`_
+R28c   demod_ant  (16)     ECO           +0.478    0         +0.148   --        0    --           `R28 <R28-next-base.rst>`_
+R28c   demod_top  (16)     ECO           +0.406    0         +0.081   --        0    --           `R28 <R28-next-base.rst>`_
+R28d   demod_ant  bbc8015  ECO           +0.789    0         +0.151   --        0    --           `R28 <R28-next-base.rst>`_
+R28d   demod_top  bbc8015  ECO           +0.909    0         +0.080   --        0    --           `R28 <R28-next-base.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -196,6 +204,12 @@ of 660afaf beside ``../shared`` into an empty build folder, release 1.3's
 build: S30 and S31 are its sign-off runs, C11 its own checks. S32 and S33
 are the release runs of 871425e (the record) on its build, into folders of
 their own, and H04 ``make handoff`` there (40 files).
+
+(16) R28a to R28d are the development builds A to D of run record R28,
+from synthesis to the routed ECO stage; the slack is the flow's own after
+the ECO stage, setup at the slow corner and hold at the fast one. A to C
+were built from working copies before commits 840d3e4 to bbc8015, D from
+the files of bbc8015.
 
 2. Pictures
 -----------
