@@ -339,8 +339,8 @@ top_macros  = $(call setup_value,demod_top,macros)
 metal_libs  = $(CELL_LIB) $(foreach macro,$(top_macros),$(call sram_lib,$(macro))) $(realpath $(BUILD)/demod_ant/views/demod_ant_slow.lib)
 metal_lefs  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(top_macros),$(call macro_lef,$(macro))) $(abspath $(BUILD)/demod_ant/views/demod_ant.lef)
-spare_kinds = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 sg13g2_buf_2 \
-	sg13g2_mux2_1 sg13g2_xor2_1
+spare_kinds = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1 sg13g2_inv_4 \
+	sg13g2_buf_2 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_xor2_1
 
 .PHONY: metal base-digest trial trial-signoff
 metal: $(METAL_DIR)/layout/final.def
@@ -389,10 +389,10 @@ dense_box  = $(wordlist 1,4,$(subst {,,$(subst },,$(call setup_value,demod_top,s
 $(METAL_DIR)/layout/final.def: $(METAL_DIR)/patch.json flow/lib/eco_patch.py flow/demod_top/metal_eco.tcl \
 		flow/demod_top/metal_route.tcl flow/demod_top/metal_report.tcl flow/lib/def_splice.py \
 		flow/lib/def_compare.py $(METAL_BASE) $(if $(METAL_DIGEST),$(BUILD)/demod_top/base.check)
-	rm -f $(METAL_DIR)/skipped.txt
+	: > $(METAL_DIR)/skipped.txt
 	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
 		rm -rf $(@D) && mkdir -p $(@D) && $(plan_metal) && \
-		$(call metal_eco,$(METAL_DIR),metal_eco,$(METAL_BASE)) && \
+		{ $(call metal_eco,$(METAL_DIR),metal_eco,$(METAL_BASE)); } && \
 		{ $(call metal_eco,$(METAL_DIR),metal_route,$(METAL_BASE)) && break || true; } && \
 		python3 flow/lib/shut_pins.py $(@D)/metal_route.log >> $(METAL_DIR)/skipped.txt || exit 1; \
 		test $$attempt -lt $(METAL_ATTEMPTS) || { echo "metal: spares still shut in after $$attempt plans"; exit 1; }; \
@@ -414,20 +414,46 @@ $(METAL_DIR)/layout/final.def: $(METAL_DIR)/patch.json flow/lib/eco_patch.py flo
 # A trial of the next change, on the release's own layout: a pair of
 # patches (eco/TRIAL/rtl.patch and bench.patch) and the change's patch
 # netlist and references (patch.v, eco.json), each in a folder of its own.
-TRIAL     ?=
-TRIAL_DIR := $(BUILD)/trial
+# The patches apply to the sources that the base was synthesised from
+# (TRIAL_FROM holds their rtl/ and tb/), which must match the base's stamp.
+TRIAL      ?=
+TRIAL_DIR  := $(BUILD)/trial
+TRIAL_FROM ?= .
+
+# The released files are never made again here: a stamp that differs only
+# in the build folder's path would otherwise send the base through its
+# stages once more.
+released = $(METAL_BASE) $(BASE_SYNTH) $(partition_views_demod_top)
 
 trial:
 	test -n "$(TRIAL)" || { echo "trial: name the change with TRIAL=NAME (eco/NAME/)"; exit 1; }
-	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/tb && mkdir -p $(TRIAL_DIR) && cp -r rtl tb $(TRIAL_DIR)/
+	cd $(TRIAL_FROM) && grep ' rtl/' $(abspath $(BUILD))/demod_top/synth/inputs.sha | sha256sum --check --quiet || \
+		{ echo "trial: $(TRIAL_FROM)/rtl is not the RTL that the base was synthesised from"; exit 1; }
+	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/tb && mkdir -p $(TRIAL_DIR) && cp -r $(TRIAL_FROM)/rtl $(TRIAL_FROM)/tb $(TRIAL_DIR)/
 	cd $(TRIAL_DIR) && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/rtl.patch && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/bench.patch
-	sed -e 's@^rtl/@$(TRIAL_DIR)/rtl/@' rtl/top/files.f > $(TRIAL_DIR)/rtl/top/files.f
-	$(MAKE) metal METAL_CHANGE=$(TRIAL) METAL_DIR=$(TRIAL_DIR) METAL_RTL_LIST=$(TRIAL_DIR)/rtl/top/files.f
+	sed -e 's@^rtl/@$(TRIAL_DIR)/rtl/@' $(TRIAL_FROM)/rtl/top/files.f > $(TRIAL_DIR)/rtl/top/files.f
+	sed -e 's@"rtl/@"$(abspath $(TRIAL_DIR))/rtl/@' -e 's@"tb/@"$(abspath $(TRIAL_DIR))/tb/@' \
+		$(firstword $(wildcard eco/$(TRIAL)/design.json) designs/demod_top.json) > $(TRIAL_DIR)/design.json
+	$(MAKE) metal $(TRIAL_DIR)/final.gds METAL_CHANGE=$(TRIAL) METAL_DIR=$(TRIAL_DIR) \
+		METAL_RTL_LIST=$(TRIAL_DIR)/rtl/top/files.f $(addprefix -o ,$(released))
+
+# The trial's GDS, with each partition's own layout in place of its abstract.
+# The partition is streamed here from its released database, because its
+# own GDS target would take it through its stages again in a build folder
+# whose stamps name another path.
+$(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/layout/final.def flow/lib/stream_gds.py flow/lib/stream_blocks.py
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd source=$(BUILD)/demod_ant/eco/final.def \
+		-rd target=$(@D)/demod_ant.gds -rd macros='$(call setup_value,demod_ant,macros)' \
+		> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
+	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ -rd macros='$(top_macros)' \
+		-rd blocks='$(BUILD)/demod_ant/views/demod_ant.lef:$(@D)/demod_ant.gds' \
+		>> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
+	test -s $@
 
 # The trial's whole sign-off, against its own RTL and bench, with the
 # release's layout as the frozen start
 trial-signoff:
-	signoff run signoff/trial/demod_top_$(TRIAL).toml -j 8 --out $(BUILD)/signoff/trial_$(TRIAL)
+	signoff run signoff/trial/demod_top_$(TRIAL).toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/trial_$(TRIAL)
 
 # ----------------------------------------------------------------------------
 # Whole build and hand-off

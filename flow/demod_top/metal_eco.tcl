@@ -6,6 +6,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/levels.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 source flow/demod_top/setup.tcl
 
 set out $::env(ECO_DIR)
@@ -61,29 +62,40 @@ proc instance {name} {
     return $inst
 }
 
-# A spare's output gets a net of its own.
+# A spare's output gets a net of its own. The one-track obstruction that
+# kept its landing free goes with it, since the router's check reads an
+# obstruction over a wire as a short.
 proc eco_use {name pin} {
+    set iterm [[instance $name] findITerm $pin]
     set net [odb::dbNet_create $::block eco_$name]
-    [[instance $name] findITerm $pin] connect $net
+    $iterm connect $net
     dict set ::outputs $name $net
     touch $net
+
+    set pin_box [$iterm getBBox]
+    set cell_box [[instance $name] getBBox]
+    set freed 0
+    foreach obstruction [$::block getObstructions] {
+        set area [$obstruction getBBox]
+        if {[[$area getTechLayer] getName] ne $::spare_pin_layer} continue
+        if {[boxes_meet $area $pin_box] && [boxes_meet $area $cell_box]} {
+            odb::dbObstruction_destroy $obstruction
+            incr freed
+        }
+    }
+    if {!$freed} {
+        error "$name/$pin has no landing obstruction to take away"
+    }
 }
 
-# A base source is the net on its driving pin. A new register's clock and
-# reset come from the leaf of their tree nearest to it.
+proc boxes_meet {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+# A source is the net on its driving pin or port. The plan gives a new
+# register's clock and reset as the leaf nets of their trees.
 proc source_net {inst_name pin kind args} {
     switch $kind {
-        base {
-            lassign $args driver driver_pin
-            set net [[[instance $driver] findITerm $driver_pin] getNet]
-            if {$net eq "NULL"} {
-                error "$driver/$driver_pin drives no net in the routed top"
-            }
-            if {$pin in {CLK RESET_B}} {
-                set net [nearest_leaf $net [instance $inst_name]]
-            }
-            return $net
-        }
         driven {
             lassign $args driver driver_pin
             set net [[[instance $driver] findITerm $driver_pin] getNet]
@@ -92,15 +104,16 @@ proc source_net {inst_name pin kind args} {
             }
             return $net
         }
-        new   { return [dict get $::outputs [lindex $args 0]] }
-        port  {
-            set net [[$::block findBTerm [lindex $args 0]] getNet]
-            if {$pin in {CLK RESET_B}} {
-                set net [nearest_leaf $net [instance $inst_name]]
+        port {
+            set port [$::block findBTerm [lindex $args 0]]
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+                error "the routed top has no port [lindex $args 0]"
             }
-            return $net
+            return [$port getNet]
         }
+        new   { return [dict get $::outputs [lindex $args 0]] }
         const { error "$inst_name/$pin: a constant input is not planned for" }
+        default { error "$inst_name/$pin: unknown source $kind" }
     }
 }
 
@@ -152,53 +165,6 @@ proc tie_pin {inst} {
         incr index
     }
     error "[$inst getName] has no signal pin"
-}
-
-# The net below a clock or reset driver, through its buffers, whose driver
-# lies nearest to the given cell
-proc nearest_leaf {net inst} {
-    lassign [$inst getLocation] x y
-    set best $net
-    set best_distance 1e30
-    set queue [list $net]
-    set seen [dict create]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        if {[dict exists $seen [$current getName]]} continue
-        dict set seen [$current getName] 1
-        foreach iterm [$current getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set load [$iterm getInst]
-            set master [[$load getMaster] getName]
-            if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
-                lassign [$load getLocation] load_x load_y
-                set distance [expr {hypot($load_x - $x, $load_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best $current
-                    set best_distance $distance
-                }
-                continue
-            }
-            foreach output [$load getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $best
-}
-
-# A cluster whose spare flip-flop is taken gets its clock gate opened: the
-# gate's enable moves from the holding flip-flop to the cluster's tie-high.
-proc eco_open_gate {gate tie} {
-    set gate_inst [instance $gate]
-    set high [[[instance $tie] findITerm L_HI] getNet]
-    set enable [$gate_inst findITerm GATE]
-    touch [$enable getNet]
-    $enable disconnect
-    $enable connect $high
-    touch $high
 }
 
 # A spare flip-flop taken as a register is renamed after it. Names are no

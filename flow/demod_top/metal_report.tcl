@@ -49,3 +49,17 @@ if {[llength $faults]} {
     error "routed touched nets break a limit: [join $faults {; }]"
 }
 puts "metal report: no limit broken on the [dict size $touched] touched nets and pins"
+
+# ----------------------------------------------------------------------------
+# Timing, routed
+# ----------------------------------------------------------------------------
+# The estimate times the paths through the patch alone, but a base net that
+# the patch loads also slows the base's own paths through it, so the whole
+# top must still meet setup and hold on this extraction.
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    error [format "the routed change fails timing: setup %.3f ns, hold %.3f ns (%s)" \
+        $setup_slack $hold_slack $out/final.setup.rpt]
+}
+puts [format "metal report: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]

@@ -16,8 +16,11 @@ import netlist_flat  # noqa: E402
 
 MAX_FANOUT = 8
 SPARE = re.compile(r"spare_(\d+)_(\w+?)_(\d+)$")
-OUTPUT_PIN = {"inv_1": "Y", "buf_2": "X", "nand2_1": "Y", "nor2_1": "Y", "a21oi_1": "Y",
-              "o21ai_1": "Y", "mux2_1": "X", "xor2_1": "X", "sdfrbpq_1": "Q"}
+OUTPUT_PIN = {"inv_1": "Y", "inv_4": "Y", "buf_2": "X", "buf_4": "X", "nand2_1": "Y", "nor2_1": "Y",
+              "a21oi_1": "Y", "o21ai_1": "Y", "mux2_1": "X", "xor2_1": "X", "sdfrbpq_1": "Q"}
+BUFFERS = ("buf_4", "buf_2")
+PORT = "port:"
+RESERVED = "reserved:"
 
 
 # ----------------------------------------------------------------------------
@@ -66,7 +69,11 @@ def build_patch(eco, mapped, outputs_of):
         if port not in eco["inputs"]:
             sys.exit(f"patch input {port} has no base reference")
         for bit in bits:
-            instance, pin = split_reference(expand(eco["inputs"][port], port, bit))
+            reference = expand(eco["inputs"][port], port, bit)
+            if reference.startswith(PORT):
+                source_of_bit[bit] = {"port": reference[len(PORT):]}
+                continue
+            instance, pin = split_reference(reference)
             if instance in registers:
                 source_of_bit[bit] = {"new": instance, "pin": pin}
             else:
@@ -100,6 +107,7 @@ def build_patch(eco, mapped, outputs_of):
                 cell["pins"][pin] = source(bit)
 
     rewire = {}
+    reserved = {}
     register_inputs = {}
     for port, (direction, bits) in ports.items():
         if direction != "output":
@@ -107,7 +115,11 @@ def build_patch(eco, mapped, outputs_of):
         if port not in eco["outputs"]:
             sys.exit(f"patch output {port} has no base target")
         for bit in bits:
-            instance, pin = split_reference(expand(eco["outputs"][port], port, bit))
+            target = expand(eco["outputs"][port], port, bit)
+            if target.startswith(RESERVED):
+                reserved[target[len(RESERVED):]] = source(bit)
+                continue
+            instance, pin = split_reference(target)
             if instance in registers:
                 register_inputs[instance] = source(bit)
             else:
@@ -129,7 +141,7 @@ def build_patch(eco, mapped, outputs_of):
             cell = {1: "u_high", 0: "u_low"}
             retie.append({"from": f"u_regfile/g_revision[{bit}].{cell[old >> bit & 1]}",
                           "to": f"u_regfile/g_revision[{bit}].{cell[new >> bit & 1]}"})
-    return {"cells": patch_cells, "rewire": rewire, "retie": retie}
+    return {"cells": patch_cells, "rewire": rewire, "retie": retie, "reserved": reserved}
 
 
 def differing_points(report_path):
@@ -140,6 +152,47 @@ def differing_points(report_path):
         if pin == "data":
             points.add(name.replace(".", "/"))
     return points
+
+
+def reserved_load(flat, tie):
+    """The one pin that a reserved bit's tie cell drives."""
+    if tie not in flat.cells:
+        sys.exit(f"the base netlist has no reserved tie {tie}")
+    kind, pins = flat.cells[tie]
+    outputs = [key for pin, key in pins.items() if pin.split("[")[0] in flat.outputs_of(kind)]
+    if kind not in ("sg13g2_tielo", "sg13g2_tiehi") or len(outputs) != 1:
+        sys.exit(f"{tie} is a {kind}, not a tie cell")
+    loads = flat.loads.get(flat.net_of[outputs[0]], [])
+    if len(loads) != 1 or loads[0][0].startswith("="):
+        sys.exit(f"the reserved tie {tie} drives {len(loads)} pins in the base netlist, and one is needed")
+    return loads[0]
+
+
+def registers_reached(flat, instance):
+    """Registers, macros and ports whose input a change at the cell's input
+    reaches through logic; the cell itself when it is a register."""
+    kind, pins = flat.cells[instance]
+    if netlist_flat.is_leaf_cell(kind):
+        return {instance}
+    stack = [flat.net_of[key] for pin, key in pins.items() if pin.split("[")[0] in flat.outputs_of(kind)]
+    seen = set()
+    found = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in flat.loads.get(net, []):
+            if load.startswith("="):
+                found.add(pin)
+                continue
+            load_kind, load_pins = flat.cells[load]
+            if netlist_flat.is_leaf_cell(load_kind):
+                found.add(load)
+                continue
+            stack += [flat.net_of[key] for other, key in load_pins.items()
+                      if other.split("[")[0] in flat.outputs_of(load_kind)]
+    return found
 
 
 def reads_register(flat, instance, pin, registers):
@@ -176,6 +229,18 @@ def prove(arguments):
     patch = build_patch(eco, arguments.mapped, outputs_of)
     base_modules = netlist_flat.read_netlist(arguments.base)
     base = netlist_flat.Flat(base_modules, arguments.top, outputs_of)
+
+    # Reserved read bits: the one input pin of the read decode on each tie
+    reserved = {}
+    for tie, reference in patch["reserved"].items():
+        instance, pin = reserved_load(base, tie)
+        patch["rewire"][f"{instance}|{pin}"] = reference
+        reserved[f"{instance}|{pin}"] = tie
+    patch["reserved"] = reserved
+    for name, cell in patch["cells"].items():
+        for reference in cell["pins"].values():
+            if "port" in reference and reference["port"] not in base.top_ports:
+                sys.exit(f"{name}: the base netlist has no port {reference['port']}")
     for name, cell in patch["cells"].items():
         for reference in cell["pins"].values():
             if "base" in reference and reference["base"][0] not in base.cells:
@@ -186,19 +251,28 @@ def prove(arguments):
 
     # The patch must act only where the function differs: at a point that the
     # comparison finds different, or one whose cone in the changed netlist
-    # reads a new register, which the comparison leaves without a partner.
+    # reads a new register, which the comparison leaves without a partner. A
+    # pin inside the logic acts at the registers that it reaches.
     differing = differing_points(arguments.differ)
     changed = netlist_flat.Flat(netlist_flat.read_netlist(arguments.changed), arguments.top, outputs_of)
-    for point in patch["rewire"]:
+    new_registers = set(eco["registers"])
+    acting = {point: registers_reached(base, point.split("|")[0]) for point in patch["rewire"]}
+    for point, reached in acting.items():
         instance, pin = point.split("|")
-        if instance in changed.cells and reads_register(changed, instance, pin, set(eco["registers"])):
-            differing.add(instance)
+        for register in reached:
+            read_pin = pin if register == instance else "D"
+            if register in changed.cells and read_pin in changed.cells[register][1] \
+                    and reads_register(changed, register, read_pin, new_registers):
+                differing.add(register)
     rewired = {point.split("|")[0] for point in patch["rewire"]}
-    needless = sorted(rewired - differing)
+    needless = sorted(point.replace("|", "/") for point, reached in acting.items() if not reached & differing)
     if needless:
         sys.exit(f"the patch rewires points that do not differ: {needless}")
-    left = sorted(differing - rewired - set(eco["registers"]))
-    revision = [point for point in left if re.fullmatch(r"u_regfile/access_rdata\[\d\]\$\w+", point)]
+    covered = set().union(*acting.values()) if acting else set()
+    left = sorted(differing - covered - new_registers)
+    retied = {int(re.search(r"\[(\d+)\]", item["from"]).group(1)) for item in patch["retie"]}
+    revision = [point for point in left if (match := re.fullmatch(r"u_regfile/access_rdata\[(\d)\]\$\w+", point))
+                and int(match.group(1)) in retied]
     others = sorted(set(left) - set(revision))
     if others:
         sys.exit(f"differing points that the patch leaves alone: {others}")
@@ -228,15 +302,18 @@ def prove(arguments):
                                    if "new" in reference and reference["new"] != name] or [0])
         return depth[name]
 
-    outputs = {register: level(patch["cells"][register]["pins"]["D"]["new"]) for register in eco["registers"]}
-    outputs.update({point: level(reference["new"]) for point, reference in patch["rewire"].items()})
+    ends = {register: patch["cells"][register]["pins"]["D"] for register in eco["registers"]} | patch["rewire"]
+    outputs = {point: level(reference["new"]) if "new" in reference else 0 for point, reference in ends.items()}
     print("patch levels: " + ", ".join(f"{point.split('|')[0]} {count}" for point, count in sorted(outputs.items())))
     patch["points"] = {"differing": sorted(differing), "rewired": sorted(rewired),
-                       "registers": sorted(eco["registers"]), "revision": revision}
+                       "registers": sorted(eco["registers"]), "revision": revision,
+                       "reserved": sorted(reserved.values())}
     json.dump(patch, open(arguments.out, "w"), indent=1, sort_keys=True)
     print(f"patch proved equal to the changed netlist: {len(patch['cells'])} cells {kinds}, "
           f"points {sorted(rewired)} and registers {sorted(eco['registers'])}, "
-          f"revision bits {len(patch['retie'])} retied ({', '.join(revision)})")
+          f"revision bits {len(patch['retie'])} retied ({', '.join(revision)}), "
+          f"reserved bits {len(reserved)} "
+          f"({', '.join(f'{tie} at {point}' for point, tie in sorted(reserved.items()))})")
 
 
 # ----------------------------------------------------------------------------
@@ -249,6 +326,8 @@ class Layout:
         self.nets = {}
         self.net_of = {}
         self.sizes = {}
+        self.port_net = {}
+        self.port_places = {}
         self.outputs = netlist_flat.lef_outputs(lefs)
         for lef in lefs:
             macro = None
@@ -269,6 +348,9 @@ class Layout:
             if line.startswith("NETS"):
                 section = "nets"
                 continue
+            if line.startswith("PINS"):
+                section = "pins"
+                continue
             if line.startswith("END "):
                 section = None
                 continue
@@ -285,6 +367,16 @@ class Layout:
                 if line.rstrip().endswith(";"):
                     self.add_net(" ".join(entry))
                     entry = []
+            elif section == "pins":
+                entry.append(line)
+                if line.rstrip().endswith(";"):
+                    text = " ".join(entry)
+                    name = re.match(r"\s*-\s+(\S+)", text)
+                    place = re.search(r"\+ (?:PLACED|FIXED) \(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+                    if name and place:
+                        self.port_places[name.group(1).replace("\\", "")] = (
+                            int(place.group(1)) / self.units, int(place.group(2)) / self.units)
+                    entry = []
 
     def add_net(self, text):
         match = re.match(r"\s*-\s+(\S+)", text)
@@ -294,6 +386,7 @@ class Layout:
         pins = []
         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0]):
             if instance == "PIN":
+                self.port_net[pin.replace("\\", "")] = name
                 continue
             instance = instance.replace("\\", "")
             pins.append((instance, pin))
@@ -330,23 +423,9 @@ def centroid(points):
 # ----------------------------------------------------------------------------
 def spares_of(layout, excluded):
     free = {}
-    gates = {}
-    ties = {}
-    holders = set()
     for name, (master, x, y) in layout.places.items():
         match = SPARE.match(name)
-        if not match:
-            continue
-        cluster, kind = int(match.group(1)), match.group(2)
-        if kind == "slgcp_1":
-            gates[cluster] = name
-        elif kind == "tieoff_high":
-            ties[cluster] = name
-        if kind == "sdfrbpq_1" and layout.net_of.get((name, "Q"), "").endswith("_enable"):
-            holders.add(name)
-    for name, (master, x, y) in layout.places.items():
-        match = SPARE.match(name)
-        if not match or name in holders or name in excluded:
+        if not match or name in excluded:
             continue
         kind = match.group(2)
         if kind not in OUTPUT_PIN:
@@ -354,20 +433,19 @@ def spares_of(layout, excluded):
         if (name, OUTPUT_PIN[kind]) in layout.net_of:
             continue
         free.setdefault(kind, []).append(name)
-    return free, gates, ties
+    return free
 
 
-def reset_net(layout, register, near):
-    """The leaf of the reference register's reset tree nearest to a point
-    that still has room for one more load."""
-    net = layout.net_of[(register, "RESET_B")]
-    while True:
-        driver = layout.driver(net)
-        if driver is None or not re.match(r"sg13g2_buf_", layout.places[driver[0]][0]):
-            break
-        net = layout.net_of[(driver[0], "A")]
+def is_buffer(layout, instance):
+    return bool(re.match(r"sg13g2_buf_", layout.places[instance][0]))
+
+
+def tree_leaf(layout, root, sink_pin, near, taken, what):
+    """The net below root, through buffers alone, that drives sink_pin of a
+    register and has room for one more load (counting those taken already),
+    whose sinks' centre is nearest to the point."""
     best = None
-    queue = [net]
+    queue = [root]
     seen = set()
     while queue:
         current = queue.pop()
@@ -375,19 +453,73 @@ def reset_net(layout, register, near):
             continue
         seen.add(current)
         loads = layout.loads(current)
-        resets = [layout.place(instance) for instance, pin in loads if pin == "RESET_B"]
-        if resets and len(loads) < MAX_FANOUT:
-            score = distance(centroid(resets), near)
-            if best is None or score < best[0]:
+        sinks = [layout.place(instance) for instance, pin in loads
+                 if pin == sink_pin and "lgcp" not in layout.places[instance][0]]
+        if sinks and len(loads) + taken.get(current, 0) < MAX_FANOUT:
+            score = distance(centroid(sinks), near)
+            if best is None or (score, current) < best:
                 best = (score, current)
         for instance, pin in loads:
-            if re.match(r"sg13g2_buf_", layout.places[instance][0]):
+            if is_buffer(layout, instance):
                 output = layout.net_of.get((instance, "X"))
                 if output:
                     queue.append(output)
     if best is None:
-        sys.exit(f"no leaf of the reset tree of {register} has room for another load")
+        sys.exit(f"no leaf of the {what} has room for another load (at most {MAX_FANOUT})")
+    taken[best[1]] = taken.get(best[1], 0) + 1
     return best[1]
+
+
+def reset_net(layout, register, near, taken):
+    """The leaf of the reference register's reset tree nearest to a point."""
+    if (register, "RESET_B") not in layout.net_of:
+        sys.exit(f"the routed top has no reset pin {register}/RESET_B")
+    net = layout.net_of[(register, "RESET_B")]
+    while True:
+        driver = layout.driver(net)
+        if driver is None or not is_buffer(layout, driver[0]):
+            break
+        net = layout.net_of[(driver[0], "A")]
+    return tree_leaf(layout, net, "RESET_B", near, taken, f"reset tree of {register}")
+
+
+def clock_net(layout, port, near, taken):
+    """The leaf of the port's clock tree nearest to a point. Clock gates end
+    the search, since a gated branch stops in idle cycles."""
+    if port not in layout.port_net:
+        sys.exit(f"the routed top has no clock port {port}")
+    return tree_leaf(layout, layout.port_net[port], "CLK", near, taken, f"{port} tree")
+
+
+def port_net(layout, port):
+    """An input port's net, or the net that its own input buffer drives,
+    so that the patch does not load the port."""
+    if port not in layout.port_net:
+        sys.exit(f"the routed top has no port {port}")
+    net = layout.port_net[port]
+    loads = layout.loads(net)
+    if len(loads) == 1 and is_buffer(layout, loads[0][0]) and (loads[0][0], "X") in layout.net_of:
+        return layout.net_of[(loads[0][0], "X")]
+    return net
+
+
+def reserved_pin(layout, point, tie):
+    """A reserved read bit in the routed top: its tie drives exactly the pin
+    that the proof rewired."""
+    instance, pin = point.split("|")
+    if tie not in layout.places:
+        where = layout.net_of.get((instance, pin))
+        driver = layout.driver(where) if where else None
+        found = f"{instance}/{pin} is on {where}" if where else f"{instance}/{pin} is not there either"
+        if driver:
+            found += f", driven by {driver[0]} with {len(layout.loads(where))} loads"
+        sys.exit(f"the routed top has no reserved tie {tie}: {found}")
+    outputs = [other for other in layout.outputs.get(layout.places[tie][0], set()) if (tie, other) in layout.net_of]
+    loads = layout.loads(layout.net_of[(tie, outputs[0])]) if outputs else []
+    if loads != [(instance, pin)]:
+        shown = " ".join(f"{name}/{other}" for name, other in loads[:8]) or "nothing"
+        sys.exit(f"the reserved tie {tie} drives {shown} in the routed top, "
+                 f"where the proof rewired {instance}/{pin} alone")
 
 
 def plan(arguments):
@@ -396,7 +528,7 @@ def plan(arguments):
     excluded = set()
     if arguments.exclude and os.path.exists(arguments.exclude):
         excluded = set(open(arguments.exclude).read().split())
-    free, gates, ties = spares_of(layout, excluded)
+    free = spares_of(layout, excluded)
     cells = patch["cells"]
     registers = [name for name, cell in cells.items() if cell["cell"] == "sg13g2_dfrbpq_1"]
 
@@ -404,11 +536,17 @@ def plan(arguments):
     base_net = {}
     for name, cell in cells.items():
         for pin, reference in cell["pins"].items():
-            if "base" in reference and pin != "RESET_B":
+            if name in registers and pin in ("CLK", "RESET_B"):
+                continue
+            if "base" in reference:
                 instance, base_pin = reference["base"]
                 if (instance, base_pin) not in layout.net_of:
                     sys.exit(f"the routed top has no pin {instance}/{base_pin}")
                 base_net[(name, pin)] = layout.net_of[(instance, base_pin)]
+            elif "port" in reference:
+                base_net[(name, pin)] = port_net(layout, reference["port"])
+    for point, tie in patch.get("reserved", {}).items():
+        reserved_pin(layout, point, tie)
     targets = {}
     for point in patch["rewire"]:
         instance, pin = point.split("|")
@@ -416,14 +554,20 @@ def plan(arguments):
             sys.exit(f"the routed top has no cell {instance}")
         targets[point] = layout.place(instance)
 
+    def source_place(net):
+        driver = layout.driver(net)
+        if driver:
+            return layout.place(driver[0])
+        ports = [port for port, other in layout.port_net.items() if other == net]
+        return layout.port_places.get(ports[0]) if ports else None
+
     # Fixed points of each patch cell's nets
     fixed = {name: [] for name in cells}
     neighbours = {name: [] for name in cells}
     for name, cell in cells.items():
         for pin, reference in cell["pins"].items():
             if (name, pin) in base_net:
-                driver = layout.driver(base_net[(name, pin)])
-                fixed[name].append(layout.place(driver[0]) if driver else None)
+                fixed[name].append(source_place(base_net[(name, pin)]))
             elif "new" in reference and reference["new"] != name:
                 neighbours[name].append(reference["new"])
                 neighbours[reference["new"]].append(name)
@@ -464,9 +608,18 @@ def plan(arguments):
         assigned[name] = spare
         position[name] = layout.place(spare)
 
-    # A patch net longer than long_net is driven through the nearest free
-    # spare buffer to its driver, since the spares are the kit's smallest
-    # cells.
+    # A patch net longer than long_net is driven through a free spare buffer
+    # by its driver, the strongest kind within that reach first, since the
+    # other spares are the kit's smallest cells.
+    def take_buffer(start, span, what):
+        near = [(distance(layout.place(spare), start), spare, kind) for kind in BUFFERS for spare in free.get(kind, [])]
+        if not near:
+            sys.exit(f"no free spare buffer for the {span:.0f} um net of {what}")
+        strong = [choice for choice in near if choice[2] == BUFFERS[0] and choice[0] <= arguments.long_net]
+        _, spare, kind = min(strong or near)
+        free[kind].remove(spare)
+        return spare, kind
+
     buffers = 0
     for driver in sorted(cells):
         loads = [(name, pin) for name, cell in cells.items() for pin, reference in cell["pins"].items()
@@ -478,16 +631,12 @@ def plan(arguments):
         start = layout.place(assigned[driver])
         span = max(point[0] for point in points + [start]) - min(point[0] for point in points + [start]) \
             + max(point[1] for point in points + [start]) - min(point[1] for point in points + [start])
-        if span <= arguments.long_net or cells[driver]["cell"] == "sg13g2_buf_2":
+        if span <= arguments.long_net or cells[driver]["cell"].replace("sg13g2_", "") in BUFFERS:
             continue
-        pool = free.get("buf_2", [])
-        if not pool:
-            sys.exit(f"no free spare buffer for the {span:.0f} um net of {driver}")
-        spare = min(pool, key=lambda spare: (distance(layout.place(spare), start), spare))
-        pool.remove(spare)
+        spare, kind = take_buffer(start, span, driver)
         buffer = f"buffer_{driver}"
-        cells[buffer] = {"cell": "sg13g2_buf_2", "pins": {"A": {"new": driver, "pin": "Y"},
-                                                         "X": {"new": buffer, "pin": "X"}}}
+        cells[buffer] = {"cell": f"sg13g2_{kind}", "pins": {"A": {"new": driver, "pin": "Y"},
+                                                           "X": {"new": buffer, "pin": "X"}}}
         assigned[buffer] = spare
         fixed[buffer] = []
         for name, pin in loads:
@@ -497,10 +646,42 @@ def plan(arguments):
                 patch["rewire"][point] = {"new": buffer, "pin": "X"}
         buffers += 1
 
+    # A base net that the patch reads farther than long_net from its driver
+    # gets a spare buffer by that driver too, because the wire to a far
+    # spare also slows the base's own paths through the net, which the
+    # estimate does not time.
+    far = {}
+    for (name, pin), net in sorted(base_net.items()):
+        start = source_place(net)
+        if start and distance(layout.place(assigned[name]), start) > arguments.long_net:
+            far.setdefault(net, []).append((name, pin))
+    for net, taps in sorted(far.items()):
+        start = source_place(net)
+        spare, kind = take_buffer(start, max(distance(layout.place(assigned[name]), start) for name, _ in taps), net)
+        buffer = f"buffer_{net}"
+        cells[buffer] = {"cell": f"sg13g2_{kind}", "pins": {"A": cells[taps[0][0]]["pins"][taps[0][1]],
+                                                           "X": {"new": buffer, "pin": "X"}}}
+        assigned[buffer] = spare
+        fixed[buffer] = [start]
+        base_net[(buffer, "A")] = net
+        for name, pin in taps:
+            cells[name]["pins"][pin] = {"new": buffer, "pin": "X"}
+            del base_net[(name, pin)]
+        buffers += 1
+
+    # A new register's clock and reset come from the nearest leaf of their
+    # trees with room for another load.
+    taken = {}
+    leaves = {}
+    for name in sorted(registers):
+        near = layout.place(assigned[name])
+        leaves[(name, "CLK")] = clock_net(layout, cells[name]["pins"]["CLK"]["port"], near, taken)
+        leaves[(name, "RESET_B")] = reset_net(layout, cells[name]["pins"]["RESET_B"]["base"][0], near, taken)
+
     # Loads of each net after the patch, for the fanout limit
     problems = []
     new_loads = {}
-    for (name, pin), net in base_net.items():
+    for (name, pin), net in list(base_net.items()) + list(leaves.items()):
         new_loads.setdefault(net, []).append((name, pin))
     for point in patch["rewire"]:
         instance, pin = point.split("|")
@@ -535,33 +716,26 @@ def plan(arguments):
         lines.append(f"eco_use {{{assigned[name]}}} {output_pin[name]}")
 
     def tcl_source(name, pin, reference):
-        if (name, pin) in base_net:
-            driver = layout.driver(base_net[(name, pin)])
-            return f"driven {{{driver[0]}}} {driver[1]}"
+        net = leaves.get((name, pin)) or base_net.get((name, pin))
+        if net:
+            driver = layout.driver(net)
+            if driver:
+                return f"driven {{{driver[0]}}} {driver[1]}"
+            ports = [port for port, other in layout.port_net.items() if other == net]
+            if ports:
+                return f"port {{{ports[0]}}}"
+            sys.exit(f"{name}/{pin}: {net} has no driver in the routed top")
         if "new" in reference:
             return f"new {{{assigned[reference['new']]}}}"
         if "const" in reference:
             sys.exit(f"{name}/{pin}: a constant input is not planned for")
         sys.exit(f"{name}/{pin}: unknown source {reference}")
 
-    used_clusters = set()
     for name in sorted(cells):
         spare = assigned[name]
         for pin, reference in sorted(cells[name]["pins"].items()):
-            if name in registers and pin == "CLK":
-                continue
-            if pin == output_pin[name]:
-                continue
-            if name in registers and pin == "RESET_B":
-                net = reset_net(layout, reference["base"][0], layout.place(spare))
-                driver = layout.driver(net)
-                lines.append(f"eco_connect {{{spare}}} RESET_B driven {{{driver[0]}}} {driver[1]}")
-                continue
-            lines.append(f"eco_connect {{{spare}}} {pin} {tcl_source(name, pin, reference)}")
-        if name in registers:
-            cluster = int(SPARE.match(spare).group(1))
-            used_clusters.add(cluster)
-            lines.append(f"eco_open_gate {{{gates[cluster]}}} {{{ties[cluster]}}}")
+            if pin != output_pin[name]:
+                lines.append(f"eco_connect {{{spare}}} {pin} {tcl_source(name, pin, reference)}")
     for point, reference in sorted(patch["rewire"].items()):
         instance, pin = point.split("|")
         lines.append(f"eco_connect {{{instance}}} {pin} new {{{assigned[reference['new']]}}}")
@@ -584,13 +758,17 @@ def plan(arguments):
         kind = SPARE.match(spare).group(2)
         kinds[kind] = kinds.get(kind, 0) + 1
     print(f"plan: {len(assigned)} spares {kinds} from clusters {clusters}, "
-          f"{len(patch['rewire'])} base pins rewired, {len(patch['retie'])} revision bits retied, "
-          f"{buffers} buffers on long nets, {len(excluded)} spares skipped")
+          f"{len(patch['rewire'])} base pins rewired ({len(patch.get('reserved', {}))} reserved), "
+          f"{len(patch['retie'])} revision bits retied, {buffers} buffers on long nets, {len(excluded)} spares skipped")
+    for (name, pin), net in sorted(leaves.items()):
+        driver = layout.driver(net)
+        print(f"plan: {assigned[name]}/{pin} ({name}) on {net} from {driver[0] if driver else 'a port'}, "
+              f"{len(layout.loads(net))} loads before")
 
 
 def frozen(arguments):
-    # Spare gates keep their names and places, so only the spare flip-flops
-    # renamed after their registers show as changes.
+    # Every other spare keeps its name and place, so only the spare
+    # flip-flops renamed after their registers show as changes.
     taken = [row.split(",")[1] for row in open(arguments.table).read().splitlines()[1:] if row]
     renamed = [line.split() for line in open(arguments.renamed).read().splitlines() if line.strip()]
     names = sorted(spare for spare, _ in renamed)
@@ -603,7 +781,7 @@ def frozen(arguments):
              "except = ["]
     lines += [f'    "{name}",' for name in names]
     lines += ["]",
-              f'reason = "a metal-only change on release 1.2\'s routed top takes {len(taken)} spares in their '
+              f'reason = "a metal-only change on the release\'s routed top takes {len(taken)} spares in their '
               'own places and changes only wires and vias; the spare flip-flops listed become new registers and '
               'take their names, which equivalence pairs registers by, in the same cell and place"']
     open(arguments.out, "w").write("\n".join(lines) + "\n")

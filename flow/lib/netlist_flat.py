@@ -296,11 +296,27 @@ def write_patched(base, modules, top, patch, path):
     module = modules[top]
     net_name = {}
 
+    # A net named after a scalar port is declared under another name: an
+    # escaped name that is a plain identifier is that identifier, and a wire
+    # of the port's own name is read as a second declaration of the port.
+    taken = set(base.net_of.values()) | set(module.ports)
+
+    def wire_name(net):
+        if net not in module.ports:
+            return net
+        name = f"{net}_net"
+        while name in taken:
+            name += "_"
+        taken.add(name)
+        return name
+
     def name_of(key):
         net = base.net_of[key]
         if net.startswith("="):
             return "1'b" + net[1:]
-        return escaped(net_name.setdefault(net, net))
+        if net not in net_name:
+            net_name[net] = wire_name(net)
+        return escaped(net_name[net])
 
     cells = {name: (kind, dict(pins)) for name, (kind, pins) in base.cells.items()}
     outputs_of = base.outputs_of
