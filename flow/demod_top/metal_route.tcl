@@ -57,29 +57,10 @@ foreach net [$block getNets] {
 }
 puts "metal route: $held nets held, [dict size $touched] to route"
 
-# ----------------------------------------------------------------------------
-# Open outputs of spare and revision cells free again
-# ----------------------------------------------------------------------------
-set cells_kept_open {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || [string match *g_revision* [$inst getName]]} {
-        lappend cells_kept_open [$inst getBBox]
-    }
-}
-set freed 0
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne $spare_pin_layer} continue
-    foreach cell $cells_kept_open {
-        if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax]
-            && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
-            odb::dbObstruction_destroy $obstruction
-            incr freed
-            break
-        }
-    }
-}
-puts "metal route: $freed pin obstructions removed"
+# The landings of spares and revision cells that the change does not take
+# keep their obstructions, which the patched layout holds; the change's own
+# went with their use. Routing over them left Metal2 shorts with the kept
+# obstructions in the spliced layout (run record T03).
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -44,7 +44,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "demod_ant"
 lef = "$views/demod_ant.lef"
-gds = "$build/trial/demod_ant.gds"
+gds = "$build/demod_ant/final/final.gds"
 lib = { slow = "$views/demod_ant_slow.lib", fast = "$views/demod_ant_fast.lib", typical = "$views/demod_ant_typ.lib" }
 
 [[mode]]
