@@ -83,23 +83,23 @@ shift     25 MHz      40 ns     on both clock pins in scan shift
 ========  ==========  ========  ====================================================
 
 The insertion delay of ``clk`` is balanced so that the neighbouring blocks can
-be balanced to it. The figures of release 1.1's layout (run C09, flat across
-both levels with sign-off's extraction; run S16, the top's sign-off with the
-partitions by their timing views; release 1.0's in brackets, runs C05, S11):
+be balanced to it. The figures of release 1.4's layout (run C12, flat across
+both levels with sign-off's extraction; runs S35 and S34, each level's
+sign-off, the top with the partitions by their timing views):
 
 ====================================================  ==========================  ==========================
 Figure                                                Slow, 1.08 V 125 C          Fast, 1.32 V -40 C
 ====================================================  ==========================  ==========================
-Insertion from the ``clk`` pin, latest register       2.462 ns (2.991)            1.079 ns (1.287)
-Top registers (7,123), arrival                        2.189 to 2.462 ns           0.960 to 1.079 ns
-Partition registers (1,283 each), arrival             2.094 to 2.192 ns           0.911 to 0.966 ns
-Register skew, late arrivals, all 12,255 registers    0.368 ns (0.424)            0.168 ns (0.234)
-Top tree in sign-off (S16): latency, skew, port skew  2.181, 0.260, 0.077 ns      --
-Partition tree alone (S15): latency, skew             1.084, 0.050 ns             --
+Insertion from the ``clk`` pin, latest register       2.580 ns                    1.115 ns
+Top registers (7,125), arrival                        2.370 to 2.580 ns           1.006 to 1.115 ns
+Partition registers (1,283 each), arrival             2.253 to 2.379 ns           0.973 to 1.024 ns
+Register skew, late arrivals, all 12,257 registers    0.327 ns                    0.142 ns
+Top tree in sign-off (S35): latency, skew, port skew  2.325, 0.200, 0.070 ns      --
+Partition tree alone (S34): latency, skew             1.287, 0.082 ns             --
 ====================================================  ==========================  ==========================
 
 The partitions are clocked within 0.1 ns of each other; the top's own
-registers spread further, over the free branch and its fourteen gated
+registers spread further, over the free branch and its fifteen gated
 branches (run record R23 gives each branch's arrival). ``rst_n`` and ``rrst_n`` are asynchronous, active low, and
 released inside the block through two flip-flops in their own clocks, so the
 chip needs no reset synchronisers for them. Either can be asserted alone. A
@@ -172,41 +172,32 @@ activity is the testbench's ``workload`` run simulated on those netlists:
 the full-load window from 81,335 to 756,729 ns (four uplink zones back to
 back) and the idle window from 757,534 to 781,339 ns (no zone open, every
 partition's clock gated off). The partitions are counted all four together;
-figures are the timer's power report. Release 1.2 is run C10 (run E03,
-commit 50de1e9); release 1.3 is run C11 (run E04, commit 660afaf).
+figures are the timer's power report. Release 1.3 is run C11 (run E04,
+commit 660afaf); release 1.4 is run C12 (run E05, commit bbc8015).
 ``make power-table`` writes the table from the two checks' tables.
 
 .. include:: ../runs/power_releases.rst
 
-Release 1.2 adds the spare cells (specification, section 3.10). Their own
-power at full load is 0.210 mW in the top and 0.051 mW in the four
-partitions together (0.6% of the block), but the 40 spare clock gates of the
-top stretch the free clock's tree to the ends of the spine: in the idle
-window the free branch draws 2.164 mW against 1.793 mW in release 1.1. The
-top's own standard cells draw 2.844 mW in the idle window (2.376 mW in
-release 1.1; the release's target of 2.65 mW is missed) and the whole block
-41.829 mW at full load (40.829 mW; the bound of 1% more, 41.237 mW, is
-missed); the standard-cell idle share is 7.6% (6.5%; the limit is 15%). The
-measurement unit's branch draws 0.523 mW of the idle figure, since its
-counters run up to 8,191 cycles after the last transform starts. Run record
-R26 gives the cause and a change for the next base.
-
-Release 1.3 keeps that base. Its change takes 121 spares, which draw 0.015
-mW at full load and 0.014 mW idle, and opens two spare clock gates. The
-table's block totals come from the timer's group totals, given to three
-significant figures (about 0.1 mW at full load), so the change shows in the
-idle window alone: the top's own cells draw 2.893 mW there (2.844 mW). Summed
-cell by cell, the top's own cells draw 11.571 mW at full load (11.514 mW in
-release 1.2) and 2.892 mW idle (2.846 mW), so the whole block draws 41.886
-mW at full load, 0.057 mW above release 1.2. The idle share is 7.7%.
+Release 1.2 added the spare cells, whose 40 clock gates in the top
+stretched the free clock's tree to the ends of the spine, and release 1.3
+kept that base, so both missed release 1.2's targets (the top's own cells
+at most 2.65 mW idle, the whole block at most 41.237 mW at full load): 2.893
+and 41.829 mW in release 1.3. Release 1.4's base puts no spare on a clock
+and gives the measurement unit's captures a gate of their own
+(specification, sections 3.9 and 3.10). The top's own cells draw 2.068 mW
+in the idle window and the whole block 40.429 mW at full load, both within
+the targets; the spare cells draw 0.3 uW (0.277 mW in release 1.3), and the
+idle share is 5.8%. Summed cell by cell, the top's own cells draw 10.669 mW
+at full load and 2.071 mW idle. Run record R28 gives each cause before and
+after.
 
 Sign-off's own power figure for the top is made up differently (run S16,
 the same workload window, typical corner): the top's own cells over the
 workload, and for each partition the figure of the partition's own
 sign-off run (9.1 mW, run S20, the partition testbench's ``fft`` run, which
 transforms symbols back to back), four times, as macro power. For the top's
-own cells it reads 15.39 mW (14.885 mW in release 1.1, run S16), against
-the check's 11.544 mW (10.856 mW). Run C06 traced the difference: the
+own cells it reads 14.58 mW in release 1.4 (run S35), against the check's
+10.713 mW. Run C06 traced the difference: the
 activity of both agrees to 0.4%, and sign-off's power engine counts each
 scan flip-flop's clock-pin energy about twice (it adds the Liberty's default
 internal-power group at full weight to the groups of each state). That is listed as the pending row ``power_model``; the figures
@@ -216,10 +207,10 @@ the safer ones.
 6  Scan
 =======
 
-Every flip-flop of the logic is on a scan chain. The two registers that
-release 1.3 adds (``u_measure/fft_late`` and ``u_regfile/fft_late_flag``)
-are spare flip-flops outside the chains, whose number, lengths and scan
-ports are those of release 1.2. There are 21 chains, four in each
+Every flip-flop of the logic is on a scan chain, ``FFT_LATE``'s two
+registers included since release 1.4; spare flip-flops are not, until a
+metal change takes one, which stays outside the chains. There are 21
+chains, four in each
 partition, four for the top's ``clk`` registers and one for its ``rclk``
 registers, numbered on ``scan_in`` and ``scan_out`` as given in section 1.1 of
 the interface. The scan controls are listed below.
@@ -234,10 +225,10 @@ Signal          Use
 ==============  =================================================================
 
 Shift runs at 25 MHz on ``clk`` and ``rclk``. Chains never mix the two clocks.
-The top's own chains 16 to 19 hold 1,780 or 1,781 flip-flops each and chain
-20 holds 81; each partition chain (0 to 15, four a partition) holds 320 or 321. A
-shift simulation of the released netlists passed a pattern intact through
-every one of the 21 chains (run C09).
+The top's own chains 16 to 19 hold 1,781 or 1,782 flip-flops each and chain
+20 holds 81; each partition chain (0 to 15, four a partition) holds 320 or
+321 (run E05). A shift simulation of the released netlists passed a
+pattern intact through every one of the 21 chains (run C12).
 SRAM writes are blocked while ``scan_mode`` is high. The SRAMs are not on any
 chain and their built-in test inputs are tied inactive, so the block provides
 no memory test.
@@ -249,8 +240,7 @@ no memory test.
 ``make handoff`` collects the views of both levels in ``build/handoff/``,
 after ``make signoff`` has built and signed off both levels from a clean
 checkout. They are listed below, with LEVEL standing for ``demod_ant`` or
-``demod_top``. The last four files are the top's alone and record its
-metal-only change (section 7.1).
+``demod_top``.
 
 =======  ==========================================  ====================================================================
 View     File                                        Notes
@@ -262,14 +252,11 @@ Netlist  ``LEVEL.v``                                 the routed netlist that sig
 SPEF     ``LEVEL.CORNER.spef``                       parasitics that sign-off extracted, one file a corner
 SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``      the constraints of both modes as committed
 SDC      ``LEVEL.MODE.CORNER.resolved.sdc``          the same, as sign-off resolved them at each corner
-Spares   ``LEVEL.spares.csv``                        spare and revision cells: instance, cell, place, cluster, and for a
-                                                     spare that a change took, the net that its output drives
-                                                     (``new_net``) and, for a flip-flop, the register that it became
-                                                     (``taken_as``)
-Change   ``demod_top.eco_spares.csv``                each patch cell with its spare, kind, cluster and place
-Change   ``demod_top.eco_connections.tcl``           the connections that the change made
-Change   ``demod_top.eco_nets.txt``                  the nets routed again
-Change   ``demod_top.eco_masks.rpt``                 the comparison with the base, with the masks that changed
+Spares   ``LEVEL.spares.csv``                        spare, revision and reserved-bit cells: instance, cell, place,
+                                                     cluster; for a reserved bit of ``STATUS`` or ``ERRORS`` the read
+                                                     input that its tie drives (``read_input``); and for a spare that
+                                                     a change took, the net that its output drives (``new_net``) and,
+                                                     for a flip-flop, the register that it became (``taken_as``)
 =======  ==========================================  ====================================================================
 
 The committed constraints count port budgets from the mean clock arrival
@@ -288,100 +275,88 @@ read with its instance path).
 7.1  Metal-only changes
 -----------------------
 
-Both levels carry spare cells in clusters, and the low byte of ``ID`` comes
-from a tie pair for each bit (specification, section 3.10). ``LEVEL.spares.csv``
-lists every spare and revision cell with its place and cluster. A change
-made in metal alone keeps every cell where it is and changes only wires and
-vias.
+Both levels carry spare cells in clusters, the low byte of ``ID`` comes
+from a tie pair for each bit, and each reserved bit of ``STATUS`` and
+``ERRORS`` reads a tie-low cell of its own (specification, section 3.10).
+``LEVEL.spares.csv`` lists every spare, revision and reserved-bit cell with
+its place, and for a reserved bit the read input that its tie drives. A
+change made in metal alone keeps every cell where it is and changes only
+wires and vias.
 
-Release 1.3 makes its one functional change, the flag ``FFT_LATE`` with
-revision 0x02 (specification, sections 3.10 and 5.5), in metal alone on
-release 1.2's base (commit dd0c4de, run E03). A change is kept in a folder
-of its own (``eco/NAME/``, ``fft_late`` for release 1.3). It holds the
-change to the RTL (``rtl.patch``), the patch netlist (``patch.v``) and its
-references (``eco.json``). The patch is written at the points where the
-function differs, over the base's registers and pins. The references name
-each patch input as a base register's output or a base pin, and each output
-as a base pin or a new register, and give each new register's clock, the
-base register whose reset tree it joins, and the revision.
+Release 1.4 is a new base built from release 1.3's RTL, so every layer of
+both levels changes from release 1.3, base layers included: new masks for
+the whole block. Its function is release 1.3's, and ``ID`` reads
+0x0DE40002 in both, so the register does not tell release 1.3's layout
+from release 1.4's; the chip team tells them apart by the GDS it places.
+The next metal change sets a new revision by moving bits to the other cell
+of their tie pairs.
 
-The change is made by a stage of ``make signoff``, in the steps below.
+A change is kept in a folder of its own (``eco/NAME/``). It holds the
+change to the RTL (``rtl.patch``) and to the testbench (``bench.patch``),
+the patch netlist (``patch.v``) and its references (``eco.json``). The
+patch is written at the points where the function differs, over the base's
+registers and pins. The references name each patch input as a base
+register's output, a base pin or a port, and each output as a base pin, a
+new register or a reserved read bit (``reserved:`` and the tie's name), and
+give each new register's clock, the base register whose reset tree it
+joins, and the revision. ``make trial TRIAL=NAME`` makes the change on the
+release's routed top in the steps below, in ``build/trial``.
 
-1. Base. The top's stages, from synthesis to the routed database, are built
-   from the released RTL with the change taken out (``rtl.patch`` reversed).
-   The routed base must equal a committed digest of release 1.2's routed top
+1. Base. The routed top must equal the committed digest of the release's
    (``eco/base/demod_top.digest``) in each of its sections: die, cells,
-   places, pins, connections, wires and supplies. The build stops on any
-   difference.
-2. Changed netlist. The released RTL is synthesised as the base was, with
+   places, pins, connections, wires and supplies. The stage stops on any
+   difference, and on RTL that is not the base's.
+2. Changed netlist. The changed RTL is synthesised as the base was, with
    the same script, settings and partition views.
 3. Patch and proof. The patch netlist is synthesised onto the spare kinds
-   alone (NAND2, NOR2, AOI21, OAI21, inverter, BUF2, MUX2 and XOR2), with
-   speed as the goal. The equivalence checker compares the base and changed
-   netlists register by register. The patch may act only at points where
-   that comparison finds a difference, or whose logic in the changed netlist
-   reads a new register, and it must leave no differing point alone except
-   the read-data bits that the revision sets. The base with the patch is
-   then proved equal to the changed netlist. A revision bit that changes is
-   moved to the other cell of its tie pair, not rebuilt.
+   alone (NAND2, NOR2, AOI21, OAI21, inverters and buffers of drive 1 to 4,
+   MUX2 and XOR2), with speed as the goal. The equivalence checker compares
+   the base and changed netlists register by register. The patch may act
+   only at points where that comparison finds a difference, or whose logic
+   in the changed netlist reads a new register, and it must leave no
+   differing point alone except the read-data bits that the revision sets.
+   The base with the patch is then proved equal to the changed netlist. A
+   revision bit that changes is moved to the other cell of its tie pair.
 4. Plan. Each patch cell is put on the nearest free spare of its kind to the
-   centre of its drivers and loads, the cells joined to the most base cells
-   first. Clusters outside the dense grid over the register file, the
-   sequencer and the register port count as 150 um farther. A patch net
-   longer than 150 um is driven through a spare buffer, because the spares
-   are the kit's smallest cells and the router detours round the held wires
-   (a 225 um connection came out at 878 um in run record R27). No base net may drive more than 8 loads
-   (the kit's fanout limit). A new register takes a cluster's second spare
-   flip-flop, since the first holds the cluster's clock gate closed. The
-   gate is opened by moving its enable from that holding flip-flop to the
-   cluster's tie-high, so the register runs on the free clock. Its reset
-   comes from the nearest leaf of its reference register's reset tree that
-   has room for another load.
+   centre of its drivers and loads. A patch net longer than 150 um is
+   driven through a spare buffer, a drive-4 one first, because the router
+   detours round the held wires (a 225 um connection came out at 878 um in
+   run record R27). No base net may drive more than 8 loads (the kit's
+   fanout limit). A new register takes a spare flip-flop, whose clock comes
+   from the nearest leaf of the free clock's tree that has room for another
+   load, and whose reset from the nearest leaf of its reference register's
+   reset tree with room, both in metal. A reserved read bit's input is
+   moved from its tie to the patch's output; the tie stays, with its
+   output open.
 5. Estimate. Before routing, the placed patch is timed on wires estimated
    from placement. Every path through the patch needs 0.5 ns of setup slack
    at the slow corner and 0.05 ns of hold slack at the fast corner, and no
    touched net may break a capacitance or fanout limit or reach half the
-   kit's slew limit (1.254 ns). The stage stops otherwise. The margins leave
-   room for what routing costs.
+   kit's slew limit (1.254 ns). The stage stops otherwise.
 6. Routing. Only the touched nets are routed, in a session in which every
-   other wire is held. A spare whose open output a held wire covers can't be
-   reached, so it is skipped and the plan made again, at most six times. The
-   obstruction that keeps a revision cell's output clear in the base is
-   removed when the change takes that cell into use. The stage stops when a
-   routed touched net breaks a slew, capacitance or fanout limit in the
-   flow's own extraction.
+   other wire is held. The Metal2 obstructions over the landings of the
+   spares and revision cells that the change takes go with their use; the
+   others stay, so no routed wire covers a landing that a later change
+   needs. A
+   spare that the router still can't reach is skipped and the plan made
+   again, at most six times. The stage stops when a routed touched net
+   breaks a slew, capacitance or fanout limit in the flow's own extraction.
 7. Comparison. The routed nets are spliced into the patched layout, which is
    timed on its own extraction and compared with the base. No cell may be
    added, moved or removed, and no wire of an untouched net may change. The
    comparison lists the masks with changed shapes. The spare flip-flops
-   taken are renamed after the registers that they become, and the
-   comparison follows the new names. The stage also writes sign-off's
-   ``frozen`` settings, which hold the base layers, placement, pins, outline
-   and ports of release 1.2's routed top and except the renamed spare
-   flip-flops (the spare gates keep their names and places), and stops when
-   they differ from the committed ``signoff/demod_top.frozen.toml``.
+   taken are renamed after the registers that they become, and the stage
+   writes sign-off's ``frozen`` settings for the change, which hold the
+   base layers, placement, pins, outline and ports of the released top and
+   except the renamed flip-flops.
 
-The patch has 91 cells (44 NOR2, 31 NAND2, 7 inverters, 6 AOI21, 1 OAI21
-and 2 flip-flops), and 30 spare buffers drive its nets over 150 um, so it
-takes 121 spares from 20 clusters (run record R27). The spare flip-flops of
-clusters 09 and 10 become ``u_measure/fft_late`` and
-``u_regfile/fft_late_flag``. The hand-off's ``demod_top.eco_spares.csv``
-lists the spares that the release takes. Neither new register is in a scan
-chain (section 6).
-
-A change can alter the metal and via layers up to TopMetal1 and TopVia1,
-which the top routes its signals on. Active, poly, contacts, implants, wells
-and TopMetal2 stay those of the base. Release 1.3 changes Metal1 to
-Metal5 and Via1 to Via4 from release 1.2, and leaves TopMetal1, TopMetal2
-and every base layer as they were (run E04). The list is also
-in the hand-off's change list (``demod_top.eco_masks.rpt``).
-
-``make trial TRIAL=NAME`` runs the same stage for a next change on the
-release's own layout, with the change's patches and references in
-``eco/NAME/``, and ``make trial-signoff`` signs it off with its own
-configuration. Run record T02 is the trial of release 1.3's change on
-release 1.2's base with the earlier stage, which built its patch cell by
-cell from the changed netlist (design review, section 8).
+``make trial-signoff TRIAL=NAME`` signs the change off with its own
+configuration (``signoff/trial/``). A change can alter the metal and via
+layers up to TopMetal1 and TopVia1, which the top routes its signals on.
+Active, poly, contacts, implants, wells and TopMetal2 stay those of the
+base. Run record T03 is the trial of a next change on release 1.4's base,
+which takes a spare flip-flop, drive-4 buffers and a reserved read bit.
+Release 1.3's change on release 1.2's base is run record R27.
 
 
 8  Power pins
@@ -402,8 +377,8 @@ pins, so the chip's own drop comes on top of it.
 - The SRAMs' insides (black boxes in LVS) and their built-in test (its
   inputs are tied inactive).
 - The partitions' insides at the top's DRC and LVS: each partition was
-  checked in its own sign-off run (S20, S24), and both levels' merged GDS
-  were checked for antennas with only diodes counted (C10), but the top's
+  checked in its own sign-off run (S34, S37), and both levels' merged GDS
+  were checked for antennas with only diodes counted (C12), but the top's
   DRC and LVS read the partitions by their abstracts.
 - Glitch power, since the activity comes from simulations without cell
   delays.
@@ -411,7 +386,7 @@ pins, so the chip's own drop comes on top of it.
   from ideal supplies at its TopMetal2 straps.
 - The proofs of the final netlists against the RTL leave 204 compare points
   of the partition's multiplier and 151 of the top's phasor generator to
-  20,000 random cycles (sign-off's notes in S20 and S21).
+  20,000 random cycles (sign-off's notes in S34 and S35).
 
 
 10  Status

@@ -436,11 +436,13 @@ sg13g2_xor2_1     1                                       0 in the first kind, 1
 sg13g2_tielo      7 tie-offs                              3 tie-offs
 ================  ======================================  =====================================
 
-Sizes. The top's 44 clusters come to about 17,400 um2, 2.4% of its other
-standard cells (development build of release 1.4, run record R28). The
-partition's routed utilisation must stay within 52% +- 1 point (section
-8.1), where one point is about 3,570 um2 of its 357,155 um2 of free core,
-so its spares are held to about 1,530 um2 (0.8% of its cell area).
+Sizes. The top's 44 clusters come to 17,404 um2, 2.41% of its other
+standard cells, and the partition's 11 to 1,531 um2, 0.82% (release 1.4,
+run C12). The partition's routed utilisation must stay within 52% +- 1
+point (section 8.1), where one point is about 3,570 um2 of its 357,155 um2
+of free core, so its spares are held to less than half a point. Release
+1.4's partition routes at 53.05% (run C12), above that band (README, open
+points).
 
 Placement. Clusters stand on a regular grid, centred on its points: 160 x
 180 um over the top's spine and 220 x 200 um over the partition's core,

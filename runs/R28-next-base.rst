@@ -120,7 +120,33 @@ and dont-touch ties of D cure. On release 1.3's base the check fails reach
 access (60 of 920 top outputs and 8 of 110 partition outputs without a free
 landing), drive and the reserved inputs.
 
-5. Not done here
+5. Partition utilisation
+------------------------
+
+Run E05, the first release build (from commit bbc8015, so the partition of
+D), routed the partition at 53.05% utilisation (189,471 um2 of cells),
+outside the project's band of 52% +- 1 point (run C12). Against release
+1.3's partition it holds about 1,200 um2 more repair buffers and 190 um2
+more hold buffers, and 540 um2 less in its logic's sizes. Three partition
+builds from E05's files tried power and area recovery, keeping 0.6 ns of
+setup slack, each measured by the utilisation check on its routed layout.
+
+==========================================  ============  ============  ============
+Recovery after                              Utilisation   Setup         Hold
+==========================================  ============  ============  ============
+None (E05)                                  53.05%        --            --
+Setup repair at the clock stage (R28e1)     53.1%         +0.883 ns     +0.149 ns
+Repair on global routes (R28e3)             52.7%         +0.929 ns     +0.149 ns
+Both (R28e4)                                52.6%         +0.879 ns     +0.151 ns
+==========================================  ============  ============  ============
+
+At the clock stage alone the recovery sized 269 cells down, but the repair
+on global routes, whose estimate then fell below its floor, added 156
+buffers and sized 283 cells up again. After that repair it holds. Commit
+a940d50 takes the second row; the slack is the flow's own after the ECO
+stage.
+
+6. Not done here
 ----------------
 
 These builds were not signed off. The release build and its sign-off are

@@ -119,6 +119,23 @@ R28c   demod_ant  (16)     ECO           +0.478    0         +0.148   --        
 R28c   demod_top  (16)     ECO           +0.406    0         +0.081   --        0    --           `R28 <R28-next-base.rst>`_
 R28d   demod_ant  bbc8015  ECO           +0.789    0         +0.151   --        0    --           `R28 <R28-next-base.rst>`_
 R28d   demod_top  bbc8015  ECO           +0.909    0         +0.080   --        0    --           `R28 <R28-next-base.rst>`_
+R28e1  demod_ant  (16)     ECO           +0.883    0         +0.149   --        0    --           `R28 <R28-next-base.rst>`_
+R28e3  demod_ant  (16)     ECO           +0.929    0         +0.149   --        0    --           `R28 <R28-next-base.rst>`_
+R28e4  demod_ant  (16)     ECO           +0.879    0         +0.151   --        0    --           `R28 <R28-next-base.rst>`_
+E05    both       bbc8015  build         --        --        --       --        --   --           `E05 <E05-release-1.4.rst>`_
+S34    demod_ant  bbc8015  sign-off      +0.746    0         +0.141   0         0    189,471      `E05 <E05-release-1.4.rst>`_
+S35    demod_top  bbc8015  sign-off      +0.906    0         +0.077   0         0    742,347      `E05 <E05-release-1.4.rst>`_
+C12    both       bbc8015  own checks    +0.960    0         +0.077   --        --   --           `E05 <E05-release-1.4.rst>`_
+E06    both       a940d50  build (17)    --        --        --       --        --   --           `E05 <E05-release-1.4.rst>`_
+S36    demod_ant  a940d50  sign-off      +0.895    0         +0.145   0         0    188,286      `E05 <E05-release-1.4.rst>`_
+E06    demod_top  a940d50  global route  -0.115    -0.261    +0.070   --        --   --           `E05 <E05-release-1.4.rst>`_
+S37    demod_ant  f73bb8b  release (17)  +0.746    0         +0.141   0         0    189,471      `E05 <E05-release-1.4.rst>`_
+S38    demod_top  f73bb8b  release (17)  +0.906    0         +0.077   0         0    742,347      `E05 <E05-release-1.4.rst>`_
+H05    both       f73bb8b  hand-off      --        --        --       --        --   --           `E05 <E05-release-1.4.rst>`_
+T03    demod_top  63a2895  metal ECO     +0.816    0         +0.070   --        0    --           `T03 <T03-trial-status-stall.rst>`_
+S39    demod_top  63a2895  partial (18)  --        --        --       --        2    --           `T03 <T03-trial-status-stall.rst>`_
+S40    demod_top  718923f  partial (18)  +0.761    0         +0.077   --        0    742,347      `T03 <T03-trial-status-stall.rst>`_
+S41    demod_top  718923f  partial (18)  --        --        --       --        --   --           `T03 <T03-trial-status-stall.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -209,11 +226,29 @@ their own, and H04 ``make handoff`` there (40 files).
 from synthesis to the routed ECO stage; the slack is the flow's own after
 the ECO stage, setup at the slow corner and hold at the fast one. A to C
 were built from working copies before commits 840d3e4 to bbc8015, D from
-the files of bbc8015.
+the files of bbc8015. R28e1, R28e3 and R28e4 are partition builds with
+power recovery at the clock stage, after the repair on global routes, and
+at both, from working copies of bbc8015's files; R28e3's flow is commit
+a940d50's.
+
+(17) E05 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of bbc8015 beside ``../shared`` into an empty build folder, release 1.4's
+build: S34 and S35 are its sign-off runs, C12 its own checks (300 of 301
+items; the partition's utilisation failed). E06 is the same command on
+a940d50 (partition power recovery): S36 signed the partition off, and the
+top stopped at its route stage on the slack floor of global routes. S37
+and S38 are the release runs of f73bb8b (the record) on E05's build, into
+folders of their own, and H05 ``make handoff`` there.
+
+(18) S39 to S41 are the trial's sign-off (T03) in parts, each into its own
+folder: S39 every check but lock, coverage, mutants, power and DRC (failed
+routing, 2 Metal2 shorts, and LVS), S40 every check but coverage, mutants
+and DRC after the fix of 718923f, S41 coverage, mutants and DRC. The trial
+is not released.
 
 2. Pictures
 -----------
 
 ``demod_ant_placed.png`` and ``demod_top_placed.png`` show the placed
-partition and top of run E03, release 1.2's, drawn by the script of
+partition and top of run E05, release 1.4's, drawn by the script of
 ``make picture-LEVEL`` (``flow/lib/picture.tcl``) from the placed DEF.
