@@ -191,3 +191,11 @@ inputs. The top's views were read by no sign-off run.
 -----------
 
 No ATPG was run. The GDS files are not compared with R28d's.
+
+9. CI
+-----
+
+``.ci/run`` from a fresh clone of d507302 with an empty HOME passed 11 of
+11 steps in 13 min 41 s (``lock`` is not applicable there, since the clone
+has no ``../shared`` beside it); the later commits change run records
+alone.
