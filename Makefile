@@ -28,7 +28,7 @@ OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 PICTURE_WIDTH ?= 800
 
-STAGES := synth floorplan global place clock route eco gds
+STAGES := synth floorplan global place reset clock route eco gds
 
 # Corners of the partition's timing views, each written in a session of its own
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -37,7 +37,8 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 .DELETE_ON_ERROR:
 .PRECIOUS: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage)/inputs.sha) \
 	$(BUILD)/%/synth/synth.v $(BUILD)/%/floorplan/floorplan.def \
-	$(BUILD)/%/global/global.def $(BUILD)/%/place/placed.def $(BUILD)/%/clock/clock.def \
+	$(BUILD)/%/global/global.def $(BUILD)/%/place/placed.def $(BUILD)/%/reset/reset.def \
+	$(BUILD)/%/clock/clock.def \
 	$(BUILD)/%/route/final.def $(BUILD)/%/eco/final.def $(BUILD)/%/final/final.gds \
 	$(BUILD)/%/views/inputs.sha $(BUILD)/%/picture.png
 .SECONDEXPANSION:
@@ -51,6 +52,7 @@ synth-%:     $(BUILD)/%/synth/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan/floorplan.def ;
 global-%:    $(BUILD)/%/global/global.def ;
 place-%:     $(BUILD)/%/place/placed.def ;
+reset-%:     $(BUILD)/%/reset/reset.def ;
 clock-%:     $(BUILD)/%/clock/clock.def ;
 route-%:     $(BUILD)/%/route/final.def ;
 eco-%:       $(BUILD)/%/eco/final.def ;
@@ -103,7 +105,11 @@ $(BUILD)/%/place/inputs.sha: $(BUILD)/%/global/global.def \
 		$$(call layout_inputs,$$*,place) FORCE
 	$(stamp)
 
-$(BUILD)/%/clock/inputs.sha: $(BUILD)/%/place/placed.def \
+$(BUILD)/%/reset/inputs.sha: $(BUILD)/%/place/placed.def \
+		$$(call layout_inputs,$$*,reset) FORCE
+	$(stamp)
+
+$(BUILD)/%/clock/inputs.sha: $(BUILD)/%/reset/reset.def \
 		$$(call layout_inputs,$$*,clock) FORCE
 	$(stamp)
 
@@ -140,6 +146,10 @@ $(BUILD)/%/global/global.def: $(BUILD)/%/global/inputs.sha
 $(BUILD)/%/place/placed.def: $(BUILD)/%/place/inputs.sha
 	$(call lay_out,$*,place)
 	$(call unmatched_sdc,$(@D)/place.log)
+
+$(BUILD)/%/reset/reset.def: $(BUILD)/%/reset/inputs.sha
+	$(call lay_out,$*,reset)
+	$(call unmatched_sdc,$(@D)/reset.log)
 
 $(BUILD)/%/clock/clock.def: $(BUILD)/%/clock/inputs.sha
 	$(call lay_out,$*,clock)

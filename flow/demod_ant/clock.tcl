@@ -9,7 +9,7 @@ source flow/demod_ant/setup.tcl
 
 set dir [stage_dir clock]
 
-load_stage_corners place placed $macros constraints/demod_ant.func.sdc
+load_stage_corners reset reset $macros constraints/demod_ant.func.sdc
 set_routing_layers -signal $route_layers -clock Metal4-Metal5
 
 set block [ord::get_db_block]
@@ -109,6 +109,7 @@ buffer_ports -inputs -outputs
 # data and address pins.
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -recover_power 100 -setup_margin $recovery_margin
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/lib/reset_tree.tcl
 source flow/demod_ant/setup.tcl
 
 set dir [stage_dir eco]
@@ -38,6 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
+repair_timing -recover_power 100 -setup_margin $eco_recovery_margin
 repair_timing -hold -hold_margin $hold_margin
 
 set locked {}
@@ -64,7 +66,9 @@ detailed_route -output_drc $dir/eco.drc.rpt -droute_end_iter $route_iterations -
 
 set antennas [check_antennas -report_file $dir/antenna.rpt]
 if {$antennas > 0} {
+    reset_tree_hold core_reset 0
     repair_antennas sg13g2_antennanp -ratio_margin 10
+    reset_tree_hold core_reset 1
     detailed_route -output_drc $dir/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
     set antennas [check_antennas -report_file $dir/antenna.rpt]
 }
@@ -86,6 +90,7 @@ extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/final.spef
 read_kit_spef $dir/final.spef
 report_stage $dir final
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/final.reset.rpt $::kit_corners
 set fh [open $dir/final.summary.rpt a]
 puts $fh [format "%-16s %10.1f um2" logic_area $logic_area]
 close $fh

@@ -6,6 +6,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/reset_tree.tcl
 source flow/demod_ant/setup.tcl
 
 set dir [stage_dir route]
@@ -54,6 +55,7 @@ global_route -congestion_iterations 100 -congestion_report_file $dir/congestion.
 
 estimate_parasitics -global_routing
 report_stage $dir global_route
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/global_route.reset.rpt $::kit_corners
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
@@ -68,11 +70,17 @@ if {[sta::worst_slack -max] < $route_setup_floor} {
     repair_timing -setup -repair_tns 0
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Sizes and buffers that the repairs left on paths with more slack than the
+# recovery margin are taken back, as at the clock and ECO stages, which keeps
+# the partition in its area band (runs/R29).
+repair_timing -recover_power 100 -setup_margin $recovery_margin
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_stage $dir repaired
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/repaired.reset.rpt $::kit_corners
 
 # Detailed routing starts only from a design that nearly meets setup and
 # meets hold, since repair after it reroutes every touched net.
@@ -84,6 +92,7 @@ if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < 0.0} {
 # ----------------------------------------------------------------------------
 # Antennas on global routes
 # ----------------------------------------------------------------------------
+reset_tree_hold core_reset 0
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 
@@ -120,12 +129,14 @@ check_supplies {VDD VSS}
 # ----------------------------------------------------------------------------
 # The database and DEF are written before extraction, which drops the
 # router's patches.
+reset_tree_hold core_reset 1
 save_stage route final
 
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/final.spef
 read_kit_spef $dir/final.spef
 report_stage $dir final
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/final.reset.rpt $::kit_corners
 set fh [open $dir/final.summary.rpt a]
 puts $fh [format "%-16s %10.1f um2" logic_area $logic_area]
 close $fh

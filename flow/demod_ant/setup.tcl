@@ -71,6 +71,16 @@ set scan_chains      4
 set target_slack     -0.48
 
 # ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# The reset from the rst_n port reaches every register through a tree of
+# at most eight loads a buffer (the kit's fanout limit), built by its own
+# stage as at the top (doc/spec.rst, section 6).
+set reset_source        rst_n
+set reset_fanout        8
+set reset_buffers       {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_cluster_size 8
@@ -82,6 +92,13 @@ set hold_margin        0.1
 # Worst setup slack on global-route estimates below which setup is repaired
 # before detailed routing
 set route_setup_floor  -0.05
+
+# Setup slack that power and area recovery leaves on every path it touches,
+# on the estimates of the clock and route stages and on the extracted layout
+# of the ECO stage. The estimates read the worst paths 0.8 to 1.5 ns slower
+# than the extracted layout does (runs/R29).
+set recovery_margin     0.30
+set eco_recovery_margin 0.60
 
 # ----------------------------------------------------------------------------
 # Parasitics

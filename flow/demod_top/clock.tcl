@@ -11,7 +11,7 @@ source flow/demod_top/setup.tcl
 
 set dir [stage_dir clock]
 
-load_top_stage place placed $macros $partition $views $synth_sdc
+load_top_stage reset reset $macros $partition $views $synth_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------

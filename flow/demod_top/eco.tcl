@@ -7,6 +7,7 @@ source flow/lib/stage.tcl
 source flow/lib/levels.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/reset_tree.tcl
 source flow/demod_top/setup.tcl
 
 set dir [stage_dir eco]
@@ -94,7 +95,9 @@ proc eco_round {round timing} {
     detailed_route -output_drc $dir/final.drc.rpt -droute_end_iter $route_iterations -verbose 1
     set antennas [check_antennas -report_file $dir/final.antenna.rpt]
     if {$antennas > 0} {
+        reset_tree_hold core_reset 0
         repair_antennas sg13g2_antennanp -ratio_margin 10
+        reset_tree_hold core_reset 1
         detailed_route -output_drc $dir/final.drc.rpt -droute_end_iter $route_iterations -verbose 1
         set antennas [check_antennas -report_file $dir/final.antenna.rpt]
     }
@@ -163,3 +166,4 @@ extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/final.spef
 read_kit_spef $dir/final.spef
 report_stage $dir final
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/final.reset.rpt $::kit_corners

@@ -122,7 +122,12 @@ proc eco_connect {inst_name pin kind args} {
     set net [source_net $inst_name $pin $kind {*}$args]
     touch [$iterm getNet]
     $iterm disconnect
+
+    # A leaf of the reset tree is dont-touch for the layout's repairs.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
     touch $net
 }
 

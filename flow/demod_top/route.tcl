@@ -7,6 +7,7 @@ source flow/lib/stage.tcl
 source flow/lib/levels.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/reset_tree.tcl
 source flow/demod_top/setup.tcl
 
 set dir [stage_dir route]
@@ -51,6 +52,7 @@ proc add_diode {net x y} {
     [$inst findITerm A] connect $net
 }
 
+reset_tree_hold core_reset 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition} {
         continue
@@ -74,6 +76,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route: $diode_count diodes at the partitions"
+reset_tree_hold core_reset 1
 global_connect
 detailed_placement
 check_placement -verbose
@@ -87,6 +90,7 @@ global_route -congestion_report_file $dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage $dir global_route
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/global_route.reset.rpt $::kit_corners
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
@@ -102,6 +106,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage $dir repaired
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/repaired.reset.rpt $::kit_corners
 if {[sta::worst_slack -max] < $route_slack_floor || [sta::worst_slack -min] < $route_slack_floor} {
     error "timing at global route is too far from closure for detailed routing"
 }
@@ -109,6 +114,7 @@ if {[sta::worst_slack -max] < $route_slack_floor || [sta::worst_slack -min] < $r
 # ----------------------------------------------------------------------------
 # Antennas on global routes
 # ----------------------------------------------------------------------------
+reset_tree_hold core_reset 0
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 
@@ -140,6 +146,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # The database and DEF are written before extraction, which drops the
 # router's patches.
+reset_tree_hold core_reset 1
 save_stage route final
 
 # ----------------------------------------------------------------------------
@@ -149,3 +156,4 @@ extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $dir/final.spef
 read_kit_spef $dir/final.spef
 report_stage $dir final
+reset_tree_report core_reset [reset_tree_root $reset_source] $dir/final.reset.rpt $::kit_corners

@@ -84,6 +84,17 @@ set port_buffer_cell sg13g2_buf_1
 set target_slack     -0.48
 
 # ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# The core reset's release runs from the output of its synchroniser's
+# scan-mode select to every register and to the four partitions' rst_n pins,
+# through a tree of at most eight loads a buffer (the kit's fanout limit)
+# built by its own stage (doc/spec.rst, section 6).
+set reset_source        {u_reset/u_core_sync/second* sg13g2_mux2_*}
+set reset_fanout        8
+set reset_buffers       {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 set clock_cluster_size 8
