@@ -13,13 +13,17 @@ from common import CheckError
 
 MODES = ("func", "shift")
 
+# Least recovery slack of the core reset's release at the slow corner, in
+# ns, so that a move of the partitions' views cannot close it
+RESET_RECOVERY_FLOOR = 2.0
+
 
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
 def session(inputs, mode, corner):
     out_dir = os.path.join(common.OUT, "flat_timing", mode, corner)
-    for name in ("worst.tsv", "ports.tsv"):
+    for name in ("worst.tsv", "ports.tsv", "reset.tsv"):
         if os.path.exists(os.path.join(out_dir, name)):
             os.remove(os.path.join(out_dir, name))
     common.run(common.tool("CHECK_TIMER") + ["checks/flat_timing.tcl"], os.path.join(out_dir, "session.log"),
@@ -34,6 +38,30 @@ def session(inputs, mode, corner):
                                    common.number(setup, port) if setup else None,
                                    common.number(hold, port) if hold else None)
     return worst, ports, out_dir
+
+
+def reset_release(tally, mode, corner, results):
+    """Recovery and removal of the core reset's release, flat, and recovery
+    into each partition through its rst_n pin."""
+    out_dir = os.path.join(common.OUT, "flat_timing", mode, corner)
+    found = {kind: common.number(value, f"{out_dir}/reset.tsv")
+             for kind, value in common.read_tsv(os.path.join(out_dir, "reset.tsv"), 2)}
+    for kind, floor in (("recovery", RESET_RECOVERY_FLOOR if corner == common.CORNERS[0] else 0.0),
+                        ("removal", 0.0)):
+        if kind not in found:
+            tally.item(f"reset/{kind}/{corner}", False, "no path from the core reset synchroniser")
+            continue
+        tally.item(f"reset/{kind}/{corner}", found[kind] >= floor,
+                   f"core reset release {kind} {found[kind]:.3f} ns (at least {floor:.1f})")
+    if corner != common.CORNERS[0]:
+        return
+    for instance in common.PARTITIONS:
+        direction, setup, hold = results.get((instance, "rst_n"), (None, None, None))
+        if setup is None:
+            tally.item(f"reset/partition/{instance}", False, "no timed path through rst_n")
+            continue
+        tally.item(f"reset/partition/{instance}", setup >= RESET_RECOVERY_FLOOR,
+                   f"recovery through rst_n {setup:.3f} ns (at least {RESET_RECOVERY_FLOOR:.1f})")
 
 
 def worst_place(report):
@@ -119,6 +147,8 @@ def body(tally):
         for corner in common.CORNERS:
             worst, ports, out_dir = session(inputs, mode, corner)
             results[(mode, corner)] = ports
+            if mode == "func":
+                reset_release(tally, mode, corner, ports)
             for kind, report in (("setup", "worst_setup.rpt"), ("hold", "worst_hold.rpt")):
                 slack = worst[kind]
                 where = worst_place(os.path.join(out_dir, report)) if slack < 0 else ""

@@ -50,3 +50,23 @@ foreach instance {u_ant0 u_ant1 u_ant2 u_ant3} {
     }
 }
 close $fh
+
+# ----------------------------------------------------------------------------
+# Core reset release
+# ----------------------------------------------------------------------------
+# Recovery and removal of every register, both levels, behind the core
+# reset synchroniser's second stage
+set release [get_cells -quiet u_reset/u_core_sync/second*]
+set fh [open $out_dir/reset.tsv w]
+if {[llength $release] == 1} {
+    foreach {kind delay} {recovery max removal min} {
+        set ends [find_timing_paths -from $release -path_delay $delay -path_group asynchronous \
+            -group_path_count 1]
+        if {[llength $ends]} {
+            puts $fh "$kind\t[get_property [lindex $ends 0] slack]"
+        }
+    }
+    report_checks -from $release -path_delay max -path_group asynchronous -digits 3 \
+        -fields {fanout cap slew} > $out_dir/reset_recovery.rpt
+}
+close $fh
