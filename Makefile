@@ -250,12 +250,12 @@ antenna-probe:
 	CHECK_KLAYOUT='$(KLAYOUT)' BUILD=$(BUILD) python3 checks/antenna_strict.py --gds $(PROBE_GDS) \
 		--top antenna_probe --threads $(THREADS)
 
-# Power by level of release 1.3 (run C11, kept in runs/) and of the present
+# Power by level of release 1.4 (run C12, kept in runs/) and of the present
 # build's idle-power check, side by side
-POWER_BEFORE     ?= runs/power_table_r13.csv
-POWER_BEFORE_RUN ?= run C11 (release 1.3, commit 660afaf)
-POWER_BEFORE_RELEASE ?= 1.3
-POWER_AFTER_RELEASE  ?= 1.4
+POWER_BEFORE     ?= runs/power_table_r14.csv
+POWER_BEFORE_RUN ?= run C12 (release 1.4, commit f73bb8b)
+POWER_BEFORE_RELEASE ?= 1.4
+POWER_AFTER_RELEASE  ?= 1.5
 POWER_AFTER_RUN  ?= the build's own idle-power check
 
 .PHONY: power-table
