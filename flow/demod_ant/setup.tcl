@@ -78,6 +78,10 @@ set target_slack     -0.48
 # stage as at the top (doc/spec.rst, section 6).
 set reset_source        rst_n
 set reset_fanout        8
+
+# Each leaf keeps room for one more load, so that a metal change can take a
+# spare flip-flop's reset from the nearest leaf (doc/spec.rst, section 3.10).
+set reset_leaf_room     1
 set reset_buffers       {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,8 @@ set_routing_layers -signal $signal_layers
 # ----------------------------------------------------------------------------
 # The tree is dont-touch from here on, since the repairs would otherwise
 # buffer its nets again for sharper edges at the reset pins.
-set root [reset_tree_build core_reset $reset_source $reset_fanout $reset_buffers]
+set root [reset_tree_build core_reset $reset_source $reset_fanout $reset_leaf_room \
+    $reset_buffers]
 reset_tree_keep $root
 global_connect
 detailed_placement

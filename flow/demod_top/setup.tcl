@@ -92,6 +92,10 @@ set target_slack     -0.48
 # built by its own stage (doc/spec.rst, section 6).
 set reset_source        {u_reset/u_core_sync/second* sg13g2_mux2_*}
 set reset_fanout        8
+
+# Each leaf keeps room for one more load, so that a metal change can take a
+# spare flip-flop's reset from the nearest leaf (doc/spec.rst, section 3.10).
+set reset_leaf_room     1
 set reset_buffers       {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 
 # ----------------------------------------------------------------------------

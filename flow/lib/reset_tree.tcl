@@ -155,9 +155,10 @@ proc reset_tree_spot {group macros} {
 # ----------------------------------------------------------------------------
 # The repair buffers on the root are taken out, and the sinks are grouped
 # by at most fanout, level by level, each group driven by a buffer at its
-# centre, up to a root buffer beside the source. Masters are given by level
-# from the leaves; the last serves every level above and the root.
-proc reset_tree_build {name source fanout masters} {
+# centre, up to a root buffer beside the source. A leaf drives room loads
+# fewer than fanout. Masters are given by level from the leaves; the last
+# serves every level above and the root.
+proc reset_tree_build {name source fanout room masters} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set root  [reset_tree_root $source]
@@ -188,7 +189,8 @@ proc reset_tree_build {name source fanout masters} {
     set level 1
     while {[llength $nodes] > $fanout || $level == 1} {
         set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters]) - 1}]]]
-        set groups [reset_tree_split $nodes [expr {([llength $nodes] + $fanout - 1) / $fanout}]]
+        set limit  [expr {$level == 1 ? $fanout - $room : $fanout}]
+        set groups [reset_tree_split $nodes [expr {([llength $nodes] + $limit - 1) / $limit}]]
         set next   {}
         set index  0
         foreach group $groups {
