@@ -157,7 +157,8 @@ proc reset_tree_spot {group macros} {
 # by at most fanout, level by level, each group driven by a buffer at its
 # centre, up to a root buffer beside the source. A leaf drives room loads
 # fewer than fanout. Masters are given by level from the leaves; the last
-# serves every level above and the root.
+# serves every level above and the root. Nets are named apart from the
+# buffers, since a netlist cannot give a wire and a cell one name.
 proc reset_tree_build {name source fanout room masters} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -194,9 +195,8 @@ proc reset_tree_build {name source fanout room masters} {
         set next   {}
         set index  0
         foreach group $groups {
-            set label  ${name}_${level}_$index
-            set inst   [odb::dbInst_create $block $master $label]
-            set net    [odb::dbNet_create $block $label]
+            set inst   [odb::dbInst_create $block $master ${name}_${level}_$index]
+            set net    [odb::dbNet_create $block ${name}_net_${level}_$index]
             lassign [reset_tree_spot $group $macros] x y
             $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $inst setPlacementStatus PLACED
@@ -229,7 +229,7 @@ proc reset_tree_build {name source fanout room masters} {
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     }
     set inst [odb::dbInst_create $block $master ${name}_root]
-    set net  [odb::dbNet_create $block ${name}_root]
+    set net  [odb::dbNet_create $block ${name}_net_root]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $root
