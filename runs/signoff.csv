@@ -1,18 +1,18 @@
 name,figure,value
 demod_ant,bench_fft_cycles,5186
 demod_ant,bench_gather_round_trip_cycles,9
-demod_ant,cell_area_um2,189471
+demod_ant,cell_area_um2,186186
 demod_ant,core_area_um2,1.41382e+06
 demod_ant,die_area_um2,1.43235e+06
 demod_ant,excepted_endpoints,0
 demod_ant,exceptions,3
-demod_ant,hold_slack_ns,0.141356
+demod_ant,hold_slack_ns,0.118127
 demod_ant,period_ns,9.523
-demod_ant,power_mw,8.94348
-demod_ant,setup_slack_ns,0.746148
+demod_ant,power_mw,8.9601
+demod_ant,setup_slack_ns,0.772603
 demod_ant,synth_cells,10235
 demod_ant,timed_endpoints,9344
-demod_ant,wire_length_um,679865
+demod_ant,wire_length_um,667585
 demod_top,bench_fft_cycles,5182
 demod_top,bench_full_end_ns,756729
 demod_top,bench_full_start_ns,81335
@@ -20,16 +20,16 @@ demod_top,bench_gather_round_trip_cycles,9
 demod_top,bench_idle_end_ns,781339
 demod_top,bench_idle_start_ns,757534
 demod_top,bench_tile_cycles,12
-demod_top,cell_area_um2,742347
+demod_top,cell_area_um2,743761
 demod_top,core_area_um2,1.29566e+06
 demod_top,die_area_um2,7.39128e+06
 demod_top,excepted_endpoints,343
 demod_top,exceptions,28
-demod_top,hold_slack_ns,0.076644
+demod_top,hold_slack_ns,0.069468
 demod_top,max_delays_ns,49.523
 demod_top,period_ns,9.523
-demod_top,power_mw,50.3544
-demod_top,setup_slack_ns,0.90572
-demod_top,synth_cells,26234
+demod_top,power_mw,50.5702
+demod_top,setup_slack_ns,1.05784
+demod_top,synth_cells,26211
 demod_top,timed_endpoints,37346
-demod_top,wire_length_um,2.91404e+06
+demod_top,wire_length_um,3.06182e+06

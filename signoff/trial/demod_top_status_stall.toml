@@ -24,7 +24,7 @@ gds = "$build/trial/final.gds"
 start = "$build/demod_top/eco/final.def"
 keep = ["base_layers", "placement", "pins", "outline", "ports"]
 except = [
-    "spare_32_sdfrbpq_1_2",
+    "spare_33_sdfrbpq_1_1",
     "spare_43_sdfrbpq_1_2",
 ]
 reason = "a metal-only change on the release's routed top: spare cells take the new logic in their own places, and only wires and vias change; the two spare flip-flops listed become u_out_queue/tile_stall and u_regfile/tile_stall_flag and take their names, which equivalence pairs registers by, in the same cell and place"
