@@ -39,7 +39,8 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 	$(BUILD)/%/synth/synth.v $(BUILD)/%/floorplan/floorplan.def \
 	$(BUILD)/%/global/global.def $(BUILD)/%/place/placed.def $(BUILD)/%/reset/reset.def \
 	$(BUILD)/%/clock/clock.def \
-	$(BUILD)/%/route/final.def $(BUILD)/%/eco/final.def $(BUILD)/%/final/final.gds \
+	$(BUILD)/%/route/final.def $(BUILD)/%/eco/final.def $(BUILD)/%/final/inputs.sha \
+	$(BUILD)/%/final/final.gds \
 	$(BUILD)/%/views/inputs.sha $(BUILD)/%/picture.png
 .SECONDEXPANSION:
 
@@ -164,18 +165,26 @@ $(BUILD)/%/eco/final.def: $(BUILD)/%/eco/inputs.sha
 	$(call unmatched_sdc,$(@D)/eco.log)
 
 # The layout after the ECO, with the kit's cells and the SRAMs from their own
-# GDS in place of their abstracts
-$(BUILD)/%/final/final.gds: $(BUILD)/%/eco/final.def flow/lib/stream_gds.py
+# GDS in place of their abstracts. A stream carries its date, so it is made
+# again only when its inputs' content changes: a GDS streamed anew in a fresh
+# checkout is no longer the one that sign-off judged.
+$(BUILD)/%/final/inputs.sha: $(BUILD)/%/eco/final.def flow/lib/stream_gds.py FORCE
+	$(stamp)
+
+$(BUILD)/demod_top/final/inputs.sha: $(BUILD)/demod_top/eco/final.def flow/lib/stream_blocks.py \
+		$(partition_views_demod_top) $(BUILD)/demod_ant/final/final.gds FORCE
+	$(stamp)
+
+$(BUILD)/%/final/final.gds: $(BUILD)/%/final/inputs.sha
 	@mkdir -p $(@D)
-	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd source=$< -rd target=$@ \
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd source=$(BUILD)/$*/eco/final.def -rd target=$@ \
 		-rd macros='$(call setup_value,$*,macros)' > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
 	test -s $@
 
 # The top also takes each partition's own layout in place of its abstract.
-$(BUILD)/demod_top/final/final.gds: $(BUILD)/demod_top/eco/final.def flow/lib/stream_blocks.py \
-		$(partition_views_demod_top) $(BUILD)/demod_ant/final/final.gds
+$(BUILD)/demod_top/final/final.gds: $(BUILD)/demod_top/final/inputs.sha
 	@mkdir -p $(@D)
-	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$< -rd target=$@ \
+	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$(BUILD)/demod_top/eco/final.def -rd target=$@ \
 		-rd macros='$(call setup_value,demod_top,macros)' \
 		-rd blocks='$(BUILD)/demod_ant/views/demod_ant.lef:$(BUILD)/demod_ant/final/final.gds' \
 		> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
