@@ -83,19 +83,19 @@ shift     25 MHz      40 ns     on both clock pins in scan shift
 ========  ==========  ========  ====================================================
 
 The insertion delay of ``clk`` is balanced so that the neighbouring blocks can
-be balanced to it. The figures of release 1.4's layout (run C12, flat across
-both levels with sign-off's extraction; runs S35 and S34, each level's
+be balanced to it. The figures of release 1.5's layout (run C13, flat across
+both levels with sign-off's extraction; runs S50 and S49, each level's
 sign-off, the top with the partitions by their timing views):
 
 ====================================================  ==========================  ==========================
 Figure                                                Slow, 1.08 V 125 C          Fast, 1.32 V -40 C
 ====================================================  ==========================  ==========================
-Insertion from the ``clk`` pin, latest register       2.580 ns                    1.115 ns
-Top registers (7,125), arrival                        2.370 to 2.580 ns           1.006 to 1.115 ns
-Partition registers (1,283 each), arrival             2.253 to 2.379 ns           0.973 to 1.024 ns
-Register skew, late arrivals, all 12,257 registers    0.327 ns                    0.142 ns
-Top tree in sign-off (S35): latency, skew, port skew  2.325, 0.200, 0.070 ns      --
-Partition tree alone (S34): latency, skew             1.287, 0.082 ns             --
+Insertion from the ``clk`` pin, latest register       2.679 ns                    1.237 ns
+Top registers (7,125), arrival                        2.517 to 2.679 ns           1.151 to 1.237 ns
+Partition registers (1,283 each), arrival             2.491 to 2.602 ns           1.150 to 1.201 ns
+Register skew, late arrivals, all 12,257 registers    0.189 ns                    0.087 ns
+Top tree in sign-off (S50): latency, skew, port skew  2.459, 0.154, 0.069 ns      --
+Partition tree alone (S49): latency, skew             1.287, 0.080 ns             --
 ====================================================  ==========================  ==========================
 
 The partitions are clocked within 0.1 ns of each other; the top's own
@@ -106,6 +106,39 @@ chip needs no reset synchronisers for them. Either can be asserted alone. A
 ``clk`` reset leaves ``ENABLE`` clear, so the host must set it again before the
 next uplink zone. What each reset does at the ports is given in section 6.8
 of the interface.
+
+Since release 1.5 the core reset's release reaches its registers through a
+planned buffer tree at each level (specification, section 6): five buffer
+levels at the top to its 7,123 registers and the four partitions' ``rst_n``
+pins, and four inside each partition to its 1,283 registers. The tree
+depends on no timing view, so a change of the partitions' views does not
+move the release. The table gives its recovery and removal slack in release
+1.5's layout, in the functional mode: each level at global route in its
+own flow and at sign-off (the top with the partitions by their timing
+views, the partition against its ``rst_n`` budget of 6.28 ns input delay),
+and flat across both levels into each partition with sign-off's extraction.
+
+==================================================  ======  ===========  ===========  ===========  ===========
+Level and stage                                     Levels  Recovery,    Removal,     Recovery,    Removal,
+                                                            slow (ns)    slow (ns)    fast (ns)    fast (ns)
+==================================================  ======  ===========  ===========  ===========  ===========
+Top, global route (E07)                             5       +5.372       +2.066       +7.437       +0.919
+Top, sign-off (S50)                                 5       +6.009       +1.792       +7.853       +0.735
+Top at the partitions' rst_n pins, sign-off (S50)   5       +5.392       +2.801       +7.513       +1.261
+Partition against its budget, global route (E07)    4       +1.368       +1.224       +2.263       +0.710
+Partition against its budget, sign-off (S49)        4       +1.466       +1.141       +2.318       +0.677
+Flat, both levels, every register (C13)             9       +5.370       +1.792       +7.506       +0.736
+Flat into u_ant0 through rst_n (C13)                9       +5.391       +2.847       +7.528       +1.265
+Flat into u_ant1 through rst_n (C13)                9       +5.413       +2.822       +7.513       +1.276
+Flat into u_ant2 through rst_n (C13)                9       +5.370       +2.866       +7.506       +1.285
+Flat into u_ant3 through rst_n (C13)                9       +5.430       +2.809       +7.526       +1.266
+==================================================  ======  ===========  ===========  ===========  ===========
+
+Levels count the buffers from the synchroniser to a register, nine flat
+into a partition. The partition alone is timed against its ``rst_n``
+budget of 6.28 ns input delay, set from flat run C03 when the top's repair
+chain took most of the cycle; the flat figures are the release's own (run
+record E07, section 3).
 
 
 3  Register port and clock crossing
@@ -172,8 +205,8 @@ activity is the testbench's ``workload`` run simulated on those netlists:
 the full-load window from 81,335 to 756,729 ns (four uplink zones back to
 back) and the idle window from 757,534 to 781,339 ns (no zone open, every
 partition's clock gated off). The partitions are counted all four together;
-figures are the timer's power report. Release 1.3 is run C11 (run E04,
-commit 660afaf); release 1.4 is run C12 (run E05, commit bbc8015).
+figures are the timer's power report. Release 1.4 is run C12 (run E05,
+commit bbc8015); release 1.5 is run C13 (run E07, commit c7e8e70).
 ``make power-table`` writes the table from the two checks' tables.
 
 .. include:: ../runs/power_releases.rst
@@ -189,7 +222,10 @@ in the idle window and the whole block 40.429 mW at full load, both within
 the targets; the spare cells draw 0.3 uW (0.277 mW in release 1.3), and the
 idle share is 5.8%. Summed cell by cell, the top's own cells draw 10.669 mW
 at full load and 2.071 mW idle. Run record R28 gives each cause before and
-after.
+after. Release 1.5's new layout draws 2.207 mW idle in the top's own cells
+(+0.139 mW, most of it in the free clock branch) and 40.629 mW at full load
+for the whole block (+0.200 mW), 50.670 mW at the fast corner, with an idle
+share of 6.1%; both targets still hold.
 
 Sign-off's own power figure for the top is made up differently (run S16,
 the same workload window, typical corner): the top's own cells over the
@@ -197,7 +233,8 @@ workload, and for each partition the figure of the partition's own
 sign-off run (9.1 mW, run S20, the partition testbench's ``fft`` run, which
 transforms symbols back to back), four times, as macro power. For the top's
 own cells it reads 14.58 mW in release 1.4 (run S35), against the check's
-10.713 mW. Run C06 traced the difference: the
+10.713 mW; release 1.5's top reads 50.57 mW with the partitions as macro
+power (run S50), against 50.35 mW in S35. Run C06 traced the difference: the
 activity of both agrees to 0.4%, and sign-off's power engine counts each
 scan flip-flop's clock-pin energy about twice (it adds the Liberty's default
 internal-power group at full weight to the groups of each state). That is listed as the pending row ``power_model``; the figures
@@ -227,8 +264,8 @@ Signal          Use
 Shift runs at 25 MHz on ``clk`` and ``rclk``. Chains never mix the two clocks.
 The top's own chains 16 to 19 hold 1,781 or 1,782 flip-flops each and chain
 20 holds 81; each partition chain (0 to 15, four a partition) holds 320 or
-321 (run E05). A shift simulation of the released netlists passed a
-pattern intact through every one of the 21 chains (run C12).
+321 (runs E05 and E07). A shift simulation of the released netlists passed a
+pattern intact through every one of the 21 chains (run C13).
 SRAM writes are blocked while ``scan_mode`` is high. The SRAMs are not on any
 chain and their built-in test inputs are tied inactive, so the block provides
 no memory test.
@@ -283,13 +320,15 @@ its place, and for a reserved bit the read input that its tie drives. A
 change made in metal alone keeps every cell where it is and changes only
 wires and vias.
 
-Release 1.4 is a new base built from release 1.3's RTL, so every layer of
-both levels changes from release 1.3, base layers included: new masks for
-the whole block. Its function is release 1.3's, and ``ID`` reads
-0x0DE40002 in both, so the register does not tell release 1.3's layout
-from release 1.4's; the chip team tells them apart by the GDS it places.
-The next metal change sets a new revision by moving bits to the other cell
-of their tie pairs.
+Release 1.5 is a new base of both levels, laid out again from release
+1.4's RTL with the planned reset trees and the partition's area recovery, so
+every layer of both levels changes from release 1.4, base layers included:
+new masks for the whole block, as release 1.4 needed against release 1.3.
+Its function is release 1.4's, which is release 1.3's, and ``ID`` reads
+0x0DE40002 in all three, so the register does not tell the layouts of
+releases 1.3, 1.4 and 1.5 apart; the chip team tells them apart by the GDS
+it places. The next metal change sets a new revision by moving bits to the
+other cell of their tie pairs.
 
 A change is kept in a folder of its own (``eco/NAME/``). It holds the
 change to the RTL (``rtl.patch``) and to the testbench (``bench.patch``),
@@ -354,8 +393,9 @@ release's routed top in the steps below, in ``build/trial``.
 configuration (``signoff/trial/``). A change can alter the metal and via
 layers up to TopMetal1 and TopVia1, which the top routes its signals on.
 Active, poly, contacts, implants, wells and TopMetal2 stay those of the
-base. Run record T03 is the trial of a next change on release 1.4's base,
-which takes a spare flip-flop, drive-4 buffers and a reserved read bit.
+base. Run record T04 is the trial of a next change on release 1.5's base
+(T03 on release 1.4's), which takes two spare flip-flops, drive-4 buffers
+and a reserved read bit.
 Release 1.3's change on release 1.2's base is run record R27.
 
 
@@ -377,8 +417,8 @@ pins, so the chip's own drop comes on top of it.
 - The SRAMs' insides (black boxes in LVS) and their built-in test (its
   inputs are tied inactive).
 - The partitions' insides at the top's DRC and LVS: each partition was
-  checked in its own sign-off run (S34, S37), and both levels' merged GDS
-  were checked for antennas with only diodes counted (C12), but the top's
+  checked in its own sign-off run (S49, S51), and both levels' merged GDS
+  were checked for antennas with only diodes counted (C13), but the top's
   DRC and LVS read the partitions by their abstracts.
 - Glitch power, since the activity comes from simulations without cell
   delays.
@@ -386,7 +426,7 @@ pins, so the chip's own drop comes on top of it.
   from ideal supplies at its TopMetal2 straps.
 - The proofs of the final netlists against the RTL leave 204 compare points
   of the partition's multiplier and 151 of the top's phasor generator to
-  20,000 random cycles (sign-off's notes in S34 and S35).
+  20,000 random cycles (sign-off's notes in S49 and S50).
 
 
 10  Status

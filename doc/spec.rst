@@ -437,12 +437,13 @@ sg13g2_tielo      7 tie-offs                              3 tie-offs
 ================  ======================================  =====================================
 
 Sizes. The top's 44 clusters come to 17,404 um2, 2.41% of its other
-standard cells, and the partition's 11 to 1,531 um2, 0.82% (release 1.4,
-run C12). The partition's routed utilisation must stay within 52% +- 1
+standard cells, and the partition's 11 to 1,531 um2, 0.83% (release 1.5,
+run C13). The partition's routed utilisation must stay within 52% +- 1
 point (section 8.1), where one point is about 3,570 um2 of its 357,155 um2
 of free core, so its spares are held to less than half a point. Release
-1.4's partition routes at 53.05% (run C12), above that band (README, open
-points).
+1.4's partition routed at 53.05% (run C12), above that band; release 1.5's
+routes at 52.13% (run C13) with the planned reset tree and area
+recovery (section 8.1).
 
 Placement. Clusters stand on a regular grid, centred on its points: 160 x
 180 um over the top's spine and 220 x 200 um over the partition's core,
@@ -773,6 +774,34 @@ closed after a reset, and the partitions' registers are reset without a
 clock. In ``scan_mode`` every reset synchroniser passes its raw reset input,
 which the tester holds inactive, so that shifting never resets a register.
 
+The core reset's release is distributed by a planned buffer tree at each
+level, built by a layout stage of its own (``reset``) between placement and
+the clock tree. At the top its root is the output of ``u_core_sync``'s
+scan-mode select, and its sinks are the top's 7,123 registers and the four
+partitions' ``rst_n`` pins. In the partition the root is the ``rst_n`` port
+and the sinks are its 1,283 registers. The stage removes the buffers that
+placement repair left on the release, cuts the sinks into compact groups of
+at most seven (one load below the kit's fanout limit of eight, so that a
+metal change can take a spare flip-flop's reset from the nearest leaf),
+drives each group from a buffer at its centre, and groups those buffers by
+eight level by level up to a root buffer beside the source. Leaves are
+sg13g2_buf_2, the next level sg13g2_buf_8 and every level above it
+sg13g2_buf_16. Every buffer and net below the root is then dont-touch, so
+that no later repair rebuilds the tree; its nets are freed only while
+antenna diodes are placed. The top's tree has five buffer levels and the
+partition's four.
+
+A tree was chosen over retiming the release through register stages near
+the loads. A tree changes no function, so the release still reaches every
+register in the cycle after ``u_core_sync`` rises, the locked testbenches
+and the scan chains are unchanged, and no reset register joins a chain.
+Its levels are bounded by the fanout limit rather than by repair, so its
+delay does not depend on the partitions' timing views. The release must
+keep at least 2.0 ns of recovery slack at the slow corner, at global route
+and at sign-off, flat into all four partitions as well, which the flat
+timing check holds. Release 1.4 distributed it through the buffers that
+repair left, up to 29 deep at the top and 10 in the partition.
+
 Every flip-flop is a scan flip-flop. Each partition has four chains, the
 top's ``clk`` registers have four and its ``rclk`` registers one, 21 in all.
 Chains are stitched by location after the first global placement, never mix
@@ -883,7 +912,12 @@ point. One point is about 3,600 um2 of cells: more than the spread between
 routed runs of one outline (R06 to R08 differ by 123 um2, R20 after the input
 buffers of 05e7a39 by 936 um2 from R18), and less than a fifth of the growth
 from the scan netlist to routing, so that an outline derived from the wrong
-area fails it, as S03 did at 58.1%.
+area fails it, as S03 did at 58.1%. Release 1.4's layouts spread further
+than those runs showed: draws of its floorplan over placer seeds and cluster
+shifts had a standard deviation of 0.25 to 0.41 points, mostly through the
+repair buffers on the reset's release (run record R29). Since release 1.5 a
+planned reset tree (section 6) replaces those buffers, and the partition
+recovers area after repair at the clock, route and ECO stages.
 
 Each SRAM sits in a corner of the core with a halo of 5 um towards the gap
 and 10 um towards the logic band. Its outer edges lie on the core edge and

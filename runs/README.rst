@@ -136,6 +136,33 @@ T03    demod_top  63a2895  metal ECO     +0.816    0         +0.070   --        
 S39    demod_top  63a2895  partial (18)  --        --        --       --        2    --           `T03 <T03-trial-status-stall.rst>`_
 S40    demod_top  718923f  partial (18)  +0.761    0         +0.077   --        0    742,347      `T03 <T03-trial-status-stall.rst>`_
 S41    demod_top  718923f  partial (18)  --        --        --       --        --   --           `T03 <T03-trial-status-stall.rst>`_
+R29a   demod_ant  (19)     ECO           +1.494    0         +0.127   --        --   188,266      `R29 <R29-reset-and-utilisation.rst>`_
+R29a   demod_top  (19)     ECO           +0.479    0         +0.072   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+S42    demod_ant  (19)     partial (20)  +0.725    0         +0.138   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+S43    demod_top  (19)     partial (20)  +0.544    0         +0.077   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+R29b   demod_ant  (19)     ECO           +1.277    0         +0.125   --        --   187,671      `R29 <R29-reset-and-utilisation.rst>`_
+R29c   demod_ant  (19)     ECO           +0.769    0         +0.121   --        --   187,168      `R29 <R29-reset-and-utilisation.rst>`_
+R29d   demod_ant  (19)     ECO           +1.122    0         +0.111   --        --   186,765      `R29 <R29-reset-and-utilisation.rst>`_
+R29e   demod_ant  (19)     ECO           +0.686    0         +0.114   --        --   187,106      `R29 <R29-reset-and-utilisation.rst>`_
+R29f   demod_ant  (19)     ECO           +0.737    0         +0.111   --        0    186,442      `R29 <R29-reset-and-utilisation.rst>`_
+R29g   demod_ant  50b69f3  ECO           +0.760    0         +0.150   --        --   186,187      `R29 <R29-reset-and-utilisation.rst>`_
+R29g   demod_top  50b69f3  ECO           +1.055    0         +0.072   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+S44    demod_ant  50b69f3  partial (20)  +0.773    0         +0.118   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+S45    demod_top  50b69f3  partial (20)  +1.058    0         +0.069   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+S46    demod_ant  50b69f3  stopped (21)  --        --        --       --        --   --           `E07 <E07-release-1.5.rst>`_
+S47    demod_ant  c7e8e70  partial (20)  +0.773    0         +0.118   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+S48    demod_top  c7e8e70  partial (20)  +1.058    0         +0.069   --        --   --           `R29 <R29-reset-and-utilisation.rst>`_
+E07    both       c7e8e70  build (21)    --        --        --       --        --   --           `E07 <E07-release-1.5.rst>`_
+S49    demod_ant  c7e8e70  sign-off      +0.773    0         +0.118   0         0    186,186      `E07 <E07-release-1.5.rst>`_
+S50    demod_top  c7e8e70  sign-off      +1.058    0         +0.069   0         0    743,761      `E07 <E07-release-1.5.rst>`_
+C13    both       c7e8e70  own checks    +0.773    0         +0.069   --        --   --           `E07 <E07-release-1.5.rst>`_
+R29h   demod_top  c7e8e70  route (22)    +0.825    0         +0.047   --        0    --           `E07 <E07-release-1.5.rst>`_
+S51    demod_ant  639d414  release (21)  +0.773    0         +0.118   0         0    186,186      `E07 <E07-release-1.5.rst>`_
+S52    demod_top  639d414  release (21)  --        --        --       --        --   --           `E07 <E07-release-1.5.rst>`_
+S53    demod_top  639d414  release (21)  +1.058    0         +0.069   0         0    743,761      `E07 <E07-release-1.5.rst>`_
+H06    both       639d414  hand-off      --        --        --       --        --   --           `E07 <E07-release-1.5.rst>`_
+T04    demod_top  639d414  metal ECO     +1.033    0         +0.072   --        --   --           `T04 <T04-trial-status-stall.rst>`_
+S54    demod_top  639d414  TRIAL_ROW_FIGURE                                                           `T04 <T04-trial-status-stall.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -246,9 +273,35 @@ routing, 2 Metal2 shorts, and LVS), S40 every check but coverage, mutants
 and DRC after the fix of 718923f, S41 coverage, mutants and DRC. The trial
 is not released.
 
+(19) R29a to R29f are partition builds of run record R29 from working copies
+of commit c3e52d8's files (R29a with both levels, the reset stage and
+recovery after the repair on global routes; R29b to R29f the recovery
+variants of R29's table); their slack is the flow's own after the ECO
+stage and the cell area the partition's without fill. R29g is both levels
+built from 50b69f3's files (c7e8e70 builds the same layout).
+
+(20) S42 to S45, S47 and S48 are sign-off's checks of development layouts
+into folders of their own: ``slack`` and ``electrical`` (S42 to S45), and
+those with ``parasitics``, ``power``, ``ir``, ``gatesim``, ``equiv``,
+``structure`` and ``crossings`` (S47, S48), every one passed.
+
+(21) E07 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of c7e8e70 beside ``../shared`` into an empty build folder, release 1.5's
+build: S49 and S50 are its sign-off runs, C13 its own checks. A first
+attempt on 50b69f3 (S46) was stopped in the partition's sign-off, whose
+flattening and extraction failed on a tree buffer and net of one name.
+S51 and S53 are the release runs of 639d414 (the record) on E07's build,
+into folders of their own; S52 was stopped when ``make handoff`` in the
+release checkout streamed both GDS again (fixed in 204090f), and H06 is
+``make handoff`` there with both GDS held.
+
+(22) R29h is the top built from c7e8e70's files on release 1.4's partition
+views (E05's), through detailed routing; its slack is the flow's own after
+routing.
+
 2. Pictures
 -----------
 
 ``demod_ant_placed.png`` and ``demod_top_placed.png`` show the placed
-partition and top of run E05, release 1.4's, drawn by the script of
+partition and top of run E07, release 1.5's, drawn by the script of
 ``make picture-LEVEL`` (``flow/lib/picture.tcl``) from the placed DEF.
