@@ -127,7 +127,7 @@ Top, sign-off (S50)                                 5       +6.009       +1.792 
 Top at the partitions' rst_n pins, sign-off (S50)   5       +5.392       +2.801       +7.513       +1.261
 Partition against its budget, global route (E07)    4       +1.368       +1.224       +2.263       +0.710
 Partition against its budget, sign-off (S49)        4       +1.466       +1.141       +2.318       +0.677
-Flat, both levels, every register (C13)             9       +5.370       +1.792       +7.506       +0.736
+Flat, both levels, every register (C13)             5 to 9  +5.370       +1.792       +7.506       +0.736
 Flat into u_ant0 through rst_n (C13)                9       +5.391       +2.847       +7.528       +1.265
 Flat into u_ant1 through rst_n (C13)                9       +5.413       +2.822       +7.513       +1.276
 Flat into u_ant2 through rst_n (C13)                9       +5.370       +2.866       +7.506       +1.285
@@ -233,8 +233,8 @@ workload, and for each partition the figure of the partition's own
 sign-off run (9.1 mW, run S20, the partition testbench's ``fft`` run, which
 transforms symbols back to back), four times, as macro power. For the top's
 own cells it reads 14.58 mW in release 1.4 (run S35), against the check's
-10.713 mW; release 1.5's top reads 50.57 mW with the partitions as macro
-power (run S50), against 50.35 mW in S35. Run C06 traced the difference: the
+10.713 mW, and 14.73 mW in release 1.5 (run S50) against the check's
+10.836 mW. Run C06 traced the difference: the
 activity of both agrees to 0.4%, and sign-off's power engine counts each
 scan flip-flop's clock-pin energy about twice (it adds the Liberty's default
 internal-power group at full weight to the groups of each state). That is listed as the pending row ``power_model``; the figures

@@ -86,7 +86,7 @@ Top, sign-off (S50)                                 5       +6.009       +1.792 
 Top at the partitions' rst_n pins, sign-off (S50)   5       +5.392       +2.801       +7.513       +1.261
 Partition against its budget, global route (E07)    4       +1.368       +1.224       +2.263       +0.710
 Partition against its budget, sign-off (S49)        4       +1.466       +1.141       +2.318       +0.677
-Flat, both levels, every register (C13)             9       +5.370       +1.792       +7.506       +0.736
+Flat, both levels, every register (C13)             5 to 9  +5.370       +1.792       +7.506       +0.736
 Flat into u_ant0 through rst_n (C13)                9       +5.391       +2.847       +7.528       +1.265
 Flat into u_ant1 through rst_n (C13)                9       +5.413       +2.822       +7.513       +1.276
 Flat into u_ant2 through rst_n (C13)                9       +5.370       +2.866       +7.506       +1.285

@@ -73,19 +73,19 @@ with the flow's own extraction, 2 to 4 layout threads, from working copies
 of the files that commits c3e52d8 and 50b69f3 hold. Utilisation counts the
 cells after the ECO stage without fill.
 
-==============================================  ==========  ==========  ============  ===========  ===========
-Build                                           Clock (um2) Repaired    Cells after   Utilisation  Setup after
-                                                            (um2)       ECO (um2)                  ECO (ns)
-==============================================  ==========  ==========  ============  ===========  ===========
-Release 1.4 (E05)                               188,048     188,810     189,470.5     53.05%       +0.789
-Reset tree, recovery on global routes (0.60)    186,023     187,865     188,265.8     52.71%       +1.494
-Also at the clock stage (v1)                    185,804     187,272     187,670.6     52.55%       +1.277
-v1, route floor -0.5 ns (v2, not taken)         185,804     186,774     187,168.1     52.41%       +0.769
-v1 with 0.30 ns margins (v3)                    185,776     186,417     186,765.3     52.29%       +1.122
-v2 with 0.30 ns margins (v4, not taken)         185,776     186,698     187,106.4     52.39%       +0.686
-v3, recovery at the ECO stage (0.60) (v5)       185,776     186,417     186,442.3     52.20%       +0.737
-v5, leaves with room for one load (50b69f3)     185,112     185,934     186,186.5     52.13%       +0.760
-==============================================  ==========  ==========  ============  ===========  ===========
+==============================================  ===========  ===========  ============  ===========  ===========
+Build                                           Clock (um2)  Repaired     Cells after   Utilisation  Setup after
+                                                             (um2)        ECO (um2)                  ECO (ns)
+==============================================  ===========  ===========  ============  ===========  ===========
+Release 1.4 (E05)                               188,048      188,810      189,470.5     53.05%       +0.789
+Reset tree, recovery on global routes (0.60)    186,023      187,865      188,265.8     52.71%       +1.494
+Also at the clock stage (v1)                    185,804      187,272      187,670.6     52.55%       +1.277
+v1, route floor -0.5 ns (v2, not taken)         185,804      186,774      187,168.1     52.41%       +0.769
+v1 with 0.30 ns margins (v3)                    185,776      186,417      186,765.3     52.29%       +1.122
+v2 with 0.30 ns margins (v4, not taken)         185,776      186,698      187,106.4     52.39%       +0.686
+v3, recovery at the ECO stage (0.60) (v5)       185,776      186,417      186,442.3     52.20%       +0.737
+v5, leaves with room for one load (50b69f3)     185,112      185,934      186,186.5     52.13%       +0.760
+==============================================  ===========  ===========  ============  ===========  ===========
 
 The reset tree alone took 2,025 um2 off the clock stage against E05, and the
 recovery in three stages about 1,800 um2 more. A lower floor for setup repair

@@ -162,7 +162,7 @@ S52    demod_top  639d414  release (21)  --        --        --       --        
 S53    demod_top  639d414  release (21)  +1.058    0         +0.069   0         0    743,761      `E07 <E07-release-1.5.rst>`_
 H06    both       639d414  hand-off      --        --        --       --        --   --           `E07 <E07-release-1.5.rst>`_
 T04    demod_top  639d414  metal ECO     +1.033    0         +0.072   --        --   --           `T04 <T04-trial-status-stall.rst>`_
-S54    demod_top  639d414  TRIAL_ROW_FIGURE                                                           `T04 <T04-trial-status-stall.rst>`_
+S54    demod_top  639d414  trial (23)    +1.028    0         +0.069   0         0    743,761      `T04 <T04-trial-status-stall.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -298,6 +298,10 @@ release checkout streamed both GDS again (fixed in 204090f), and H06 is
 (22) R29h is the top built from c7e8e70's files on release 1.4's partition
 views (E05's), through detailed routing; its slack is the flow's own after
 routing.
+
+(23) S54 is the trial's whole sign-off (T04) in one run into its own folder:
+31 checks passed and ``record`` failed, because the trial, not released,
+has no row in the record. T04 is ``make trial`` on a copy of E07's build.
 
 2. Pictures
 -----------

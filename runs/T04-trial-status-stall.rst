@@ -55,4 +55,28 @@ Spares skipped                              0                     --
 2. Sign-off
 -----------
 
-TRIAL_SIGNOFF_FIGURE
+Sign-off of the trial (``make trial-signoff TRIAL=status_stall`` on the
+copy, ``signoff/trial/demod_top_status_stall.toml``: the trial's own RTL and
+testbench, the released routed top as the ``frozen`` start) ran as one
+whole run into its own folder (S54, 63 min, after the release runs)::
+
+    SIGNOFF FAIL demod_top_status_stall (not signed off): 31 passed; failed: record;
+         not applicable: rebuilt, faults
+    error run: runs/signoff.csv has no row for demod_top_status_stall: run once with --record, and commit it
+
+Every check of the design passed in that one run: ``lock``, ``frozen``
+(base layers, placement, pins, outline and ports held, with only the two
+spare flip-flops that take the new registers' names excepted), ``equiv``,
+``rtl``, bench, gate simulation, coverage, mutants, routing, DRC (3,720 s),
+LVS, power, IR, slack and electrical. Setup +1.028 ns and hold +0.069 ns at
+sign-off (the release's top: +1.058 / +0.069 ns); lines 97.242% and
+branches 96.956% covered with the trial's bench; mutants 27 of 30. The one
+failure is ``record``: the trial is not released, so ``runs/signoff.csv``
+holds no row for it, as for run T02's S26. The verdict is therefore FAIL,
+and the trial stays unreleased.
+
+3. Not done
+-----------
+
+No run with ``--record`` was made for the trial, since its figures would
+join the release's record. The trial is not released.
