@@ -198,3 +198,11 @@ follow content stamps like the layout stages. The hand-off H06 was then
 made there with both GDS held (``make handoff -o`` on each): 36 files, with
 the GDS of both levels equal to the signed-off ones.
 
+7. Continuous integration
+-------------------------
+
+``.ci/run`` ran on a fresh clone of commit b929316 with an empty ``HOME``
+and passed 11 of 11 steps in 10 min 17 s (model, documents, ECO tools, the
+spare and reset-release checks' tests, both levels' function checks, gate
+enables, the partition's flow with its proof, the early constraint checks
+and the top's synthesis).
