@@ -205,11 +205,11 @@ acknowledged. ``RW1C`` bits are cleared by writing 1.
 ============  =============  ======  ===========  =================================================
 Address       Name           Access  Reset        Contents
 ============  =============  ======  ===========  =================================================
-0x000         ``ID``         RO      0x0DE40002   identifier
+0x000         ``ID``         RO      0x0DE40003   identifier
 0x001         ``CTRL``       RW      0x00000000   enable, swap and bank (section 5.3)
 0x002         ``FRAME_CFG``  RW      0x00060100   tiles per slot and symbols per zone
 0x003         ``LOOP_GAIN``  RW      0x00000000   slope loop gain in bits 15 to 0, unsigned
-0x004         ``STATUS``     RO      0x00000000   zone and gather state, counters
+0x004         ``STATUS``     RO/W1C  0x00000000   zone and gather state, counters, tile stall
 0x005         ``ERRORS``     RW1C    0x00000000   sticky error flags
 0x006         ``MEASURE``    RO      0x00000000   last FFT time and gather round trip
 0x100..0x1FF  ``TILE_MAP``   RW      none (SRAM)  entry addr - 0x100 of the next bank, bits 15 to 0
@@ -226,7 +226,7 @@ measurement registers are as follows.
 =============  =====  ==============  ======  ======================================================================================
 Register       Bits   Field           Access  Meaning
 =============  =====  ==============  ======  ======================================================================================
-``ID``         7:0    REVISION        RO      0x02; each bit comes from a tie pair in the base layers, so that a metal change can set it
+``ID``         7:0    REVISION        RO      0x03 (0x02 before release 1.6); each bit comes from a tie pair in the base layers, so that a metal change can set it
 ``ID``         31:8   DEVICE          RO      0x0DE400
 ``CTRL``       0      ENABLE          RW      a strobe may start a zone while set
 ``CTRL``       1      SWAP_ARM        W1S     writing 1 arms a bank swap, reads 1 while armed, writing 0 has no effect
@@ -235,6 +235,7 @@ Register       Bits   Field           Access  Meaning
 ``FRAME_CFG``  21:16  NZ              RW      symbols per zone, 3 to 63, slots = NZ div 3
 ``STATUS``     0      ZONE            RO      a zone is active
 ``STATUS``     1      BUSY            RO      a gather is running
+``STATUS``     2      TILE_STALL      RW1C    a tile word was held against a low ``tile_ready`` since the last clear (release 1.6)
 ``STATUS``     7:4    IDLE            RO      ``ctl_idle`` of partitions 3 to 0 (bit 4 + a for ``u_ant`` a)
 ``STATUS``     15:8   SLOTS           RO      slots gathered in this zone
 ``STATUS``     23:16  SYMBOL          RO      symbol counter k
@@ -255,7 +256,10 @@ Values of NT or NZ outside the ranges given are not supported. A slot counts
 as gathered when its gather ends, even if tiles were dropped at its
 deadline. An error that occurs in the cycle in which a write clears its flag
 leaves the flag set. The set rule of ``FFT_LATE`` and the cycle in which it
-reads 1 are given in section 5.5 of the specification.
+reads 1 are given in section 5.5 of the specification, those of
+``TILE_STALL`` in its section 5.6. ``TILE_STALL`` is the one ``STATUS`` bit
+that a write changes: writing 1 to bit 2 clears it, and a write changes no
+other ``STATUS`` bit.
 
 5.4  User table window
 ----------------------

@@ -199,6 +199,9 @@ loop gain, status, sticky errors and measurements, with windows onto the
 next bank of the tile map and onto the user table. The sticky errors are set
 by events of the sequencer and the partitions, and ``FFT_LATE`` by the
 measurement unit when a transform runs past the FFT bound (section 5.5).
+The status bit ``TILE_STALL`` (bit 2 of ``STATUS``) is set by the output
+queue when a tile word is held against a low ``tile_ready`` (section 5.6);
+it is the one status bit that a write changes (write 1 to clear).
 
 3.2  Sequencer
 --------------
@@ -390,7 +393,8 @@ Gate                              Open while
 The sequencer's zone, symbol, slot and frame logic, the valid and strobe
 registers of the sample input stage, the launch stage, the reset
 synchronizers and the register port's request synchronizer stay on the free
-clock. So do the two registers of ``FFT_LATE`` (section 5.5). No spare
+clock. So do the two registers of ``FFT_LATE`` (section 5.5) and the two of
+``TILE_STALL`` (section 5.6). No spare
 flip-flop is on a clock (section 3.10).
 
 
@@ -494,12 +498,16 @@ The pairs are fixed side by side at the floorplan by the register file, and
 are dont-touch with their nets, so that no repair replaces them. A metal
 change that moves a bit's loads to the other cell of its pair sets any
 revision. Equivalence and LVS read each bit as the constant that its tie
-gives (0x02 since release 1.3).
+gives (0x02 from release 1.3, 0x03 from release 1.6).
 
 Releases. Release 1.3 made ``FFT_LATE`` (section 5.5) and revision 0x02 in
 metal alone on release 1.2's base, from spare cells of the top. Release 1.4
 is a new base built from the same RTL: ``FFT_LATE`` and its two registers
-are ordinary scanned logic, and ``ID`` still reads 0x0DE40002.
+are ordinary scanned logic, and ``ID`` still reads 0x0DE40002. Release 1.5
+is the base of release 1.4 rebuilt with the planned reset tree (section 6),
+with the same RTL and ``ID``. Release 1.6 makes ``TILE_STALL`` (section 5.6)
+and revision 0x03 in metal alone on release 1.5's base: its two registers
+are spare flip-flops, outside the scan chains.
 
 
 4  Arithmetic
@@ -758,6 +766,49 @@ register stage, as the metal-only change of release 1.3 built them from
 spare cells (section 3.10). Since release 1.4 both are ordinary registers
 of the base, in the top's scan chains.
 
+5.6  Tile stall
+---------------
+
+``TILE_STALL`` (bit 2 of ``STATUS``) tells the user that the tile port's
+receiver held the output back: since the flag was last cleared, at least one
+rising edge of ``clk`` found a tile word offered (``tile_valid`` high) while
+``tile_ready`` was low. A stall alone loses nothing, since the queue holds
+the word and its credits stop the walker (section 3.7); a set flag read
+together with ``OVERRUN`` (``ERRORS`` bit 1) tells a slot deadline missed
+through the receiver from one missed through the design's own schedule. The
+flag is made by the two registers below. Both reset to 0 with the core
+reset and run on the free clock, so the register file's clock gate takes no
+new term.
+
+===============================  ====================================================================
+Register                         Next value
+===============================  ====================================================================
+``u_out_queue/tile_stall``       1 if ``tile_valid`` is 1 and ``tile_ready`` is 0, otherwise 0
+``u_regfile/tile_stall_flag``    1 if ``u_out_queue/tile_stall`` is 1, otherwise its own value,
+                                 cleared by a write of 1 to bit 2 of ``STATUS``
+===============================  ====================================================================
+
+Set and latency. If ``tile_valid`` is high and ``tile_ready`` low at a
+rising edge of ``clk`` (edge N), the event register reads 1 after edge N and
+the flag after edge N + 1. A ``STATUS`` read that the register file accepts
+at edge N + 2 or later returns bit 2 set; the read data then crosses to the
+register port as every read does (section 3.1), so on the port it follows
+that edge by the port's usual acknowledge delay. While ``tile_ready`` stays
+high, or ``tile_valid`` low, the flag is never set.
+
+Clear. A write to ``STATUS`` with bit 2 set clears the flag, as the
+``ERRORS`` bits are cleared, without a reset of the datapath; a write with
+bit 2 clear leaves it, and every other bit of ``STATUS`` stays read-only, so
+a write changes nothing else. An event in the cycle in which a write clears
+the flag leaves it set. The core reset (``rst_n``) clears both registers;
+the register port's reset (``rrst_n``) does not.
+
+The event is registered, and not taken into the flag in the cycle of the
+port's sampling, so that each of the two is one register stage built from
+one spare flip-flop (section 3.10), and the path from the ``tile_ready``
+port ends at the first of them. Release 1.6 made both in metal alone, from
+spare cells of the top: they are not in the scan chains (section 6).
+
 
 6  Clocks, resets and scan
 ==========================
@@ -809,6 +860,12 @@ clock domains, and never end on a synchroniser's first stage. The partitions'
 chains pass through top ports. Shift runs with every clock gate open
 (``scan_en`` drives each gate's test enable), and SRAM writes are blocked
 while ``scan_mode`` is high.
+
+Spare flip-flops are skipped by the stitching, so the two registers of
+``TILE_STALL`` (section 5.6), which release 1.6 builds from spares in metal,
+are not in a chain. Scan test does not observe them or load them, and the
+faults on the change's cells are left to the functional tests. The chains,
+their lengths and the scan ports are those of release 1.5.
 
 
 7  Power

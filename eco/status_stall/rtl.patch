@@ -64,7 +64,7 @@ index 0219f6d..0ccdd49 100644
 +
  endmodule
 diff --git a/rtl/top/top_regfile.sv b/rtl/top/top_regfile.sv
-index db93068..0d2a341 100644
+index db93068..3d6ccf5 100644
 --- a/rtl/top/top_regfile.sv
 +++ b/rtl/top/top_regfile.sv
 @@ -40,6 +40,7 @@ module top_regfile (
@@ -102,27 +102,29 @@ index db93068..0d2a341 100644
      sg13g2_tielo u_tie (.L_LO(status_reserved[bit_index]));
    end
  
-@@ -202,6 +203,19 @@ module top_regfile (
+@@ -202,6 +203,21 @@ module top_regfile (
      end
    end
  
 +  // TILE_STALL (STATUS bit 2), set by the output queue's registered stall
-+  // event and cleared by the core reset alone. It is kept on the free clock,
-+  // so that the file's clock gate needs no new term for it.
++  // event and cleared by writing 1 to bit 2 of STATUS, the set winning
++  // (specification, section 5.6). It is kept on the free clock, so that the
++  // file's clock gate needs no new term for it.
 +  logic tile_stall_flag;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      tile_stall_flag <= 1'b0;
 +    end else begin
-+      tile_stall_flag <= tile_stall_flag | event_tile_stall;
++      tile_stall_flag <= (tile_stall_flag & ~(register_write && access_addr == ADDR_STATUS && access_wdata[2]))
++                         | event_tile_stall;
 +    end
 +  end
 +
    // Register read
    always_comb begin
      case (access_addr)
-@@ -210,7 +224,7 @@ module top_regfile (
+@@ -210,7 +226,7 @@ module top_regfile (
        ADDR_FRAME_CFG: register_rdata = {10'd0, frame_nz, 7'd0, frame_nt};
        ADDR_LOOP_GAIN: register_rdata = {16'd0, loop_gain};
        ADDR_STATUS:    register_rdata = {frame_count, 2'd0, symbol_index, slots_gathered,

@@ -149,6 +149,7 @@ module demod_top (
   logic [7:0]  frame_count;
   logic [12:0] fft_cycles;
   logic        fft_late;
+  logic        tile_stall;
   logic [3:0]  round_trip;
   logic        event_slot_dropped;
   logic        event_overrun;
@@ -209,6 +210,7 @@ module demod_top (
     .event_extra_strobe (event_extra_strobe),
     .event_clash        (event_clash),
     .event_fft_late     (fft_late),
+    .event_tile_stall   (tile_stall),
     .walk_map_req       (walk_map_req),
     .walk_map_addr      (walk_map_addr),
     .walk_map_done      (walk_map_done),
@@ -570,7 +572,8 @@ module demod_top (
     .tile_valid   (tile_valid),
     .tile_data    (tile_data),
     .tile_tag     (tile_tag),
-    .tile_ready   (tile_ready)
+    .tile_ready   (tile_ready),
+    .tile_stall   (tile_stall)
   );
 
   top_measure u_measure (

@@ -21,7 +21,10 @@ module top_out_queue #(
   output logic         tile_valid,
   output logic [127:0] tile_data,
   output logic [15:0]  tile_tag,
-  input  logic         tile_ready
+  input  logic         tile_ready,
+
+  // Tile held against a low tile_ready
+  output logic         tile_stall
 );
 
   localparam int POINTER_BITS = $clog2(ENTRIES);
@@ -120,5 +123,19 @@ module top_out_queue #(
 
   assign credit_ok = (credits >= COUNT_BITS'(TILE_WORDS));
   assign busy = tile_valid || (stored != '0);
+
+  // ---------------------------------------------------------------------------
+  // Stall event
+  // ---------------------------------------------------------------------------
+  // Registered on the free clock by the tile port, so that a tile held while
+  // the datapath clock is gated off is still seen, and so that one spare
+  // flip-flop at the east end can build it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_stall <= 1'b0;
+    end else begin
+      tile_stall <= tile_valid && !tile_ready;
+    end
+  end
 
 endmodule

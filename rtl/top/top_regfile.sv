@@ -40,6 +40,7 @@ module top_regfile (
   input  logic        event_extra_strobe,
   input  logic        event_clash,
   input  logic        event_fft_late,
+  input  logic        event_tile_stall,
 
   // Tile-map reads of the walker
   input  logic        walk_map_req,
@@ -80,7 +81,7 @@ module top_regfile (
   localparam logic [9:0] ADDR_STATUS    = 10'h004;
   localparam logic [9:0] ADDR_ERRORS    = 10'h005;
   localparam logic [9:0] ADDR_MEASURE   = 10'h006;
-  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0002;
+  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0003;
 
   typedef enum logic [2:0] {
     ACCESS_IDLE,
@@ -173,14 +174,14 @@ module top_regfile (
     assign revision[bit_index] = ID_VALUE[bit_index] ? high : low;
   end
 
-  // Reserved bits of STATUS (3:2) and ERRORS (31:8). Each reads the output
+  // Reserved bits of STATUS (bit 3) and ERRORS (31:8). Each reads the output
   // of a tie-low cell of its own, which synthesis can't see through, so that
   // the read decode keeps an input for the bit and a metal change can connect
   // a new flag there in place of the tie (specification, section 3.10).
-  logic [1:0]  status_reserved;
+  logic [1:1]  status_reserved;
   logic [23:0] errors_reserved;
 
-  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_status_reserved
+  for (genvar bit_index = 1; bit_index < 2; bit_index++) begin : g_status_reserved
     sg13g2_tielo u_tie (.L_LO(status_reserved[bit_index]));
   end
 
@@ -202,6 +203,21 @@ module top_regfile (
     end
   end
 
+  // TILE_STALL (STATUS bit 2), set by the output queue's registered stall
+  // event and cleared by writing 1 to bit 2 of STATUS, the set winning
+  // (specification, section 5.6). It is kept on the free clock, so that the
+  // file's clock gate needs no new term for it.
+  logic tile_stall_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_stall_flag <= 1'b0;
+    end else begin
+      tile_stall_flag <= (tile_stall_flag & ~(register_write && access_addr == ADDR_STATUS && access_wdata[2]))
+                         | event_tile_stall;
+    end
+  end
+
   // Register read
   always_comb begin
     case (access_addr)
@@ -210,7 +226,7 @@ module top_regfile (
       ADDR_FRAME_CFG: register_rdata = {10'd0, frame_nz, 7'd0, frame_nt};
       ADDR_LOOP_GAIN: register_rdata = {16'd0, loop_gain};
       ADDR_STATUS:    register_rdata = {frame_count, 2'd0, symbol_index, slots_gathered,
-                                        ant_idle, status_reserved, gather_busy, zone_active};
+                                        ant_idle, status_reserved, tile_stall_flag, gather_busy, zone_active};
       ADDR_ERRORS:    register_rdata = {errors_reserved, fft_late_flag, errors};
       ADDR_MEASURE:   register_rdata = {12'd0, round_trip, 3'd0, fft_cycles};
       default:        register_rdata = '0;
