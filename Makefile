@@ -14,15 +14,32 @@ VIEWS_FROM ?= eco/final
 
 include tools/tools.mk
 
-# A metal-only change on the released base (make trial, make metal): its
-# folder, its RTL, the routed base it starts from and that base's digest
-METAL_DIR      ?= $(BUILD)/trial
+# The change that the release makes in metal on the base (eco/CHANGE/). The
+# top's base stages read the released RTL with that change taken out again,
+# which is written to BASE_RTL whenever make starts; the base they build must
+# equal release 1.5's routed top (eco/base/demod_top.digest, run E07).
+CHANGE   ?= status_stall
+BASE_RTL := $(BUILD)/base/rtl
+ifneq ($(CHANGE),)
+ifneq ($(shell python3 flow/lib/base_rtl.py --rtl rtl --patch eco/$(CHANGE)/rtl.patch --out $(BASE_RTL) >&2 && echo ok),ok)
+$(error the base RTL can't be made from eco/$(CHANGE)/rtl.patch)
+endif
+FILE_LIST_demod_top ?= $(BASE_RTL)/top/files.f
+endif
+
+# The change's own build (make metal): its folder, its RTL, the routed base
+# it starts from, that base's digest and the frozen table that sign-off reads
+METAL_DIR      ?= $(BUILD)/demod_top/metal
 METAL_RTL_LIST ?= rtl/top/files.f
 METAL_BASE     ?= $(BUILD)/demod_top/eco/final.def
 METAL_DIGEST   ?= eco/base/demod_top.digest
 BASE_SYNTH     ?= $(BUILD)/demod_top/synth/synth.v
-METAL_CHANGE   ?=
-METAL_FROZEN   ?=
+METAL_CHANGE   ?= $(CHANGE)
+METAL_FROZEN   ?= $(if $(CHANGE),signoff/demod_top.frozen.toml)
+
+# The top's layout after the release's change: its database with the change
+# in metal, else the routed base
+TOP_LAYOUT := $(if $(CHANGE),$(METAL_DIR)/layout/final,$(BUILD)/demod_top/eco/final)
 
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
@@ -171,7 +188,7 @@ $(BUILD)/%/eco/final.def: $(BUILD)/%/eco/inputs.sha
 $(BUILD)/%/final/inputs.sha: $(BUILD)/%/eco/final.def flow/lib/stream_gds.py FORCE
 	$(stamp)
 
-$(BUILD)/demod_top/final/inputs.sha: $(BUILD)/demod_top/eco/final.def flow/lib/stream_blocks.py \
+$(BUILD)/demod_top/final/inputs.sha: $(TOP_LAYOUT).def flow/lib/stream_blocks.py \
 		$(partition_views_demod_top) $(BUILD)/demod_ant/final/final.gds FORCE
 	$(stamp)
 
@@ -181,10 +198,11 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/final/inputs.sha
 		-rd macros='$(call setup_value,$*,macros)' > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
 	test -s $@
 
-# The top also takes each partition's own layout in place of its abstract.
+# The top also takes each partition's own layout in place of its abstract;
+# its layout is the base's with the release's metal-only change.
 $(BUILD)/demod_top/final/final.gds: $(BUILD)/demod_top/final/inputs.sha
 	@mkdir -p $(@D)
-	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$(BUILD)/demod_top/eco/final.def -rd target=$@ \
+	$(KLAYOUT) -zz -r flow/lib/stream_blocks.py -rd source=$(TOP_LAYOUT).def -rd target=$@ \
 		-rd macros='$(call setup_value,demod_top,macros)' \
 		-rd blocks='$(BUILD)/demod_ant/views/demod_ant.lef:$(BUILD)/demod_ant/final/final.gds' \
 		> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
@@ -196,14 +214,15 @@ $(call view_files,demod_ant) &: $(BUILD)/demod_ant/views/inputs.sha
 	$(foreach corner,$(VIEW_CORNERS),$(call write_views,demod_ant,$(corner)) && ) true
 	$(call unmatched_sdc,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/demod_ant/views/$(corner).log))
 
-# The top's own views for the chip, from its database after the ECO
-$(BUILD)/demod_top/views/inputs.sha: $(BUILD)/demod_top/eco/final.def flow/demod_top/views.tcl \
+# The top's own views for the chip, from its database after the release's
+# metal-only change
+$(BUILD)/demod_top/views/inputs.sha: $(TOP_LAYOUT).def flow/demod_top/views.tcl \
 		flow/demod_top/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl constraints/demod_top.func.sdc \
 		$(partition_views_demod_top) FORCE
 	$(stamp)
 
 $(call view_files,demod_top) &: $(BUILD)/demod_top/views/inputs.sha
-	$(foreach corner,$(VIEW_CORNERS),$(call write_views,demod_top,$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),VIEWS_DB=$(abspath $(TOP_LAYOUT)).odb $(call write_views,demod_top,$(corner)) && ) true
 	$(call unmatched_sdc,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/demod_top/views/$(corner).log))
 
 # ----------------------------------------------------------------------------
@@ -259,12 +278,12 @@ antenna-probe:
 	CHECK_KLAYOUT='$(KLAYOUT)' BUILD=$(BUILD) python3 checks/antenna_strict.py --gds $(PROBE_GDS) \
 		--top antenna_probe --threads $(THREADS)
 
-# Power by level of release 1.4 (run C12, kept in runs/) and of the present
+# Power by level of release 1.5 (run C13, kept in runs/) and of the present
 # build's idle-power check, side by side
-POWER_BEFORE     ?= runs/power_table_r14.csv
-POWER_BEFORE_RUN ?= run C12 (release 1.4, commit f73bb8b)
-POWER_BEFORE_RELEASE ?= 1.4
-POWER_AFTER_RELEASE  ?= 1.5
+POWER_BEFORE     ?= runs/power_table_r15.csv
+POWER_BEFORE_RUN ?= run C13 (release 1.5, commit 639d414)
+POWER_BEFORE_RELEASE ?= 1.5
+POWER_AFTER_RELEASE  ?= 1.6
 POWER_AFTER_RUN  ?= the build's own idle-power check
 
 .PHONY: power-table
@@ -327,6 +346,15 @@ SIGNOFF_FLAGS ?=
 signoff-%: $(BUILD)/%/final/final.gds
 	signoff run signoff/$*.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
+# With a metal-only change the partition stays the base's: its GDS must be
+# the released one but for the dates in its headers (flow/lib/gds_digest.py).
+PARTITION_DIGEST ?= $(if $(CHANGE),eco/base/demod_ant.gds.digest)
+$(BUILD)/demod_ant/final/release.check: $(BUILD)/demod_ant/final/final.gds $(PARTITION_DIGEST) flow/lib/gds_digest.py
+	python3 flow/lib/gds_digest.py $< --expect $(PARTITION_DIGEST) > $@.new || { cat $@.new; rm -f $@.new; false; }
+	mv $@.new $@
+
+signoff-demod_ant: $(if $(PARTITION_DIGEST),$(BUILD)/demod_ant/final/release.check)
+
 # Synthesis and the flow of the partition through global placement, whose
 # stage stops on untimed endpoints, illegal macros and open supplies, then
 # legal placement for the floorplan and scan check, and a proof of the last
@@ -364,9 +392,12 @@ spare_kinds = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_
 .PHONY: metal base-digest trial trial-signoff
 metal: $(METAL_DIR)/layout/final.def
 
-# The routed base against the digest of E03's
-$(BUILD)/demod_top/base.check: $(METAL_BASE) $(METAL_DIGEST) flow/lib/layout_digest.py
-	python3 flow/lib/layout_digest.py --def $(METAL_BASE) --compare $(METAL_DIGEST) > $@.new && mv $@.new $@
+# The routed base against the committed digest of the release's
+$(METAL_DIR)/base.check: $(METAL_BASE) $(METAL_DIGEST) flow/lib/layout_digest.py
+	@mkdir -p $(@D)
+	python3 flow/lib/layout_digest.py --def $(METAL_BASE) --compare $(METAL_DIGEST) > $@.new || \
+		{ cat $@.new; rm -f $@.new; false; }
+	mv $@.new $@
 
 base-digest:
 	python3 flow/lib/layout_digest.py --def $(METAL_BASE) > $(METAL_DIGEST)
@@ -407,7 +438,7 @@ dense_box  = $(wordlist 1,4,$(subst {,,$(subst },,$(call setup_value,demod_top,s
 
 $(METAL_DIR)/layout/final.def: $(METAL_DIR)/patch.json flow/lib/eco_patch.py flow/demod_top/metal_eco.tcl \
 		flow/demod_top/metal_route.tcl flow/demod_top/metal_report.tcl flow/lib/def_splice.py \
-		flow/lib/def_compare.py $(METAL_BASE) $(if $(METAL_DIGEST),$(BUILD)/demod_top/base.check)
+		flow/lib/def_compare.py $(METAL_BASE) $(if $(METAL_DIGEST),$(METAL_DIR)/base.check)
 	: > $(METAL_DIR)/skipped.txt
 	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
 		rm -rf $(@D) && mkdir -p $(@D) && $(plan_metal) && \
@@ -433,28 +464,47 @@ $(METAL_DIR)/layout/final.def: $(METAL_DIR)/patch.json flow/lib/eco_patch.py flo
 # A trial of the next change, on the release's own layout: a pair of
 # patches (eco/TRIAL/rtl.patch and bench.patch) and the change's patch
 # netlist and references (patch.v, eco.json), each in a folder of its own.
-# The patches apply to the sources that the base was synthesised from
-# (TRIAL_FROM holds their rtl/ and tb/), which must match the base's stamp.
-TRIAL      ?=
-TRIAL_DIR  := $(BUILD)/trial
-TRIAL_FROM ?= .
+# The base is the released top after its metal-only change, whose digest
+# (TRIAL_DIGEST) is committed after the release run. The patches apply to
+# the sources that the release's change was synthesised from (TRIAL_FROM
+# holds their rtl/ and tb/), which must match that change's stamp.
+TRIAL        ?=
+TRIAL_DIR    := $(BUILD)/trial
+TRIAL_FROM   ?= .
+TRIAL_BASE   ?= $(TOP_LAYOUT)
+TRIAL_DIGEST ?= eco/base/demod_top.r16.digest
+TRIAL_STAMP  ?= $(if $(CHANGE),$(METAL_DIR),$(BUILD)/demod_top)/synth/inputs.sha
+trial_base   = METAL_BASE=$(TRIAL_BASE).def BASE_SYNTH=$(TRIAL_BASE).v METAL_DIGEST=$(TRIAL_DIGEST) METAL_FROZEN=
 
 # The released files are never made again here: a stamp that differs only
 # in the build folder's path would otherwise send the base through its
 # stages once more.
-released = $(METAL_BASE) $(BASE_SYNTH) $(partition_views_demod_top)
+released = $(TRIAL_BASE).def $(TRIAL_BASE).v $(partition_views_demod_top)
+
+# The trial's first step alone, as a dry run: the released top against the
+# committed digest that a trial starts from
+.PHONY: trial-base next-digest
+trial-base:
+	rm -f $(TRIAL_DIR)/base.check
+	$(MAKE) $(TRIAL_DIR)/base.check METAL_DIR=$(TRIAL_DIR) $(trial_base) $(addprefix -o ,$(released))
+	cat $(TRIAL_DIR)/base.check
+
+# The digest of the released top after its metal-only change, the base of
+# the next one (written after the release run)
+next-digest:
+	python3 flow/lib/layout_digest.py --def $(TRIAL_BASE).def > $(TRIAL_DIGEST)
 
 trial:
 	test -n "$(TRIAL)" || { echo "trial: name the change with TRIAL=NAME (eco/NAME/)"; exit 1; }
-	cd $(TRIAL_FROM) && grep ' rtl/' $(abspath $(BUILD))/demod_top/synth/inputs.sha | sha256sum --check --quiet || \
-		{ echo "trial: $(TRIAL_FROM)/rtl is not the RTL that the base was synthesised from"; exit 1; }
+	cd $(TRIAL_FROM) && grep ' rtl/' $(abspath $(TRIAL_STAMP)) | sha256sum --check --quiet || \
+		{ echo "trial: $(TRIAL_FROM)/rtl is not the RTL that the release's top was synthesised from"; exit 1; }
 	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/tb && mkdir -p $(TRIAL_DIR) && cp -r $(TRIAL_FROM)/rtl $(TRIAL_FROM)/tb $(TRIAL_DIR)/
 	cd $(TRIAL_DIR) && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/rtl.patch && patch -s -p1 < $(CURDIR)/eco/$(TRIAL)/bench.patch
 	sed -e 's@^rtl/@$(TRIAL_DIR)/rtl/@' $(TRIAL_FROM)/rtl/top/files.f > $(TRIAL_DIR)/rtl/top/files.f
 	sed -e 's@"rtl/@"$(abspath $(TRIAL_DIR))/rtl/@' -e 's@"tb/@"$(abspath $(TRIAL_DIR))/tb/@' \
 		$(firstword $(wildcard eco/$(TRIAL)/design.json) designs/demod_top.json) > $(TRIAL_DIR)/design.json
 	$(MAKE) metal $(TRIAL_DIR)/final.gds METAL_CHANGE=$(TRIAL) METAL_DIR=$(TRIAL_DIR) \
-		METAL_RTL_LIST=$(TRIAL_DIR)/rtl/top/files.f $(addprefix -o ,$(released))
+		METAL_RTL_LIST=$(TRIAL_DIR)/rtl/top/files.f $(trial_base) $(addprefix -o ,$(released))
 
 # The trial's GDS, with each partition's own layout in place of its abstract.
 # The partition is streamed here from its released database, because its
@@ -491,7 +541,8 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 
 handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
-		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds check-spares
+		$(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_top/final/final.gds $(if $(CHANGE),$(METAL_DIR)/layout/final.def) \
+		check-spares
 	@mkdir -p $(HANDOFF)
 	for level in demod_ant demod_top; do \
 		test -s $(BUILD)/signoff/$$level/layout/final.v || { echo "no sign-off of $$level"; exit 1; }; \
@@ -508,4 +559,8 @@ handoff: $(call view_files,demod_ant) $(call view_files,demod_top) \
 			cp $$sdc $(HANDOFF)/$$level.$$mode.$$corner.resolved.sdc; \
 		done; done || exit 1; \
 	done
+	$(if $(CHANGE),cp $(METAL_DIR)/spares_used.csv $(HANDOFF)/demod_top.eco_spares.csv && \
+		cp $(METAL_DIR)/plan.tcl $(HANDOFF)/demod_top.eco_connections.tcl && \
+		cp $(METAL_DIR)/layout/touched_nets.txt $(HANDOFF)/demod_top.eco_nets.txt && \
+		cp $(METAL_DIR)/layout/compare.rpt $(HANDOFF)/demod_top.eco_masks.rpt)
 	ls -l $(HANDOFF)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import csv
 import math
 import os
@@ -771,9 +772,24 @@ def judge_drive(clusters):
     return not short and bool(clusters), text
 
 
-def judge_reserved(components, nets):
-    """The reserved bits' tie-lows, each with exactly one read input."""
+def read_reserved_taken(level):
+    """Reserved read inputs that a metal-only change moved: tie to pin."""
+    path = os.path.join(common.BUILD, level, "metal", "patch.json")
+    if not os.path.isfile(path):
+        return {}
+    return {tie: pin.replace("|", "/") for pin, tie in json.load(open(path)).get("reserved", {}).items()}
+
+
+def judge_reserved(components, nets, moved, taken):
+    """The reserved bits' tie-lows, each with exactly one read input.
+
+    A bit whose read input a metal-only change moved to its new logic counts
+    as taken, when its tie reads nothing and the input is on a net that a
+    taken spare drives.
+    """
     net_of = pin_nets(nets)
+    taken_nets = {net: name for name, (_, net) in taken.items()}
+    used = []
     ties = {}
     for name, (master, x, y, _) in components.items():
         match = RESERVED.search(name)
@@ -788,7 +804,7 @@ def judge_reserved(components, nets):
             bit = f"{register} bit {first_bit + index}"
             if (field, index) not in ties:
                 missing.append(bit)
-                rows.append((f"reserved {bit}", "", "", None, None, ""))
+                rows.append((f"reserved {bit}", "", "", None, None, "", ""))
                 continue
             name, master, x, y = ties.pop((field, index))
             net = net_of.get((name, "L_LO"))
@@ -799,7 +815,17 @@ def judge_reserved(components, nets):
                 elif pin not in TIE_PINS and not SPARE.match(instance) and \
                         components.get(instance, ("",))[0] not in TIE_CELLS:
                     loads.append(f"{instance}/{pin}")
-            rows.append((f"reserved {bit}", name, master, x, y, " ".join(loads)))
+            if not loads and name.replace(".", "/") in {tie.replace(".", "/") for tie in moved}:
+                pin = next(pin for tie, pin in moved.items() if tie.replace(".", "/") == name.replace(".", "/"))
+                instance, _, pin_name = pin.rpartition("/")
+                net = net_of.get((instance, pin_name))
+                rows.append((f"reserved {bit}", name, master, x, y, pin, net or ""))
+                if net in taken_nets:
+                    used.append(f"{bit} taken ({pin} on {net} from {taken_nets[net]})")
+                else:
+                    wrong.append(f"{bit} was moved to {pin}, which no taken spare drives")
+                continue
+            rows.append((f"reserved {bit}", name, master, x, y, " ".join(loads), ""))
             if master != "sg13g2_tielo":
                 wrong.append(f"{name} is {master}")
             elif len(loads) != 1:
@@ -807,7 +833,9 @@ def judge_reserved(components, nets):
             else:
                 good += 1
     wrong += [f"{name} is no reserved bit" for name, *_ in ties.values()]
-    text = f"{good} of {len(rows)} reserved bits tied low with exactly one read input"
+    text = f"{good} of {len(rows) - len(used)} reserved bits tied low with exactly one read input"
+    if used:
+        text += f", {len(used)} taken by the metal-only change: " + "; ".join(used)
     if missing:
         text += f"; {len(missing)} without a tie ({', '.join(missing[:3])}{', ...' if len(missing) > 3 else ''})"
     if wrong:
@@ -856,6 +884,11 @@ def check_level(tally, level, path, reach_limit, listing):
     reserved = []
     if level == "demod_top":
         tally.item(f"{level} drive", *judge_drive(clusters))
+        for number in sorted({int(SPARE.match(name).group(1)) for name in taken}):
+            left = Counter(master.replace("sg13g2_", "") for name, master, *_ in clusters[number] if name not in taken)
+            used = Counter(master.replace("sg13g2_", "") for name, master, *_ in clusters[number] if name in taken)
+            tally.note(f"cluster {number:02d}: took {', '.join(f'{n} {m}' for m, n in sorted(used.items()))}; "
+                       f"holds {', '.join(f'{n} {m}' for m, n in sorted(left.items()))}")
         for unit in DENSE_UNITS:
             cells = [(x, y) for name, x, y in logic if name.startswith(unit + ".") or name.startswith(unit + "/")]
             if not cells:
@@ -863,7 +896,7 @@ def check_level(tally, level, path, reach_limit, listing):
             near = [nearest(x, y, centres) for x, y in cells]
             tally.note(f"{unit}: {len(cells)} cells, mean distance to a cluster {sum(near) / len(near):.1f} um, "
                        f"farthest {max(near):.1f} um")
-        ok, text, reserved = judge_reserved(components, nets)
+        ok, text, reserved = judge_reserved(components, nets, read_reserved_taken(level), taken)
         tally.item(f"{level} reserved inputs", ok, text)
 
     # Revision cells
@@ -884,12 +917,12 @@ def check_level(tally, level, path, reach_limit, listing):
             for name, master, x, y, _, _ in sorted(clusters[number]):
                 instance, net = taken.get(name, ("", ""))
                 writer.writerow([level, "spare", name, master, f"{x:.2f}", f"{y:.2f}", number,
-                                 instance if instance != name else "", net, ""])
+                                 instance, net, ""])
         for (bit, side), (name, master, x, y) in sorted(revision.items()):
             writer.writerow([level, f"revision bit {bit} {side}", name, master, f"{x:.2f}", f"{y:.2f}", "", "", "", ""])
-        for kind, name, master, x, y, load in reserved:
+        for kind, name, master, x, y, load, net in reserved:
             writer.writerow([level, kind, name, master, "" if x is None else f"{x:.2f}",
-                             "" if y is None else f"{y:.2f}", "", "", "", load])
+                             "" if y is None else f"{y:.2f}", "", load if net else "", net, load])
 
 
 def body(tally, arguments):

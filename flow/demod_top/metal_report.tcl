@@ -63,3 +63,42 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         $setup_slack $hold_slack $out/final.setup.rpt]
 }
 puts [format "metal report: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+
+# ----------------------------------------------------------------------------
+# Timing through the patch, routed
+# ----------------------------------------------------------------------------
+# The same paths as the estimate before routing, so that the two compare.
+set names [dict create]
+foreach line [split [string trim [exec cat $out/renamed.txt]] \n] {
+    dict set names [lindex $line 0] [lindex $line 1]
+}
+set patch_outputs {}
+foreach row [lrange [split [string trim [exec cat [file dirname $::env(ECO_PLAN)]/spares_used.csv]] \n] 1 end] {
+    set spare [lindex [split $row ,] 1]
+    if {[dict exists $names $spare]} {
+        set spare [dict get $names $spare]
+    }
+    lappend patch_outputs {*}[get_pins -of_objects [get_cells $spare] -filter "direction == output"]
+}
+
+report_checks -path_delay max -through $patch_outputs -group_path_count 10 -corner slow \
+    -fields {slew capacitance fanout} -digits 3 > $out/final.patch.setup.rpt
+report_checks -path_delay min -through $patch_outputs -group_path_count 10 -corner fast \
+    -digits 3 > $out/final.patch.hold.rpt
+set patch_setup 1e30
+foreach path [find_timing_paths -path_delay max -through $patch_outputs -group_path_count 1000 -corner slow] {
+    set patch_setup [expr {min($patch_setup, [get_property $path slack])}]
+}
+set patch_hold 1e30
+foreach path [find_timing_paths -path_delay min -through $patch_outputs -group_path_count 1000 -corner fast] {
+    set patch_hold [expr {min($patch_hold, [get_property $path slack])}]
+}
+set fh [open $out/final.patch.rpt w]
+puts $fh [format "%-24s %10.3f ns" setup_slack_slow $patch_setup]
+puts $fh [format "%-24s %10.3f ns" hold_slack_fast $patch_hold]
+puts $fh [format "%-24s %10d" patch_output_pins [llength $patch_outputs]]
+close $fh
+puts "metal report: through the patch, [exec cat $out/final.patch.rpt]"
+if {$patch_setup < 0 || $patch_hold < 0} {
+    error "the routed patch fails timing ($out/final.patch.rpt)"
+}

@@ -1,7 +1,8 @@
 # ============================================================================
 # views.tcl : top-level abstract and timing view of one corner
 # ============================================================================
-# The views come from the database after the ECO. VIEW_CORNER names the
+# The views come from the database that VIEWS_DB names (the top after the
+# release's metal-only change, else after its ECO). VIEW_CORNER names the
 # corner; each corner runs in a session of its own.
 
 source flow/lib/kit.tcl
@@ -28,7 +29,7 @@ close $fh
 # ----------------------------------------------------------------------------
 # Design at one corner
 # ----------------------------------------------------------------------------
-read_db $::env(BUILD_DIR)/eco/final.odb
+read_db $::env(VIEWS_DB)
 set kit_corner [lindex [split $corner _] 0]
 read_kit_liberty $macros $corner
 read_liberty $views/${partition}_$corner_kind.lib

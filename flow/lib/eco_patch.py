@@ -780,10 +780,12 @@ def frozen(arguments):
              'keep = ["base_layers", "placement", "pins", "outline", "ports"]',
              "except = ["]
     lines += [f'    "{name}",' for name in names]
+    each = "; ".join(f"{spare} becomes {register}" for spare, register in sorted(renamed))
     lines += ["]",
               f'reason = "a metal-only change on the release\'s routed top takes {len(taken)} spares in their '
               'own places and changes only wires and vias; the spare flip-flops listed become new registers and '
-              'take their names, which equivalence pairs registers by, in the same cell and place"']
+              'take their names, which equivalence pairs registers by, in the same cell and place: '
+              f'{each}"']
     open(arguments.out, "w").write("\n".join(lines) + "\n")
 
 

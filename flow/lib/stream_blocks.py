@@ -171,5 +171,11 @@ if empty:
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top.name).copy_tree(top)
-output.write(target)
+
+# Stream without dates, so that the same layout always gives the same file
+# and a GDS can be compared with a released one by its checksum.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(target, save_options)
 print("stream: wrote %s, %d cells under %s" % (target, len(used), top.name))

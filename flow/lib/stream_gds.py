@@ -75,5 +75,11 @@ output = pya.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(top.name)
 output_top.copy_tree(top)
-output.write(target)
+
+# Stream without dates, so that the same layout always gives the same file
+# and a GDS can be compared with a released one by its checksum.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(target, save_options)
 print("wrote %s: %d cells under %s" % (target, len(list(output.each_cell())), top.name))

@@ -304,9 +304,9 @@ def reserved_design():
     return components, nets
 
 
-def reserved(tmp_path, library, components, nets):
+def reserved(tmp_path, library, components, nets, moved=None, taken=None):
     layout = read(tmp_path, library, components, nets)
-    return spares.judge_reserved(layout.components, layout.nets)
+    return spares.judge_reserved(layout.components, layout.nets, moved or {}, taken or {})
 
 
 def test_reserved_passes_with_one_read_input_a_bit(tmp_path, library):
@@ -326,7 +326,7 @@ def test_reserved_fails_for_a_missing_bit(tmp_path, library):
     ok, text, rows = reserved(tmp_path, library, components, nets)
     assert not ok
     assert "1 without a tie (ERRORS bit 13)" in text
-    assert ("reserved ERRORS bit 13", "", "", None, None, "") in rows
+    assert ("reserved ERRORS bit 13", "", "", None, None, "", "") in rows
 
 
 def test_reserved_fails_for_a_net_with_two_loads(tmp_path, library):
@@ -336,6 +336,40 @@ def test_reserved_fails_for_a_net_with_two_loads(tmp_path, library):
     assert not ok
     assert "STATUS bit 3 reads 2 inputs" in text
     assert rows[1][5] == "u_regfile/_status_1_/A u_regfile/_errors_0_/B"
+
+
+def moved_design(driver):
+    components, nets = reserved_design()
+    nets["u_regfile/status_reserved_0"][0].pop()
+    nets["eco_flag"] = ([(driver, "X"), ("u_regfile/_status_0_", "A")], "")
+    components[driver] = ("sg13g2_buf_4", 30.0, 13.86, "N")
+    moved = {"u_regfile/g_status_reserved[0].u_tie": "u_regfile/_status_0_/A"}
+    return components, nets, moved
+
+
+def test_reserved_counts_a_bit_that_a_change_took(tmp_path, library):
+    components, nets, moved = moved_design("spare_43_buf_4_1")
+    taken = {"spare_43_buf_4_1": ("spare_43_buf_4_1", "eco_flag")}
+    ok, text, rows = reserved(tmp_path, library, components, nets, moved, taken)
+    assert ok, text
+    assert text == ("25 of 25 reserved bits tied low with exactly one read input, 1 taken by the metal-only "
+                    "change: STATUS bit 2 taken (u_regfile/_status_0_/A on eco_flag from spare_43_buf_4_1)")
+    assert rows[0][5:] == ("u_regfile/_status_0_/A", "eco_flag")
+
+
+def test_reserved_fails_for_a_moved_bit_that_no_taken_spare_drives(tmp_path, library):
+    components, nets, moved = moved_design("u_regfile/_other_")
+    ok, text, rows = reserved(tmp_path, library, components, nets, moved, {})
+    assert not ok
+    assert "STATUS bit 2 was moved to u_regfile/_status_0_/A, which no taken spare drives" in text
+
+
+def test_reserved_fails_for_an_open_tie_that_no_change_moved(tmp_path, library):
+    components, nets, _ = moved_design("spare_43_buf_4_1")
+    taken = {"spare_43_buf_4_1": ("spare_43_buf_4_1", "eco_flag")}
+    ok, text, rows = reserved(tmp_path, library, components, nets, {}, taken)
+    assert not ok
+    assert "STATUS bit 2 reads 0 inputs" in text
 
 
 # ----------------------------------------------------------------------------
