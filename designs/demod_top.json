@@ -80,7 +80,7 @@
       "+test=bank_swap",
       "+test=reset_clk",
       "+test=reset_rclk",
-      "+test=stall"
+      "+test=stall +then=tile_stall"
     ]
   },
   "spec": "doc/spec.rst",
