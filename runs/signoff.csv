@@ -14,11 +14,11 @@ demod_ant,synth_cells,10235
 demod_ant,timed_endpoints,9344
 demod_ant,wire_length_um,667585
 demod_top,bench_fft_cycles,5182
-demod_top,bench_full_end_ns,756729
-demod_top,bench_full_start_ns,81335
+demod_top,bench_full_end_ns,757129
+demod_top,bench_full_start_ns,81735
 demod_top,bench_gather_round_trip_cycles,9
-demod_top,bench_idle_end_ns,781339
-demod_top,bench_idle_start_ns,757534
+demod_top,bench_idle_end_ns,781739
+demod_top,bench_idle_start_ns,757934
 demod_top,bench_tile_cycles,12
 demod_top,cell_area_um2,743761
 demod_top,core_area_um2,1.29566e+06
@@ -28,8 +28,8 @@ demod_top,exceptions,28
 demod_top,hold_slack_ns,0.069468
 demod_top,max_delays_ns,49.523
 demod_top,period_ns,9.523
-demod_top,power_mw,50.5702
-demod_top,setup_slack_ns,1.05784
-demod_top,synth_cells,26211
-demod_top,timed_endpoints,37346
-demod_top,wire_length_um,3.06182e+06
+demod_top,power_mw,50.5926
+demod_top,setup_slack_ns,1.00743
+demod_top,synth_cells,26246
+demod_top,timed_endpoints,37352
+demod_top,wire_length_um,3.06742e+06
