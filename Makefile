@@ -58,7 +58,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 	$(BUILD)/%/clock/clock.def \
 	$(BUILD)/%/route/final.def $(BUILD)/%/eco/final.def $(BUILD)/%/final/inputs.sha \
 	$(BUILD)/%/final/final.gds \
-	$(BUILD)/%/views/inputs.sha $(BUILD)/%/picture.png
+	$(BUILD)/%/views/inputs.sha $(BUILD)/%/picture.png $(BUILD)/%/layout_picture.png
 .SECONDEXPANSION:
 
 # ----------------------------------------------------------------------------
@@ -238,6 +238,24 @@ $(BUILD)/%/picture.png: $(BUILD)/%/place/placed.def flow/lib/picture.tcl flow/li
 		> $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/picture_scale.py -rd source=$(@D)/picture_full.png \
 		-rd target=$@ -rd width=$(PICTURE_WIDTH) >> $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
+	test -s $@
+
+# The layout as released: the cells of the database after the ECO (the
+# top's after its metal-only change), without fill and wires
+picture_def = $(if $(filter demod_top,$(1)),$(TOP_LAYOUT).def,$(BUILD)/$(1)/eco/final.def)
+
+layout-picture-%: $(BUILD)/%/layout_picture.png ;
+
+$(BUILD)/%/layout_picture.png: $$(call picture_def,$$*) flow/lib/def_cells.py flow/lib/picture.tcl \
+		flow/lib/picture_scale.py $$(partition_views_$$*)
+	python3 flow/lib/def_cells.py $< > $(@D)/layout_cells.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$* PICTURE_DEF=$(@D)/layout_cells.def \
+		PICTURE_PNG=$(@D)/layout_picture_full.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		$(OPENROAD) -no_init -exit -threads $(THREADS) flow/lib/picture.tcl > $(@D)/layout_picture.log 2>&1 || \
+		{ tail -20 $(@D)/layout_picture.log; false; }
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/picture_scale.py -rd source=$(@D)/layout_picture_full.png \
+		-rd target=$@ -rd width=$(PICTURE_WIDTH) >> $(@D)/layout_picture.log 2>&1 || \
+		{ tail -20 $(@D)/layout_picture.log; false; }
 	test -s $@
 
 # ----------------------------------------------------------------------------
