@@ -500,3 +500,72 @@ release 1.4, the next base, the fourth.
      - ``checks/spares.py`` (reach, clocking, pin access, drive, reserved
        inputs; each fails on release 1.3's base), run record R28 and the
        trial of run record T03
+
+
+9  Review of release 1.5
+========================
+
+The review of release 1.5 and of the trial of its next change (run record
+T04) found the cases below. Release 1.6 answers the first four and keeps
+the partition's reset budget, for the reason given in the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A tile that the receiver holds off with a low ``tile_ready`` leaves
+       no trace that the user can read, so a missed slot deadline can't be
+       told apart from one that the design's own schedule missed. ``ID``
+       reads 0x0DE40002 in releases 1.3, 1.4 and 1.5, whose layouts differ
+       in every layer.
+     - serious
+     - ``TILE_STALL`` (``STATUS`` bit 2, write 1 to clear, set winning) and
+       revision 0x03, made in metal alone on release 1.5's base from spare
+       cells of the top (specification, section 5.6).
+     - the top testbench's ``tile_stall`` run and its model of the bit at
+       every ``STATUS`` read; sign-off's ``frozen``, ``equiv`` and ``rtl``
+       on the changed RTL (run record E08)
+   * - Y2
+     - The top testbench let mutants 12 (a buffer ready flag of partition
+       3 stuck in the measurement unit) and 19 (``gth_req`` without reset)
+       survive. It read ``MEASURE`` only where the fault was masked, and
+       every core reset spanned several clock edges, which clear
+       ``gth_req`` as its reset would.
+     - lesser
+     - ``MEASURE`` and ``STATUS`` are read once a symbol during the
+       workload zone, and ``reset_clk`` ends with a core reset shorter than
+       a clock cycle in scan mode during a gather, then a checked zone.
+     - sign-off's ``mutants`` (29 of 30), each mutant on a scratch copy
+       (run record E08)
+   * - Y3
+     - Mutant 22 inverts the test enable of partition 1's datapath clock
+       gate. No test at the ports can tell it apart: every register on that
+       clock feeds only logic that its valid qualifies, and the valids pass
+       only edges at which the gate is open, and the shift that it would
+       break is not in the RTL.
+     - lesser, kept as a survivor
+     - None. The design is not changed to remove a mutant, and the mutant
+       counts as a survivor (29 of 30 caught).
+     - the argument in run record E08; on the netlist, the project's scan
+       shift check shifts every chain through the gates' test enables (it
+       was not run on the mutant)
+   * - Y4
+     - The partition's picture in the README and ``runs/`` was release
+       1.4's layout.
+     - lesser
+     - Both pictures are drawn from release 1.6's build.
+     - run record E08
+   * - Y5
+     - The partition's own recovery on ``rst_n`` (+1.466 ns against the
+       second budget's 6.28 ns input delay) is pessimistic against the
+       planned tree's arrival (+5.37 ns flat into every partition).
+     - lesser, not changed
+     - The budget stays the second one, set once from flat timing (run
+       C03); the flat check holds the 2.0 ns floor into every partition.
+     - ``checks/flat_timing.py`` reset items

@@ -83,19 +83,19 @@ shift     25 MHz      40 ns     on both clock pins in scan shift
 ========  ==========  ========  ====================================================
 
 The insertion delay of ``clk`` is balanced so that the neighbouring blocks can
-be balanced to it. The figures of release 1.5's layout (run C13, flat across
-both levels with sign-off's extraction; runs S50 and S49, each level's
+be balanced to it. The figures of release 1.6's layout (run C14, flat across
+both levels with sign-off's extraction; runs S61 and S60, each level's
 sign-off, the top with the partitions by their timing views):
 
 ====================================================  ==========================  ==========================
 Figure                                                Slow, 1.08 V 125 C          Fast, 1.32 V -40 C
 ====================================================  ==========================  ==========================
-Insertion from the ``clk`` pin, latest register       2.679 ns                    1.237 ns
-Top registers (7,125), arrival                        2.517 to 2.679 ns           1.151 to 1.237 ns
+Insertion from the ``clk`` pin, latest register       2.680 ns                    1.237 ns
+Top registers (7,127), arrival                        2.517 to 2.680 ns           1.151 to 1.237 ns
 Partition registers (1,283 each), arrival             2.491 to 2.602 ns           1.150 to 1.201 ns
-Register skew, late arrivals, all 12,257 registers    0.189 ns                    0.087 ns
-Top tree in sign-off (S50): latency, skew, port skew  2.459, 0.154, 0.069 ns      --
-Partition tree alone (S49): latency, skew             1.287, 0.080 ns             --
+Register skew, late arrivals, all 12,259 registers    0.190 ns                    0.087 ns
+Top tree in sign-off (S61): latency, skew, port skew  2.460, 0.155, 0.076 ns      --
+Partition tree alone (S60): latency, skew             1.287, 0.080 ns             --
 ====================================================  ==========================  ==========================
 
 The partitions are clocked within 0.1 ns of each other; the top's own
@@ -113,7 +113,8 @@ levels at the top to its 7,123 registers and the four partitions' ``rst_n``
 pins, and four inside each partition to its 1,283 registers. The tree
 depends on no timing view, so a change of the partitions' views does not
 move the release. The table gives its recovery and removal slack in release
-1.5's layout, in the functional mode: each level at global route in its
+1.6's layout (release 1.5's base, whose global routes E07 timed), in the
+functional mode: each level at global route in its
 own flow and at sign-off (the top with the partitions by their timing
 views, the partition against its ``rst_n`` budget of 6.28 ns input delay),
 and flat across both levels into each partition with sign-off's extraction.
@@ -123,22 +124,26 @@ Level and stage                                     Levels  Recovery,    Removal
                                                             slow (ns)    slow (ns)    fast (ns)    fast (ns)
 ==================================================  ======  ===========  ===========  ===========  ===========
 Top, global route (E07)                             5       +5.372       +2.066       +7.437       +0.919
-Top, sign-off (S50)                                 5       +6.009       +1.792       +7.853       +0.735
-Top at the partitions' rst_n pins, sign-off (S50)   5       +5.392       +2.801       +7.513       +1.261
+Top, sign-off (S61)                                 5       +6.012       +1.790       +7.854       +0.735
+Top, the change's two registers, sign-off (S61)     5       +6.672       +2.101       +8.057       +0.926
+Top at the partitions' rst_n pins, sign-off (S61)   5       +5.391       +2.801       +7.512       +1.262
 Partition against its budget, global route (E07)    4       +1.368       +1.224       +2.263       +0.710
-Partition against its budget, sign-off (S49)        4       +1.466       +1.141       +2.318       +0.677
-Flat, both levels, every register (C13)             5 to 9  +5.370       +1.792       +7.506       +0.736
-Flat into u_ant0 through rst_n (C13)                9       +5.391       +2.847       +7.528       +1.265
-Flat into u_ant1 through rst_n (C13)                9       +5.413       +2.822       +7.513       +1.276
-Flat into u_ant2 through rst_n (C13)                9       +5.370       +2.866       +7.506       +1.285
-Flat into u_ant3 through rst_n (C13)                9       +5.430       +2.809       +7.526       +1.266
+Partition against its budget, sign-off (S60)        4       +1.466       +1.141       +2.318       +0.677
+Flat, both levels, every register (C14)             5 to 9  +5.369       +1.791       +7.505       +0.736
+Flat into u_ant0 through rst_n (C14)                9       +5.390       +2.848       +7.527       +1.265
+Flat into u_ant1 through rst_n (C14)                9       +5.413       +2.822       +7.513       +1.276
+Flat into u_ant2 through rst_n (C14)                9       +5.369       +2.867       +7.505       +1.286
+Flat into u_ant3 through rst_n (C14)                9       +5.430       +2.809       +7.526       +1.266
 ==================================================  ======  ===========  ===========  ===========  ===========
 
 Levels count the buffers from the synchroniser to a register, nine flat
 into a partition. The partition alone is timed against its ``rst_n``
 budget of 6.28 ns input delay, set from flat run C03 when the top's repair
 chain took most of the cycle; the flat figures are the release's own (run
-record E07, section 3).
+records E07, section 3, and E08). The change's two registers take their
+resets from the leaves ``core_reset_1_575`` (``u_out_queue/tile_stall``) and
+``core_reset_1_362`` (``u_regfile/tile_stall_flag``), which the tree left
+with room for one load each.
 
 
 3  Register port and clock crossing
@@ -202,11 +207,13 @@ netlists of both levels with sign-off's extraction, at the typical corner
 (1.20 V, 25 C) for the full-load and idle windows and at the fast corner
 (1.32 V, -40 C, the supply's worst case) for the full-load window. The
 activity is the testbench's ``workload`` run simulated on those netlists:
-the full-load window from 81,335 to 756,729 ns (four uplink zones back to
-back) and the idle window from 757,534 to 781,339 ns (no zone open, every
-partition's clock gated off). The partitions are counted all four together;
-figures are the timer's power report. Release 1.4 is run C12 (run E05,
-commit bbc8015); release 1.5 is run C13 (run E07, commit c7e8e70).
+the full-load window from 81,735 to 757,129 ns (four uplink zones back to
+back) and the idle window from 757,934 to 781,739 ns (no zone open, every
+partition's clock gated off; release 1.5's windows began 400 ns earlier,
+before the testbench's first ``STATUS`` read). The partitions are counted
+all four together; figures are the timer's power report. Release 1.5 is
+run C13 (run E07, commit c7e8e70); release 1.6 is run C14 (run E08,
+commit 5e8beae).
 ``make power-table`` writes the table from the two checks' tables.
 
 .. include:: ../runs/power_releases.rst
@@ -225,7 +232,10 @@ at full load and 2.071 mW idle. Run record R28 gives each cause before and
 after. Release 1.5's new layout draws 2.207 mW idle in the top's own cells
 (+0.139 mW, most of it in the free clock branch) and 40.629 mW at full load
 for the whole block (+0.200 mW), 50.670 mW at the fast corner, with an idle
-share of 6.1%; both targets still hold.
+share of 6.1%; both targets still hold. Release 1.6's change adds 34 cells
+that draw 0.0044 mW in either window: the top's own cells draw 2.219 mW
+idle (+0.012 mW) and the whole block 40.629 mW at full load, as in release
+1.5 to the table's last digit.
 
 Sign-off's own power figure for the top is made up differently (run S16,
 the same workload window, typical corner): the top's own cells over the
@@ -233,8 +243,8 @@ workload, and for each partition the figure of the partition's own
 sign-off run (9.1 mW, run S20, the partition testbench's ``fft`` run, which
 transforms symbols back to back), four times, as macro power. For the top's
 own cells it reads 14.58 mW in release 1.4 (run S35), against the check's
-10.713 mW, and 14.73 mW in release 1.5 (run S50) against the check's
-10.836 mW. Run C06 traced the difference: the
+10.713 mW, 14.73 mW in release 1.5 (run S50) and 14.75 mW in release 1.6
+(run S61), against the check's 10.836 mW in both. Run C06 traced the difference: the
 activity of both agrees to 0.4%, and sign-off's power engine counts each
 scan flip-flop's clock-pin energy about twice (it adds the Liberty's default
 internal-power group at full weight to the groups of each state). That is listed as the pending row ``power_model``; the figures
@@ -246,7 +256,10 @@ the safer ones.
 
 Every flip-flop of the logic is on a scan chain, ``FFT_LATE``'s two
 registers included since release 1.4; spare flip-flops are not, until a
-metal change takes one, which stays outside the chains. There are 21
+metal change takes one, which stays outside the chains. In release 1.6 the
+two registers of ``TILE_STALL`` are such spares, so scan test neither loads
+nor observes them, and the faults on the change's cells are left to the
+functional tests (run record E08 counts them). There are 21
 chains, four in each
 partition, four for the top's ``clk`` registers and one for its ``rclk``
 registers, numbered on ``scan_in`` and ``scan_out`` as given in section 1.1 of
@@ -264,8 +277,9 @@ Signal          Use
 Shift runs at 25 MHz on ``clk`` and ``rclk``. Chains never mix the two clocks.
 The top's own chains 16 to 19 hold 1,781 or 1,782 flip-flops each and chain
 20 holds 81; each partition chain (0 to 15, four a partition) holds 320 or
-321 (runs E05 and E07). A shift simulation of the released netlists passed a
-pattern intact through every one of the 21 chains (run C13).
+321 (runs E05 and E07, unchanged in release 1.6). A shift simulation of the
+released netlists passed a pattern intact through every one of the 21
+chains (run C14).
 SRAM writes are blocked while ``scan_mode`` is high. The SRAMs are not on any
 chain and their built-in test inputs are tied inactive, so the block provides
 no memory test.
@@ -327,8 +341,37 @@ new masks for the whole block, as release 1.4 needed against release 1.3.
 Its function is release 1.4's, which is release 1.3's, and ``ID`` reads
 0x0DE40002 in all three, so the register does not tell the layouts of
 releases 1.3, 1.4 and 1.5 apart; the chip team tells them apart by the GDS
-it places. The next metal change sets a new revision by moving bits to the
-other cell of their tie pairs.
+it places.
+
+Release 1.6 makes ``TILE_STALL`` (``STATUS`` bit 2, specification section
+5.6) and revision 0x03 in metal alone on release 1.5's base. Against release
+1.5 it changes the top's metal and via layers only (Metal1 to Metal5 and
+Via1 to Via4, as ``demod_top.eco_masks.rpt`` lists them); the top's base
+layers and every layer of the partition are release 1.5's, and the
+partition's GDS equals release 1.5's in every record but the dates in its
+headers (streams carry no date from release 1.6 on). The hand-off adds the
+change's list: the spares taken with their patch cells
+(``demod_top.eco_spares.csv``), the connections made
+(``demod_top.eco_connections.tcl``), the nets rewired
+(``demod_top.eco_nets.txt``) and the masks (``demod_top.eco_masks.rpt``).
+In ``demod_top.spares.csv`` a spare that the change took has its instance
+in ``taken_as`` and its new net in ``new_net``, and the reserved bit that
+it took has its read input and new net.
+
+The identifier tells the releases apart as the following table gives.
+
+===========  ========================  =========================================================
+``ID``       Releases                  Layouts
+===========  ========================  =========================================================
+0x0DE40001   1.0, 1.1, 1.2             a layout of its own in each release
+0x0DE40002   1.3, 1.4, 1.5             1.3 is 1.2's base with a metal change; 1.4 and 1.5 are new
+                                       bases, so the value does not tell the three apart
+0x0DE40003   1.6                       release 1.5's base layers with the ``TILE_STALL`` change in
+                                       the top's metal and via layers
+===========  ========================  =========================================================
+
+The next metal change sets a new revision by moving bits to the other cell
+of their tie pairs.
 
 A change is kept in a folder of its own (``eco/NAME/``). It holds the
 change to the RTL (``rtl.patch``) and to the testbench (``bench.patch``),
@@ -342,8 +385,11 @@ joins, and the revision. ``make trial TRIAL=NAME`` makes the change on the
 release's routed top in the steps below, in ``build/trial``.
 
 1. Base. The routed top must equal the committed digest of the release's
-   (``eco/base/demod_top.digest``) in each of its sections: die, cells,
-   places, pins, connections, wires and supplies. The stage stops on any
+   in each of its sections: die, cells, places, pins, connections, wires
+   and supplies. For a trial this is release 1.6's top after its change
+   (``eco/base/demod_top.r16.digest``, ``make trial-base`` alone compares
+   it); release 1.6's own build compares its rebuilt base with release
+   1.5's (``eco/base/demod_top.digest``). The stage stops on any
    difference, and on RTL that is not the base's.
 2. Changed netlist. The changed RTL is synthesised as the base was, with
    the same script, settings and partition views.
@@ -389,14 +435,19 @@ release's routed top in the steps below, in ``build/trial``.
    base layers, placement, pins, outline and ports of the released top and
    except the renamed flip-flops.
 
-``make trial-signoff TRIAL=NAME`` signs the change off with its own
-configuration (``signoff/trial/``). A change can alter the metal and via
+``make signoff`` runs the same steps for the release's own change
+(``CHANGE=status_stall`` in release 1.6), in ``build/demod_top/metal``, on
+the base that the top's stages rebuild from the released RTL with the
+change taken out again, and the top is signed off on the result with the
+``frozen`` settings that the stage writes and compares with the committed
+``signoff/demod_top.frozen.toml``. ``make trial-signoff TRIAL=NAME`` signs a
+trial off with its own configuration (``signoff/trial/``). A change can alter the metal and via
 layers up to TopMetal1 and TopVia1, which the top routes its signals on.
 Active, poly, contacts, implants, wells and TopMetal2 stay those of the
-base. Run record T04 is the trial of a next change on release 1.5's base
-(T03 on release 1.4's), which takes two spare flip-flops, drive-4 buffers
-and a reserved read bit.
-Release 1.3's change on release 1.2's base is run record R27.
+base. Run record T04 is the trial of ``TILE_STALL`` on release 1.5's base (T03
+on release 1.4's), and run record E08 its release as 1.6, which takes two
+spare flip-flops, drive-4 buffers and a reserved read bit. Release 1.3's
+change on release 1.2's base is run record R27.
 
 
 8  Power pins
@@ -417,16 +468,16 @@ pins, so the chip's own drop comes on top of it.
 - The SRAMs' insides (black boxes in LVS) and their built-in test (its
   inputs are tied inactive).
 - The partitions' insides at the top's DRC and LVS: each partition was
-  checked in its own sign-off run (S49, S51), and both levels' merged GDS
-  were checked for antennas with only diodes counted (C13), but the top's
+  checked in its own sign-off run (S60, S62), and both levels' merged GDS
+  were checked for antennas with only diodes counted (C14), but the top's
   DRC and LVS read the partitions by their abstracts.
 - Glitch power, since the activity comes from simulations without cell
   delays.
 - IR drop from the chip's own grid and bumps: the block's figures count
   from ideal supplies at its TopMetal2 straps.
 - The proofs of the final netlists against the RTL leave 204 compare points
-  of the partition's multiplier and 151 of the top's phasor generator to
-  20,000 random cycles (sign-off's notes in S49 and S50).
+  of the partition's multiplier and 150 of the top's phasor generator to
+  20,000 random cycles (sign-off's notes in S60 and S61).
 
 
 10  Status

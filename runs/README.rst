@@ -163,6 +163,18 @@ S53    demod_top  639d414  release (21)  +1.058    0         +0.069   0         
 H06    both       639d414  hand-off      --        --        --       --        --   --           `E07 <E07-release-1.5.rst>`_
 T04    demod_top  639d414  metal ECO     +1.033    0         +0.072   --        --   --           `T04 <T04-trial-status-stall.rst>`_
 S54    demod_top  639d414  trial (23)    +1.028    0         +0.069   0         0    743,761      `T04 <T04-trial-status-stall.rst>`_
+S55    demod_top  99b26fa  dev (24)      +1.022    0         +0.072   0         --   743,761      `E08 <E08-release-1.6.rst>`_
+S56    demod_top  5e8beae  dev (24)      --        --        --       --        --   --           `E08 <E08-release-1.6.rst>`_
+S57    demod_top  58b3ad9  bench (24)    --        --        --       --        --   --           `E08 <E08-release-1.6.rst>`_
+S58    demod_top  58b3ad9  mutants (24)  --        --        --       --        --   --           `E08 <E08-release-1.6.rst>`_
+S59    demod_top  58b3ad9  bench (24)    --        --        --       --        --   --           `E08 <E08-release-1.6.rst>`_
+E08    both       5e8beae  build (25)    --        --        --       --        --   --           `E08 <E08-release-1.6.rst>`_
+S60    demod_ant  5e8beae  sign-off      +0.773    0         +0.118   0         0    186,186      `E08 <E08-release-1.6.rst>`_
+S61    demod_top  5e8beae  sign-off      +1.007    0         +0.069   0         0    743,761      `E08 <E08-release-1.6.rst>`_
+C14    both       5e8beae  own checks    +0.773    0         +0.069   --        --   --           `E08 <E08-release-1.6.rst>`_
+S62    demod_ant  1ccac6d  release (25)  +0.773    0         +0.118   0         0    186,186      `E08 <E08-release-1.6.rst>`_
+S63    demod_top  1ccac6d  release (25)  +1.007    0         +0.069   0         0    743,761      `E08 <E08-release-1.6.rst>`_
+H07    both       1ccac6d  hand-off      --        --        --       --        --   --           `E08 <E08-release-1.6.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -303,9 +315,36 @@ routing.
 31 checks passed and ``record`` failed, because the trial, not released,
 has no row in the record. T04 is ``make trial`` on a copy of E07's build.
 
+(24) Development runs of release 1.6 into folders of their own. S55 is
+sign-off's layout, logic and timing checks of the top after the metal
+stage on a copy of E07's build, with the files of 99b26fa: 19 checks
+passed, among them ``frozen``, ``equiv``, ``rtl`` and ``routing``; its LVS
+stopped on the partition's GDS, which the copy had streamed again, so that
+no signed report matched it, and the run was stopped in its DRC to free the
+machine for E08. Its slack is the metal stage's own report. S56 is
+``bench``, ``gatesim``, ``power`` and ``ir`` there with the new testbench
+(all passed, top power 14.75 mW). S57 and S59 are ``design``, ``bench``
+and ``coverage`` on the RTL of 58b3ad9 with the new testbench, and S58 its
+``mutants`` (29 of 30, control 14 of 20); each gave SIGNOFF PARTIAL, every
+check in it passed.
+
+(25) E08 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+5e8beae beside ``../shared`` into an empty build folder, release 1.6's
+build: S60 and S61 are its sign-off runs, C14 its own checks. S62 and S63
+are the release runs of 1ccac6d (the record) on E08's build, into folders
+of their own, and H07 is ``make handoff`` there.
+
 2. Pictures
 -----------
 
-``demod_ant_placed.png`` and ``demod_top_placed.png`` show the placed
-partition and top of run E07, release 1.5's, drawn by the script of
-``make picture-LEVEL`` (``flow/lib/picture.tcl``) from the placed DEF.
+``demod_ant_layout.png`` and ``demod_top_layout.png`` show the cells of
+release 1.6's layouts as run E08 built them: the partition after its ECO
+stage and the top after its metal-only change, drawn by ``make
+layout-picture-LEVEL`` (``flow/lib/def_cells.py`` leaves out fill and
+wires, then ``flow/lib/picture.tcl``). ``demod_ant_placed.png`` and
+``demod_top_placed.png`` show the placed partition and top, drawn by ``make
+picture-LEVEL`` from the placed DEF; E08 drew both again, and each file is
+byte for byte the one before (the partition's from release 1.4, the top's
+from release 1.5), because no release since has changed either level's
+placement stage: the reset tree, the partition's area recovery and the
+metal change all come after it.
