@@ -328,6 +328,9 @@ change was synthesised from. No trial was made.
 
 ``.ci/run`` from a fresh clone of 5e8beae with an empty ``HOME`` passed 11
 of 11 steps in 15 min 21 s (the machine was shared with E08).
+From a fresh clone of c84ed6e (the documents of release 1.6) with an empty
+``HOME`` it passed 11 of 11 steps in 13 min 23 s; the later commit only
+adds this line and one sentence of the README.
 
 8. Open and not checked
 -----------------------
