@@ -268,7 +268,7 @@ check-floorplan: $(BUILD)/demod_ant/place/placed.def
 # clock/clock) lets a level without sign-off's export be checked on its own
 # database, which the checks then report as a failure.
 CHECK_STAGE ?=
-CHECKS := flat_timing clock_tree channels spares gather_round_trip ir_sum idle_power scan_shift xprop \
+CHECKS := flat_timing clock_tree channels spares gather_round_trip ir_sum idle_power scan_shift xprop unit_compare \
 	gate_enables antenna_strict
 
 # Build folder whose merged GDS of both levels the antenna check reads

@@ -30,16 +30,33 @@ module top_out_queue #(
   localparam int POINTER_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS   = $clog2(ENTRIES + 2);
   localparam int TILE_WORDS   = 12;
+  // Tiles that hold a tag at once: from the write of a tile's first word to
+  // the load of its last, at most three (specification, section 3.7)
+  localparam int TAGS         = 3;
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   stored;
   logic [COUNT_BITS-1:0]   credits;
   logic [ENTRIES-1:0]      entry_clk;
-  logic [143:0]            entry [ENTRIES];
+  logic [127:0]            entry [ENTRIES];
   logic                    load;
   logic                    transfer;
   logic                    queue_clk;
+
+  // The written tag's fields: tile index, position and the field that the
+  // position carries (exponent at 0, slot at 1, frame at 2, else 0)
+  logic [7:0]              write_tile;
+  logic [3:0]              write_position;
+  logic [3:0]              write_field;
+  logic [1:0]              tag_write;
+  logic [1:0]              tag_read;
+  logic [3:0]              read_position;
+  logic [7:0]              tag_tile  [TAGS];
+  logic [3:0]              tag_exp   [TAGS];
+  logic [3:0]              tag_slot  [TAGS];
+  logic [3:0]              tag_frame [TAGS];
+  logic [3:0]              read_field;
 
   // The entries' own gates hang below one gate of the queue, open only in a
   // cycle that writes an entry, so that the free clock stops at it between
@@ -52,7 +69,7 @@ module top_out_queue #(
   );
 
   // ---------------------------------------------------------------------------
-  // Storage, each entry clocked only when written
+  // Storage of the tile words, each entry clocked only when written
   // ---------------------------------------------------------------------------
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -63,17 +80,81 @@ module top_out_queue #(
       .gclk    (entry_clk[i])
     );
 
-    logic [143:0] value;
+    logic [127:0] value;
 
     always_ff @(posedge entry_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= write_entry;
+        value <= write_entry[127:0];
       end
     end
 
     assign entry[i] = value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tags, one a tile
+  // ---------------------------------------------------------------------------
+  // Tiles are written whole and in position order, and are read in the same
+  // order, so a word's tag is its tile's index, its position within the tile
+  // and, at positions 0 to 2, the field written with that position. Each tile
+  // keeps these in one of three tag slots, from the write of its first word to
+  // the load of its last; the read side counts the positions again.
+
+  assign write_tile = write_entry[143:136];
+  assign write_position = write_entry[135:132];
+  assign write_field = write_entry[131:128];
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TAGS; i++) begin
+        tag_tile[i] <= '0;
+        tag_exp[i] <= '0;
+        tag_slot[i] <= '0;
+        tag_frame[i] <= '0;
+      end
+    end else begin
+      if (write_valid && write_position == 4'd0) begin
+        tag_tile[tag_write] <= write_tile;
+        tag_exp[tag_write] <= write_field;
+      end
+      if (write_valid && write_position == 4'd1) begin
+        tag_slot[tag_write] <= write_field;
+      end
+      if (write_valid && write_position == 4'd2) begin
+        tag_frame[tag_write] <= write_field;
+      end
+    end
+  end
+
+  always_comb begin
+    case (read_position)
+      4'd0:    read_field = tag_exp[tag_read];
+      4'd1:    read_field = tag_slot[tag_read];
+      4'd2:    read_field = tag_frame[tag_read];
+      default: read_field = 4'd0;
+    endcase
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write <= '0;
+      tag_read <= '0;
+      read_position <= '0;
+    end else begin
+      if (write_valid && write_position == 4'(TILE_WORDS - 1)) begin
+        tag_write <= (tag_write == 2'(TAGS - 1)) ? '0 : tag_write + 2'd1;
+      end
+      if (load) begin
+        if (read_position == 4'(TILE_WORDS - 1)) begin
+          read_position <= '0;
+          tag_read <= (tag_read == 2'(TAGS - 1)) ? '0 : tag_read + 2'd1;
+        end else begin
+          read_position <= read_position + 4'd1;
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -97,8 +178,8 @@ module top_out_queue #(
       end
       if (load) begin
         read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
-        tile_data <= entry[read_pointer][127:0];
-        tile_tag <= entry[read_pointer][143:128];
+        tile_data <= entry[read_pointer];
+        tile_tag <= {tag_tile[tag_read], read_position, read_field};
       end
       stored <= stored + COUNT_BITS'(write_valid) - COUNT_BITS'(load);
       if (load) begin

@@ -275,16 +275,16 @@ module top_pilot (
   // ---------------------------------------------------------------------------
 
   // conj(x) y = (k1 + k3) + j (k1 + k2), with k1 = yr (xr - xi), k2 = xr (yi - yr)
-  // and k3 = xi (yr + yi). The slope pass borrows the first multiplier.
-  logic               p_valid;
-  logic               p_first;
-  logic               p_last;
-  logic signed [15:0] p_real_y;
-  logic signed [15:0] p_real_x;
-  logic signed [15:0] p_imag_x;
-  logic signed [16:0] p_diff_x;
-  logic signed [16:0] p_diff_y;
-  logic signed [16:0] p_sum_y;
+  // and k3 = xi (yr + yi). The slope pass borrows the first multiplier. The
+  // pre-adders feed the multipliers in the term's own cycle, and the rounded
+  // terms wait one register before the sum, so the sum is complete at the
+  // same edge as with a register after the pre-adders.
+  logic signed [15:0] pre_real_y;
+  logic signed [15:0] pre_real_x;
+  logic signed [15:0] pre_imag_x;
+  logic signed [16:0] pre_diff_x;
+  logic signed [16:0] pre_diff_y;
+  logic signed [16:0] pre_sum_y;
 
   logic               m_valid;
   logic               m_first;
@@ -302,39 +302,26 @@ module top_pilot (
   logic signed [33:0] round_real;
   logic signed [33:0] round_imag;
 
+  logic               s_valid;
+  logic               s_first;
+  logic               s_last;
+  logic signed [16:0] s_real;
+  logic signed [16:0] s_imag;
+
   logic               sum_done;
   logic signed [19:0] sum_real;
   logic signed [19:0] sum_imag;
 
   // Pre-adders
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-      p_first <= 1'b0;
-      p_last <= 1'b0;
-      p_real_y <= '0;
-      p_real_x <= '0;
-      p_imag_x <= '0;
-      p_diff_x <= '0;
-      p_diff_y <= '0;
-      p_sum_y <= '0;
-    end else begin
-      p_valid <= term_active;
-      p_first <= term_active && !term_late && term_index == 2'd0;
-      p_last <= term_active && term_late && term_index == 2'd3;
-      if (term_active) begin
-        p_real_y <= term_y[31:16];
-        p_real_x <= term_x[31:16];
-        p_imag_x <= term_x[15:0];
-        p_diff_x <= $signed(term_x[31:16]) - $signed(term_x[15:0]);
-        p_diff_y <= $signed(term_y[15:0]) - $signed(term_y[31:16]);
-        p_sum_y <= $signed(term_y[31:16]) + $signed(term_y[15:0]);
-      end
-    end
-  end
+  assign pre_real_y = term_y[31:16];
+  assign pre_real_x = term_x[31:16];
+  assign pre_imag_x = term_x[15:0];
+  assign pre_diff_x = $signed(term_x[31:16]) - $signed(term_x[15:0]);
+  assign pre_diff_y = $signed(term_y[15:0]) - $signed(term_y[31:16]);
+  assign pre_sum_y = $signed(term_y[31:16]) + $signed(term_y[15:0]);
 
-  assign factor_a = pass_active ? b_scaled_q : p_real_y;
-  assign factor_b = pass_active ? $signed({1'b0, gain}) : p_diff_x;
+  assign factor_a = pass_active ? b_scaled_q : pre_real_y;
+  assign factor_b = pass_active ? $signed({1'b0, gain}) : pre_diff_x;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,15 +332,15 @@ module top_pilot (
       product_2 <= '0;
       product_3 <= '0;
     end else begin
-      m_valid <= p_valid;
-      m_first <= p_first;
-      m_last <= p_last;
-      if (p_valid || b_valid) begin
+      m_valid <= term_active;
+      m_first <= term_active && !term_late && term_index == 2'd0;
+      m_last <= term_active && term_late && term_index == 2'd3;
+      if (term_active || b_valid) begin
         product_1 <= factor_a * factor_b;
       end
-      if (p_valid) begin
-        product_2 <= p_real_x * p_diff_y;
-        product_3 <= p_imag_x * p_sum_y;
+      if (term_active) begin
+        product_2 <= pre_real_x * pre_diff_y;
+        product_3 <= pre_imag_x * pre_sum_y;
       end
     end
   end
@@ -381,17 +368,35 @@ module top_pilot (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      s_valid <= 1'b0;
+      s_first <= 1'b0;
+      s_last <= 1'b0;
+      s_real <= '0;
+      s_imag <= '0;
+    end else begin
+      s_valid <= r_valid;
+      s_first <= r_first;
+      s_last <= r_last;
+      if (r_valid) begin
+        s_real <= r_real;
+        s_imag <= r_imag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_done <= 1'b0;
       sum_real <= '0;
       sum_imag <= '0;
     end else begin
-      sum_done <= r_last;
-      if (r_valid && r_first) begin
-        sum_real <= 20'(r_real);
-        sum_imag <= 20'(r_imag);
-      end else if (r_valid) begin
-        sum_real <= sum_real + 20'(r_real);
-        sum_imag <= sum_imag + 20'(r_imag);
+      sum_done <= s_last;
+      if (s_valid && s_first) begin
+        sum_real <= 20'(s_real);
+        sum_imag <= 20'(s_imag);
+      end else if (s_valid) begin
+        sum_real <= sum_real + 20'(s_real);
+        sum_imag <= sum_imag + 20'(s_imag);
       end
     end
   end
@@ -409,7 +414,7 @@ module top_pilot (
   logic [23:0]        sat_sum_i;
   logic [23:0]        sat_sum_q;
 
-  assign rmw_read = p_last;
+  assign rmw_read = m_last;
   assign new_sum_i = $signed({rdata[47], rdata[47:24]}) + 25'(sum_real);
   assign new_sum_q = $signed({rdata[23], rdata[23:0]}) + 25'(sum_imag);
 
