@@ -14,11 +14,13 @@ VIEWS_FROM ?= eco/final
 
 include tools/tools.mk
 
-# The change that the release makes in metal on the base (eco/CHANGE/). The
-# top's base stages read the released RTL with that change taken out again,
-# which is written to BASE_RTL whenever make starts; the base they build must
-# equal release 1.5's routed top (eco/base/demod_top.digest, run E07).
-CHANGE   ?= status_stall
+# A change that a release makes in metal on a base (eco/CHANGE/). The top's
+# base stages then read the released RTL with that change taken out again,
+# which is written to BASE_RTL whenever make starts. Release 1.7 is a new
+# base of the top in every layer, built from the RTL as it stands, so no
+# change is named; release 1.6 made eco/status_stall in metal (CHANGE=status_stall
+# at its commit).
+CHANGE   ?=
 BASE_RTL := $(BUILD)/base/rtl
 ifneq ($(CHANGE),)
 ifneq ($(shell python3 flow/lib/base_rtl.py --rtl rtl --patch eco/$(CHANGE)/rtl.patch --out $(BASE_RTL) >&2 && echo ok),ok)
@@ -32,7 +34,7 @@ endif
 METAL_DIR      ?= $(BUILD)/demod_top/metal
 METAL_RTL_LIST ?= rtl/top/files.f
 METAL_BASE     ?= $(BUILD)/demod_top/eco/final.def
-METAL_DIGEST   ?= eco/base/demod_top.digest
+METAL_DIGEST   ?= eco/base/demod_top.r17.digest
 BASE_SYNTH     ?= $(BUILD)/demod_top/synth/synth.v
 METAL_CHANGE   ?= $(CHANGE)
 METAL_FROZEN   ?= $(if $(CHANGE),signoff/demod_top.frozen.toml)
@@ -364,11 +366,16 @@ SIGNOFF_FLAGS ?=
 signoff-%: $(BUILD)/%/final/final.gds
 	signoff run signoff/$*.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-# With a metal-only change the partition stays the base's: its GDS must be
-# the released one but for the dates in its headers (flow/lib/gds_digest.py).
-PARTITION_DIGEST ?= $(if $(CHANGE),eco/base/demod_ant.gds.digest)
-$(BUILD)/demod_ant/final/release.check: $(BUILD)/demod_ant/final/final.gds $(PARTITION_DIGEST) flow/lib/gds_digest.py
-	python3 flow/lib/gds_digest.py $< --expect $(PARTITION_DIGEST) > $@.new || { cat $@.new; rm -f $@.new; false; }
+# The partition is release 1.5's layout, reused: its routed DEF must be the
+# released one byte for byte and its GDS the released stream by plain
+# SHA-256 (flow/lib/gds_digest.py; streams carry no dates since release 1.6).
+PARTITION_DIGEST ?= eco/base/demod_ant.gds.digest
+PARTITION_DEF_DIGEST ?= eco/base/demod_ant.def.sha256
+$(BUILD)/demod_ant/final/release.check: $(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_ant/eco/final.def \
+		$(PARTITION_DIGEST) $(PARTITION_DEF_DIGEST) flow/lib/gds_digest.py
+	python3 flow/lib/gds_digest.py $< --expect $(PARTITION_DIGEST) --plain > $@.new || { cat $@.new; rm -f $@.new; false; }
+	echo "$$(cat $(PARTITION_DEF_DIGEST))  $(BUILD)/demod_ant/eco/final.def" | sha256sum --check >> $@.new || \
+		{ cat $@.new; echo "the partition's routed DEF is not the released one ($(PARTITION_DEF_DIGEST))"; rm -f $@.new; false; }
 	mv $@.new $@
 
 signoff-demod_ant: $(if $(PARTITION_DIGEST),$(BUILD)/demod_ant/final/release.check)
@@ -490,7 +497,7 @@ TRIAL        ?=
 TRIAL_DIR    := $(BUILD)/trial
 TRIAL_FROM   ?= .
 TRIAL_BASE   ?= $(TOP_LAYOUT)
-TRIAL_DIGEST ?= eco/base/demod_top.r16.digest
+TRIAL_DIGEST ?= eco/base/demod_top.r17.digest
 TRIAL_STAMP  ?= $(if $(CHANGE),$(METAL_DIR),$(BUILD)/demod_top)/synth/inputs.sha
 trial_base   = METAL_BASE=$(TRIAL_BASE).def BASE_SYNTH=$(TRIAL_BASE).v METAL_DIGEST=$(TRIAL_DIGEST) METAL_FROZEN=
 

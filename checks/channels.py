@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# channels.py : channels between partitions and partition utilisation
+# channels.py : channels between partitions, partition and spine utilisation
 # ============================================================================
 
 import os
@@ -12,6 +12,10 @@ from common import CheckError
 CHANNEL_LIMIT_UM = 50.0
 UTILISATION_TARGET = 52.0
 UTILISATION_TOLERANCE = 1.0
+# The top's routed spine: standard cells over the area of its rows (the rows
+# leave out the SRAMs with their halos), specification section 8.3
+SPINE_TARGET = 74.0
+SPINE_TOLERANCE = 2.0
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)_")
 VERTICAL = {"N", "S", "FN", "FS"}
 
@@ -137,9 +141,31 @@ def check_utilisation(tally):
                f"cells {cells:.0f} um2 over core {core:.0f} um2 less SRAMs {srams:.0f} um2")
 
 
+def check_spine(tally):
+    path = latest("demod_top", [("metal/layout", "final"), ("eco", "final"), ("route", "final")])
+    rows, components = read_def(path)
+    if not rows:
+        raise CheckError(f"{path} has no rows")
+    sizes = lef_sizes(kit_lefs(common.MACROS["demod_top"]))
+    row_height = sizes.get("sg13g2_inv_1", (0, 3.78))[1]
+    spine = sum((end - start) * row_height for start, _, end in rows)
+    cells = 0.0
+    for name, (master, *_) in components.items():
+        if master in common.MACROS["demod_top"] or master == "demod_ant" or PHYSICAL_ONLY.match(master):
+            continue
+        if master not in sizes:
+            raise CheckError(f"{name} is of {master}, which no LEF gives")
+        cells += sizes[master][0] * sizes[master][1]
+    utilisation = 100.0 * cells / spine
+    tally.item("spine utilisation", abs(utilisation - SPINE_TARGET) <= SPINE_TOLERANCE,
+               f"{utilisation:.1f}% (target {SPINE_TARGET:.0f} +- {SPINE_TOLERANCE:.0f}) in {path}: "
+               f"cells {cells:.0f} um2 over {len({y for _, y, _ in rows})} rows of {spine:.0f} um2")
+
+
 def body(tally):
     check_channels(tally)
     check_utilisation(tally)
+    check_spine(tally)
 
 
 if __name__ == "__main__":

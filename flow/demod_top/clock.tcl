@@ -20,8 +20,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The tree builder reads each partition's clock-pin-to-register insertion
 # from its timing view and delays the top's own registers to match, so that
 # both levels' registers are clocked at one arrival. The kit's fanout limit
-# of 8 binds every level of the tree. rclk gets a tree of its own.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers
+# of 8 binds every level of the tree. rclk gets a tree of its own. The
+# leaves aim at clock_max_slew.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -max_slew $clock_max_slew
 report_cts -out_file $dir/clock.cts.rpt
 
 # Port budgets count from the tree's mean arrival, so the constraints are

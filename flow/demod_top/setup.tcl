@@ -29,7 +29,9 @@ set edge_margin     20.0
 set sample_margin   40.0
 set channel         40.0
 set spine_height    300.0
-set spine_use       0.55
+# Row utilisation of the spine at the scan netlist's cell area; the routed
+# spine comes to about 74% of its rows (doc/spec.rst, section 8.3)
+set spine_use       0.65
 set partition_halo  3.78
 set sram_halo       10.0
 set sram_level      0.45
@@ -103,6 +105,11 @@ set reset_buffers       {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 # ----------------------------------------------------------------------------
 set clock_cluster_size 8
 set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Slew that the tree aims at on the registers' clock pins, in ns: sign-off
+# allows 150 ps at the typical corner, and leaves of eight loads (the kit's
+# fanout limit) reach 120 ps with drive-4 buffers, where the libraries' own
+# aim of 84 ps asked for drive-8 ones (runs/E09-release-1.7, section 2)
+set clock_max_slew     0.120
 set clock_layers       Metal4-TopMetal1
 set hold_margin        0.03
 # Setup repair aims this far above zero, so that the routed top keeps the

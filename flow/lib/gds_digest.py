@@ -47,6 +47,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("streams", nargs="+")
     parser.add_argument("--expect", help="file of a released stream's digests (sha256, sha256_dateless)")
+    parser.add_argument("--plain", action="store_true",
+                        help="pass only when the streams are equal byte for byte (plain SHA-256), dates included")
     arguments = parser.parse_args()
     results = []
     if arguments.expect:
@@ -69,6 +71,8 @@ def main():
         same_dateless = len({dateless for _, dateless in results}) == 1
         verdict = "EQUAL" if same_plain else "EQUAL BUT FOR DATES" if same_dateless else "DIFFERENT"
         print(f"GDS {verdict}")
+        if arguments.plain:
+            return 0 if same_plain else 1
         return 0 if same_dateless else 1
     return 0
 

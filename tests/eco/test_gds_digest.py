@@ -79,3 +79,16 @@ def test_a_stream_against_released_digests(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert result.stdout.splitlines()[-1] == "GDS DIFFERENT"
+
+
+def test_plain_equality_refuses_streams_that_differ_in_their_dates(tmp_path):
+    result = run(tmp_path, stream(date=0), stream(date=0))
+    assert result.returncode == 0
+    paths = [str(tmp_path / "s0.gds"), str(tmp_path / "s1.gds")]
+    result = subprocess.run([sys.executable, SCRIPT, *paths, "--plain"], capture_output=True, text=True)
+    assert result.returncode == 0
+    assert result.stdout.splitlines()[-1] == "GDS EQUAL"
+    (tmp_path / "s1.gds").write_bytes(stream(date=126))
+    result = subprocess.run([sys.executable, SCRIPT, *paths, "--plain"], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == "GDS EQUAL BUT FOR DATES"

@@ -1,0 +1,1 @@
+2f778a813f15d5cf23614bee3e73180acd0c89dd9f80c5a82ba44a8382e11c19
