@@ -11,6 +11,10 @@ import common
 from common import CheckError
 
 IDLE_LIMIT_PCT = 15.0
+# Release 1.7's power bars: release 1.6's figures (run C14), at the table's
+# resolution of 1 uW
+TOP_IDLE_LIMIT_MW = 2.219
+BLOCK_FULL_LIMIT_MW = 40.629
 MARGIN_NS = 100
 WINDOWS = {"full": ("full_start_ns", "full_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 FAST_CORNER = "fast_1p32V_m40C"
@@ -281,6 +285,15 @@ def body(tally):
     tally.item("idle/full", ratio <= IDLE_LIMIT_PCT,
                f"{ratio:.1f}% (limit {IDLE_LIMIT_PCT:.0f}): idle {1e3 * power['idle']:.3f} mW over full load "
                f"{1e3 * power['full']:.3f} mW, standard cells at {common.POWER_CORNER}")
+    top_idle = 1e3 * sum(levels[("idle", common.POWER_CORNER)][("top", "cells")].values())
+    tally.item("release/top idle", round(top_idle, 3) <= TOP_IDLE_LIMIT_MW,
+               f"the top's own cells {top_idle:.3f} mW in the idle window (at most {TOP_IDLE_LIMIT_MW:.3f}, "
+               f"release 1.6)")
+    block_full = 1e3 * (sum(levels[("full", common.POWER_CORNER)][("block", "cells")].values())
+                        + sum(levels[("full", common.POWER_CORNER)][("block", "SRAMs")].values()))
+    tally.item("release/block full", round(block_full, 3) <= BLOCK_FULL_LIMIT_MW,
+               f"the whole block {block_full:.3f} mW at full load, cells and SRAMs (at most "
+               f"{BLOCK_FULL_LIMIT_MW:.3f}, release 1.6)")
     os.remove(dump)
 
 

@@ -24,7 +24,9 @@ PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antenna)")
 SPARE = re.compile(r"spare_(\d+)_")
 REVISION = re.compile(r"u_regfile[./]g_revision\[(\d)\][./]u_(high|low)$")
 RESERVED = re.compile(r"u_regfile[./]g_(status|errors)_reserved\[(\d+)\][./]u_tie$")
-RESERVED_FIELDS = {"status": ("STATUS", 2, 2), "errors": ("ERRORS", 8, 24)}
+# Reserved bits by field: register, bit of index 0, the indices that the RTL
+# reserves (STATUS bit 2 is TILE_STALL from release 1.6 on)
+RESERVED_FIELDS = {"status": ("STATUS", 2, range(1, 2)), "errors": ("ERRORS", 8, range(24))}
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 TIE_PINS = ("L_LO", "L_HI")
@@ -799,8 +801,8 @@ def judge_reserved(components, nets, moved, taken):
     missing = []
     wrong = []
     good = 0
-    for field, (register, first_bit, count) in RESERVED_FIELDS.items():
-        for index in range(count):
+    for field, (register, first_bit, indices) in RESERVED_FIELDS.items():
+        for index in indices:
             bit = f"{register} bit {first_bit + index}"
             if (field, index) not in ties:
                 missing.append(bit)

@@ -19,10 +19,12 @@
 #   ties, revision  tie cells of the netlist, the ID's revision pairs among them
 #
 # With --units it also gives the area of the synthesised cells (flip-flops
-# and logic) of each unit, by the first level of the instance name.
-# Output: CSV rows kind,cells,area_um2 (then unit rows), or an RST table.
+# and logic) of each unit, by the first level of the instance name, and with
+# --synth the synthesis area by unit (cells_by_unit.rpt). Output: CSV rows
+# table,name,cells,area_um2, or with --compare an RST table of a release's
+# CSV (before) against this layout (after).
 #
-#   python3 flow/lib/area_kinds.py --def DEF --lef LEF [--units] [--rst]
+#   python3 flow/lib/area_kinds.py --def DEF --lef LEF [--units] [--synth RPT] [--compare CSV]
 
 import argparse
 import collections
@@ -81,12 +83,37 @@ def unit_of(name):
     return unit if unit != name else "(top)"
 
 
+def synth_units(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] not in ("unit", "(top)") and not words[0].startswith("u_root_gate"):
+                rows[words[0]] = (int(words[1]), float(words[2]))
+    if not rows:
+        raise ValueError(f"{path} lists no unit")
+    return rows
+
+
+def read_table(path):
+    tables = collections.defaultdict(dict)
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("table,") or not line.strip():
+                continue
+            table, rest = line.rstrip("\n").split(",", 1)
+            name, cells, area = rest.rsplit(",", 2)
+            tables[table][name] = (int(cells), float(area))
+    return tables
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF of the standard cells")
     parser.add_argument("--units", action="store_true", help="add the synthesised cells' area by unit")
-    parser.add_argument("--rst", action="store_true", help="write RST tables instead of CSV")
+    parser.add_argument("--synth", help="synthesis area by unit (cells_by_unit.rpt)")
+    parser.add_argument("--compare", help="CSV of the earlier release, to print against this layout")
     arguments = parser.parse_args()
 
     areas = lef_areas(arguments.lef)
@@ -112,23 +139,44 @@ def main():
     if unknown:
         print(f"FAIL cells with no size in the LEF: {', '.join(sorted(unknown))}", file=sys.stderr)
         return 1
-    total = sum(area.values())
-    rows = [(kind, count[kind], area[kind]) for kind in KINDS] + [("total", sum(count.values()), total)]
-    units = sorted(unit_area, key=lambda unit: -unit_area[unit])
-    if arguments.rst:
-        print_rst(["Kind", "Cells", "Area (um2)"], [(k, f"{c:,}", f"{a:,.0f}") for k, c, a in rows])
-        if arguments.units:
-            print()
-            print_rst(["Unit", "Cells", "Area (um2)"],
-                      [(u, f"{unit_count[u]:,}", f"{unit_area[u]:,.0f}") for u in units])
-    else:
-        print("kind,cells,area_um2")
-        for kind, cells, value in rows:
-            print(f"{kind},{cells},{value:.1f}")
-        if arguments.units:
-            print("unit,cells,area_um2")
-            for unit in units:
-                print(f"{unit},{unit_count[unit]},{unit_area[unit]:.1f}")
+    tables = {"kind": {kind: (count[kind], area[kind]) for kind in KINDS}}
+    tables["kind"]["total"] = (sum(count.values()), sum(area.values()))
+    if arguments.units or arguments.compare:
+        tables["routed unit"] = {unit: (unit_count[unit], unit_area[unit]) for unit in unit_area}
+    if arguments.synth:
+        tables["synthesis unit"] = synth_units(arguments.synth)
+
+    if not arguments.compare:
+        print("table,name,cells,area_um2")
+        for table, rows in tables.items():
+            for name, (cells, value) in sorted(rows.items(), key=lambda item: (item[0] == "total", -item[1][1])) \
+                    if table != "kind" else rows.items():
+                print(f"{table},{name},{cells},{value:.1f}")
+        return 0
+
+    before = read_table(arguments.compare)
+    for table, title in (("synthesis unit", "Synthesis area by unit"), ("kind", "Routed area by kind"),
+                         ("routed unit", "Routed area of the synthesised cells by unit")):
+        if table not in tables or table not in before:
+            continue
+        names = list(tables[table]) if table == "kind" else \
+            sorted(set(tables[table]) | set(before[table]), key=lambda name: -before[table].get(name, (0, 0.0))[1])
+        rows = []
+        for name in names:
+            old = before[table].get(name, (0, 0.0))
+            new = tables[table].get(name, (0, 0.0))
+            rows.append((name, f"{old[0]:,}", f"{old[1]:,.0f}", f"{new[0]:,}", f"{new[1]:,.0f}",
+                         f"{new[1] - old[1]:+,.0f}"))
+        if table == "synthesis unit":
+            old_total = sum(value for _, value in before[table].values())
+            new_total = sum(value for _, value in tables[table].values())
+            rows.append(("total", f"{sum(c for c, _ in before[table].values()):,}", f"{old_total:,.0f}",
+                         f"{sum(c for c, _ in tables[table].values()):,}", f"{new_total:,.0f}",
+                         f"{new_total - old_total:+,.0f}"))
+        print(title + " (um2):")
+        print()
+        print_rst(["Name", "Cells before", "Area before", "Cells after", "Area after", "Change"], rows)
+        print()
     return 0
 
 

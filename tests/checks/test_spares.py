@@ -294,8 +294,8 @@ def test_drive_fails_for_a_cluster_without_buf_4():
 def reserved_design():
     components = {}
     nets = {}
-    for field, count in (("status", 2), ("errors", 24)):
-        for index in range(count):
+    for field, indices in (("status", range(1, 2)), ("errors", range(24))):
+        for index in indices:
             tie = f"u_regfile/g_{field}_reserved\\[{index}\\].u_tie"
             load = f"u_regfile/_{field}_{index}_"
             components[tie] = ("sg13g2_tielo", 10.08 + index * 1.92, 10.08, "N")
@@ -312,11 +312,11 @@ def reserved(tmp_path, library, components, nets, moved=None, taken=None):
 def test_reserved_passes_with_one_read_input_a_bit(tmp_path, library):
     ok, text, rows = reserved(tmp_path, library, *reserved_design())
     assert ok, text
-    assert text == "26 of 26 reserved bits tied low with exactly one read input"
-    assert [row[0] for row in rows[:3]] == ["reserved STATUS bit 2", "reserved STATUS bit 3", "reserved ERRORS bit 8"]
+    assert text == "25 of 25 reserved bits tied low with exactly one read input"
+    assert [row[0] for row in rows[:2]] == ["reserved STATUS bit 3", "reserved ERRORS bit 8"]
     assert rows[-1][0] == "reserved ERRORS bit 31"
-    assert rows[0][1:3] == ("u_regfile/g_status_reserved[0].u_tie", "sg13g2_tielo")
-    assert rows[0][5] == "u_regfile/_status_0_/A"
+    assert rows[0][1:3] == ("u_regfile/g_status_reserved[1].u_tie", "sg13g2_tielo")
+    assert rows[0][5] == "u_regfile/_status_1_/A"
 
 
 def test_reserved_fails_for_a_missing_bit(tmp_path, library):
@@ -335,15 +335,15 @@ def test_reserved_fails_for_a_net_with_two_loads(tmp_path, library):
     ok, text, rows = reserved(tmp_path, library, components, nets)
     assert not ok
     assert "STATUS bit 3 reads 2 inputs" in text
-    assert rows[1][5] == "u_regfile/_status_1_/A u_regfile/_errors_0_/B"
+    assert rows[0][5] == "u_regfile/_status_1_/A u_regfile/_errors_0_/B"
 
 
 def moved_design(driver):
     components, nets = reserved_design()
-    nets["u_regfile/status_reserved_0"][0].pop()
-    nets["eco_flag"] = ([(driver, "X"), ("u_regfile/_status_0_", "A")], "")
+    nets["u_regfile/status_reserved_1"][0].pop()
+    nets["eco_flag"] = ([(driver, "X"), ("u_regfile/_status_1_", "A")], "")
     components[driver] = ("sg13g2_buf_4", 30.0, 13.86, "N")
-    moved = {"u_regfile/g_status_reserved[0].u_tie": "u_regfile/_status_0_/A"}
+    moved = {"u_regfile/g_status_reserved[1].u_tie": "u_regfile/_status_1_/A"}
     return components, nets, moved
 
 
@@ -352,16 +352,16 @@ def test_reserved_counts_a_bit_that_a_change_took(tmp_path, library):
     taken = {"spare_43_buf_4_1": ("spare_43_buf_4_1", "eco_flag")}
     ok, text, rows = reserved(tmp_path, library, components, nets, moved, taken)
     assert ok, text
-    assert text == ("25 of 25 reserved bits tied low with exactly one read input, 1 taken by the metal-only "
-                    "change: STATUS bit 2 taken (u_regfile/_status_0_/A on eco_flag from spare_43_buf_4_1)")
-    assert rows[0][5:] == ("u_regfile/_status_0_/A", "eco_flag")
+    assert text == ("24 of 24 reserved bits tied low with exactly one read input, 1 taken by the metal-only "
+                    "change: STATUS bit 3 taken (u_regfile/_status_1_/A on eco_flag from spare_43_buf_4_1)")
+    assert rows[0][5:] == ("u_regfile/_status_1_/A", "eco_flag")
 
 
 def test_reserved_fails_for_a_moved_bit_that_no_taken_spare_drives(tmp_path, library):
     components, nets, moved = moved_design("u_regfile/_other_")
     ok, text, rows = reserved(tmp_path, library, components, nets, moved, {})
     assert not ok
-    assert "STATUS bit 2 was moved to u_regfile/_status_0_/A, which no taken spare drives" in text
+    assert "STATUS bit 3 was moved to u_regfile/_status_1_/A, which no taken spare drives" in text
 
 
 def test_reserved_fails_for_an_open_tie_that_no_change_moved(tmp_path, library):
@@ -369,7 +369,7 @@ def test_reserved_fails_for_an_open_tie_that_no_change_moved(tmp_path, library):
     taken = {"spare_43_buf_4_1": ("spare_43_buf_4_1", "eco_flag")}
     ok, text, rows = reserved(tmp_path, library, components, nets, {}, taken)
     assert not ok
-    assert "STATUS bit 2 reads 0 inputs" in text
+    assert "STATUS bit 3 reads 0 inputs" in text
 
 
 # ----------------------------------------------------------------------------
