@@ -150,8 +150,11 @@ specification), and a tile is never cut. With ``tile_ready`` high a tile takes
 4.2  Tile tag
 -------------
 
-The tag is formed when a tile is issued and is stored with the word, so a
-tile that waits in the queue keeps its own tag. Its fields are listed below.
+Each word's tag holds its fields as they stood when the word entered the
+output queue, so a tile that waits in the queue keeps its own tag. The slot
+exponent, slot number and frame count never change while a tile's words
+are written, since they change only between slots and at the close of a
+zone. The fields are listed below.
 
 =======  ========  ========================================
 Bits     Field     Contents

@@ -307,6 +307,14 @@ the user's pilot sums by read-modify-write of the user table, in tile order
 and within 12 cycles, so that consecutive tiles of one user lose no update.
 Only tiles issued whole are counted.
 
+The correlation takes one antenna a cycle in four terms for each pilot
+pair. The pre-adders of the three multipliers (section 4.8) feed them in
+the term's own cycle, and the rounded terms pass one more register before
+they are summed, so that the sum of a tile is complete, and its user-table
+read and write are issued, at the same edges as when release 1.6 registered
+the pre-adders' outputs. That register held 99 bits and the one after the
+rounding holds 34.
+
 At the start of each gathered slot, before its first tile, a slope pass
 visits users 0 to 63, updates each slope from its pilot sums with the loop
 gain, and clears the sums. Every tile of a slot therefore uses slopes fixed
@@ -319,21 +327,45 @@ update.
 3.7  Output queue
 -----------------
 
-The output queue stores 144 bits per entry (the tile word and its whole
-tag), so a tile that waits in the queue keeps its own exponent, slot and frame
-numbers. Entries are reserved a whole tile (12 entries) at a time when the
-walker starts a tile, so a tile is never cut.
+The output queue stores the 128-bit tile words and gives each word its tag
+as it leaves, so a tile that waits in the queue keeps its own exponent, slot
+and frame numbers. Entries are reserved a whole tile (12 entries) at a time
+when the walker starts a tile, so a tile is never cut.
 
-The depth is the credit loop plus 12. The credit loop L is the number of
-cycles from a tile's start to the return of the credit of its first word with
-``tile_ready`` high. It is planned at about 17 cycles (walker and prefetch 2,
-phasor generator 3, round trip 9, assembler and queue write 1, output register
-1, credit return 1). With tiles starting every 12 cycles, earlier tiles still
-hold at most L - 1 entries when a new tile asks for its 12, so L + 12 entries
-(planned 28 to 32) sustain 12 cycles per tile with one to spare. The RTL fixes
-the exact depth.
-The queue alone holds about 4,300 flip-flops at that depth, which is why the
-top's cell estimate is corrected after the first synthesis.
+Credits count the entries and the output register. The credit loop L is the
+number of cycles from a tile's start to the return of the credit of its
+first word with ``tile_ready`` high. It was planned at about 17 cycles with
+a phasor generator of three registers, and is 18 in the RTL, whose phasor
+generator has four: walker and prefetch 2, phasor generator 4, round trip 9,
+assembler and queue write 1, output register 1, credit return 1.
+With tiles starting every 12 cycles, earlier tiles still hold L credits
+when a new tile asks for its 12, so L + 12 credits sustain 12 cycles per
+tile. The queue therefore has 29 entries, and the output register gives the
+thirtieth credit. With 28 entries tiles start 13 and 12 cycles apart in
+turn, 12.5 on average, which the top testbench's workload reports rounded
+up as 13 (run record E09).
+
+Tags. The tag of a tile word is the tile's index in its slot (bits 15 to 8),
+the word's position (bits 7 to 4) and a field that the position carries
+(bits 3 to 0): the slot exponent at position 0, the slot number at position
+1, the frame count at position 2 and 0 elsewhere, each as it stood when the
+word was written. Tiles are written whole and in position order, and a slot
+starts only between tiles, so the queue keeps one tag a tile rather than
+one a word. A tile takes one of three tag slots from the write of its first
+word to the load of its last word into the output register. The slot holds
+the index and the exponent written with position 0, the slot number
+written with position 1 and the frame count written with position 2, and
+the read side counts the positions of the words that it loads. Three slots
+are enough because a tile holds its slot only while one of its words is
+unwritten or unread. Every tile but the oldest of those then holds all 12
+of its credits, and with 2 x 12 + 1 of the 30 credits taken no fourth tile
+can start. Each word leaves with the tag that release 1.6, which stored the
+whole tag with every word, gave it.
+
+Size. The 29 entries of 128 bits are 3,712 flip-flops. With the 144 of the
+output register, the 60 of the tag slots and the pointers and counts the
+queue has 3,946, against 4,342 with the tag in every entry. It is the top's
+largest unit (section 8.3).
 
 3.8  Memories
 -------------
@@ -456,7 +488,9 @@ each point moved to the nearest free rows within 100 um (top) or 150 um
 that to another. The top adds a 150 um grid over the register file, the
 sequencer and the register port, which hold the status and error logic (the
 box from (540, 1020) to (1440, 1440) um where release 1.1 placed them, run
-E02). Rows exist only outside the SRAM halos and the channels between
+E02). Release 1.7's spine ends at 1,368.36 um, so the box's top 71.64 um lies
+over the north partitions, where the top has no rows, and its points there
+move to the nearest spine rows or are dropped like any other. Rows exist only outside the SRAM halos and the channels between
 partitions, so no cluster stands there. Every logic cell of both levels,
 the spine's two ends included, lies within 150 um of a cluster's centre,
 which ``checks/spares.py`` holds.
@@ -470,7 +504,10 @@ leaf of the clock tree with room for a load and its reset to the nearest
 leaf of the reset tree, in metal alone (integration notes, section 7.1).
 No spare flip-flop is in a scan chain, so the chains, their lengths and
 their ports stay those of the base, and a spare flip-flop taken into use by
-a fix is not scanned.
+a fix is not scanned. Such a register is an exception to full scan until
+the next base builds it from the RTL and stitches it, as release 1.7 does
+for ``TILE_STALL``; the release's record counts the faults that it leaves
+to the functional tests.
 
 Pin access. A fix that holds every other wire of the base can reach an open
 spare output only where no base wire covers it. Each open output therefore
@@ -479,12 +516,12 @@ keeps one Via1 landing free under a Metal2 obstruction one wire wide
 away from the cell's other pins, so that the tie-offs keep their tracks. A
 metal change removes the obstruction of every spare it takes.
 
-Reserved read inputs. Bits 3:2 of ``STATUS`` and 31:8 of ``ERRORS`` read 0.
+Reserved read inputs. Bit 3 of ``STATUS`` and bits 31:8 of ``ERRORS`` read 0.
 Each reads the output of a tie-low cell of its own,
-``u_regfile/g_status_reserved[N].u_tie`` (bit N + 2) and
+``u_regfile/g_status_reserved[N].u_tie`` (bit N + 2, N = 1) and
 ``u_regfile/g_errors_reserved[N].u_tie`` (bit N + 8), which synthesis does
 not see through, so that the read decode keeps one input for each bit. The
-26 ties are fixed beside the revision pairs and are dont-touch with their
+25 ties are fixed beside the revision pairs and are dont-touch with their
 nets. A metal change that adds a status or error flag connects that input
 to the flag and leaves the tie's output open, so the read decode is not
 rebuilt. The hand-off's spare list names each tie and its read input.
@@ -498,7 +535,7 @@ The pairs are fixed side by side at the floorplan by the register file, and
 are dont-touch with their nets, so that no repair replaces them. A metal
 change that moves a bit's loads to the other cell of its pair sets any
 revision. Equivalence and LVS read each bit as the constant that its tie
-gives (0x02 from release 1.3, 0x03 from release 1.6).
+gives (0x02 from release 1.3, 0x03 from release 1.6 on).
 
 Releases. Release 1.3 made ``FFT_LATE`` (section 5.5) and revision 0x02 in
 metal alone on release 1.2's base, from spare cells of the top. Release 1.4
@@ -507,7 +544,13 @@ are ordinary scanned logic, and ``ID`` still reads 0x0DE40002. Release 1.5
 is the base of release 1.4 rebuilt with the planned reset tree (section 6),
 with the same RTL and ``ID``. Release 1.6 makes ``TILE_STALL`` (section 5.6)
 and revision 0x03 in metal alone on release 1.5's base: its two registers
-are spare flip-flops, outside the scan chains.
+are spare flip-flops, outside the scan chains. Release 1.7 is a new base of
+the top in every layer, from the RTL with ``TILE_STALL`` in it, around
+release 1.5's partition: the two registers are ordinary scanned logic, and
+the spares are placed again over the shorter spine (section 8.3). Its
+revision stays 0x03, because the testbench of release 1.6, which this
+release keeps unchanged, checks ``ID`` against 0x0DE40003. A later metal
+change or release sets 0x04 through the pairs.
 
 
 4  Arithmetic
@@ -807,7 +850,8 @@ The event is registered, and not taken into the flag in the cycle of the
 port's sampling, so that each of the two is one register stage built from
 one spare flip-flop (section 3.10), and the path from the ``tile_ready``
 port ends at the first of them. Release 1.6 made both in metal alone, from
-spare cells of the top: they are not in the scan chains (section 6).
+spare cells of the top, outside the scan chains. From release 1.7 they are
+ordinary scanned registers of the top (section 6).
 
 
 6  Clocks, resets and scan
@@ -828,7 +872,7 @@ which the tester holds inactive, so that shifting never resets a register.
 The core reset's release is distributed by a planned buffer tree at each
 level, built by a layout stage of its own (``reset``) between placement and
 the clock tree. At the top its root is the output of ``u_core_sync``'s
-scan-mode select, and its sinks are the top's 7,123 registers and the four
+scan-mode select, and its sinks are the top's 6,664 registers and the four
 partitions' ``rst_n`` pins. In the partition the root is the ``rst_n`` port
 and the sinks are its 1,283 registers. The stage removes the buffers that
 placement repair left on the release, cuts the sinks into compact groups of
@@ -861,11 +905,12 @@ chains pass through top ports. Shift runs with every clock gate open
 (``scan_en`` drives each gate's test enable), and SRAM writes are blocked
 while ``scan_mode`` is high.
 
-Spare flip-flops are skipped by the stitching, so the two registers of
-``TILE_STALL`` (section 5.6), which release 1.6 builds from spares in metal,
-are not in a chain. Scan test does not observe them or load them, and the
-faults on the change's cells are left to the functional tests. The chains,
-their lengths and the scan ports are those of release 1.5.
+Spare flip-flops are skipped by the stitching, so they are in no chain.
+Release 1.6 built the two registers of ``TILE_STALL`` (section 5.6) from
+spares in metal, outside the chains. Release 1.7 builds them from the RTL,
+so they are stitched with the other ``clk`` registers of the top, and its
+chains are stitched again for the new placement. The partitions' chains
+are release 1.5's.
 
 
 7  Power
@@ -876,7 +921,7 @@ gates are closed, so the partitions, which hold about 83% of the cells,
 receive no clock. What still runs is the top's clock trunk, the valid and
 strobe registers of the sample input stage, the launch stage, the
 sequencer's zone logic, the request synchronizer of the register port and
-the two registers of ``FFT_LATE``; the other units of the top are behind
+the two registers each of ``FFT_LATE`` and ``TILE_STALL``; the other units of the top are behind
 the gates of section 3.9. Standard-cell power while idle must be at
 most 15% of that at full load. Both are measured on the final netlist with
 extracted parasitics, over the idle and full-load windows that the workload
@@ -1007,7 +1052,7 @@ at the height of the logic band.
 The four partitions lie about an east-west spine. The south pair is mirrored
 about the spine (MX), so every partition faces the spine with its long edge
 and keeps its samples on its west edge. The gaps of the west and east
-partitions lie about 781 um from the spine centre on either side, so the
+partitions lie 751.68 um from the spine centre on either side, so the
 gather wires of all four instances are of similar length.
 
 The sample delay registers, the clock port and the reset synchronisers are
@@ -1018,25 +1063,49 @@ engine and user table are at the centre, with the tile-map SRAMs beside the
 walker. The user table (784.48 x 64.36 um) lies along the spine. The output
 queue and the tile ports are at the east end.
 
-The plan set the spine at 80 rows (302.4 um) for 14,000 cells of its own. The
-top synthesises to about 26,000 cells, most of them in the 29-entry output
-queue of 144-bit words and in the pilot engine, so the spine is derived from
-its cell area at about 60% row utilisation and comes to 116 rows (R21). Channels
-between partitions are at most 50 um wide and are 40.32 um. The die is
-derived from the partition outline as follows (the routed top, run R21).
+The plan set the spine at 80 rows (302.4 um) for 14,000 cells of its own.
+The top synthesises to about 26,000 cells, most of them in the 29-entry
+output queue and in the pilot engine. Up to release 1.6 the spine was
+derived at 55% row use of the scan netlist's cell area and came to 116 rows
+(438.48 um), where the routed top used 63.6% of its rows (run S61).
+Release 1.7 keeps the tile words alone in the queue's entries (section 3.7)
+and derives the spine at 65%: the floorplan script divides the cell area
+after the scan swap (604,288 um2) by 0.65, adds the SRAMs with their halos
+(139,143 um2), divides by the core width (3,006.72 um) and rounds up to
+whole rows, with one empty row beside each partition, which gives 97 rows
+(366.66 um). The routed spine must then be routable (global route without
+overflow, no DRC violation), and the project's channel check holds its
+routed utilisation to 74% +- 2 points: the standard cells, spares included
+and fill left out, over the area of its rows as they are cut round the
+SRAMs and their halos (95 rows, 952,789 um2). Channels between partitions are at most 50 um
+wide and are 40.32 um. The die is derived from the partition outline as
+follows (release 1.7, run E09).
 
 =========  ===============================================================  ==========
 Dimension  Made of                                                          Size (um)
 =========  ===============================================================  ==========
 Width      40.32 west margin + 1,463.04 + 40.32 channel + 1,463.04 + 20.16  3,026.88
-Height     22.68 + 979.02 + 438.48 spine + 979.02 + 22.68                   2,441.88
+Height     22.68 + 979.02 + 366.66 spine + 979.02 + 22.68                   2,370.06
 =========  ===============================================================  ==========
 
-The die is therefore 3,026.88 x 2,441.88 um (7,391,278 um2), inside the
-specification's limit of 7,500,000 um2. The west margin
-carries the sample wires from the spine's west end to the partitions' west
-pins, and the outer margins hold the edge of the top's grid. The top reads
-the partition's outline from its LEF, so a new outline moves the whole plan.
+The die is therefore 3,026.88 x 2,370.06 um (7,173,887 um2), inside the
+specification's limit of 7,500,000 um2; release 1.6's was 3,026.88 x
+2,441.88 um (7,391,278 um2). The partitions stand at the origins below, in
+DEF coordinates of the die.
+
+========  =========================  ===========
+Instance  Origin (um)                Orientation
+========  =========================  ===========
+u_ant0    (40.32, 1,368.36)          N
+u_ant1    (1,543.68, 1,368.36)       N
+u_ant2    (40.32, 22.68)             FS (MX)
+u_ant3    (1,543.68, 22.68)          FS (MX)
+========  =========================  ===========
+
+The west margin carries the sample wires from the spine's west end to the
+partitions' west pins, and the outer margins hold the edge of the top's
+grid. The top reads the partition's outline from its LEF, so a new outline
+moves the whole plan.
 
 8.4  Layers
 -----------
@@ -1149,8 +1218,8 @@ arrival of each gated branch.
 The testbenches print three figures against their targets: ``fft_cycles``
 (at most 5,400), ``gather_round_trip_cycles`` (at most 9) and
 ``tile_cycles`` (average cycles per tile with ``tile_ready`` high, at most
-12). The project's own scripts measure the partition utilisation, channel
-widths, flat insertion delay and skew, the round trip in the layout, the
+12). The project's own scripts measure the partition and spine utilisation,
+channel widths, flat insertion delay and skew, the round trip in the layout, the
 summed IR drop, and idle over full-load power.
 
 
