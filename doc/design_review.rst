@@ -569,3 +569,101 @@ the partition's reset budget, for the reason given in the last row.
      - The budget stays the second one, set once from flat timing (run
        C03); the flat check holds the 2.0 ns floor into every partition.
      - ``checks/flat_timing.py`` reset items
+
+
+10  Review of release 1.7
+=========================
+
+Release 1.7 changes the plan in the output queue's storage, the pilot
+engine's registers, the scan of ``TILE_STALL`` and the spine's height. A
+review of these changes, given the requirements and the changed
+specification, worked the cases below through them. It simulated the
+queue with the assembler over streams, stalls until every credit was
+taken, slot starts and a core reset in the middle of a tile (22,660 words,
+every tag as release 1.6 gives it), stepped the pilot engine's schedule
+for two tiles of one user back to back, and recomputed the spine and the
+die. It found no fault in the function. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Releases 1.6 and 1.7 both read ``ID`` 0x0DE40003, but their top
+       chains differ (1.6 leaves ``TILE_STALL`` out and keeps release
+       1.5's chains of 1,781 and 1,782 flip-flops), so a tester that
+       loads patterns by ``ID`` can load the wrong set.
+     - serious, open
+     - None in this release. The testbench of release 1.6 is kept
+       unchanged and checks ``ID`` against 0x0DE40003, so the revision
+       stays 0x03 (specification, section 3.10). The integration notes
+       tell the two releases apart by their GDS and chain lengths. The
+       next release in which the testbench may change sets 0x04 through
+       the revision pairs.
+     - run record E09; integration notes, section 7.1
+   * - Z2
+     - The credit loop's parts added up to 17 cycles, one less than the
+       loop of 18 that sets 29 entries, because the phasor generator has
+       four registers, not three.
+     - lesser
+     - Section 3.7 counts four for the phasor generator.
+     - the locked testbench's ``tile_cycles`` (12) with 29 entries, and
+       12.5 on average with 28 (run record E09)
+   * - Z3
+     - With 28 entries the queue gives 12.5 cycles a tile on average; the
+       plan gave the testbench's rounded figure of 13 as the rate.
+     - lesser
+     - Section 3.7 gives both figures.
+     - run record E09
+   * - Z4
+     - The interface document still said that the tag is formed at issue
+       and stored with every word, and no document said why one tag a tile
+       gives the same words.
+     - lesser
+     - Interface section 4.2 gives the tag at the word's write and why the
+       fields never change within a tile.
+     - ``checks/unit_compare.py``: the queue against release 1.6's in
+       random traffic and beside the design in every testbench run
+   * - Z5
+     - Section 7's list of what runs while idle left out the two
+       ``TILE_STALL`` registers, which are base logic on the free clock
+       from this release.
+     - lesser
+     - Added.
+     - the idle-power check (run C15)
+   * - Z6
+     - "The area of its 95 rows" can be read as whole rows (64.7%, which
+       fails the band) or as the rows cut round the SRAMs and their halos
+       (73.3%, which passes).
+     - lesser
+     - Section 8.3 gives the cut rows and their area, 952,789 um2.
+     - ``checks/channels.py``, spine item
+   * - Z7
+     - The dense spare box over the register file (up to 1,440 um) reaches
+       71.64 um over the north partitions, where the shorter spine has no
+       rows.
+     - lesser, not changed
+     - Its points there move to the nearest spine rows or are dropped,
+       and every logic cell stays within 150 um of a cluster; section 3.10
+       says so.
+     - ``checks/spares.py`` reach item (138.7 um on the development build)
+   * - Z8
+     - Section 8.3 gave the partitions' gaps as about 781 um from the spine
+       centre, a figure of the trial outline; they are 751.68 um away.
+     - lesser
+     - Corrected.
+     - the floorplan of run E09
+   * - Z9
+     - Every metal change that takes a spare flip-flop leaves it outside
+       the chains, against the requirements' full scan, and the plan did
+       not say until when.
+     - lesser
+     - Section 3.10 makes such a register an exception to full scan until
+       the next base stitches it, as release 1.7 does, with its faults
+       counted in the release's record.
+     - the scan-shift check on every chain (run C15)
