@@ -20,16 +20,16 @@ demod_top,bench_gather_round_trip_cycles,9
 demod_top,bench_idle_end_ns,781739
 demod_top,bench_idle_start_ns,757934
 demod_top,bench_tile_cycles,12
-demod_top,cell_area_um2,743761
-demod_top,core_area_um2,1.29566e+06
-demod_top,die_area_um2,7.39128e+06
+demod_top,cell_area_um2,701358
+demod_top,core_area_um2,1.07971e+06
+demod_top,die_area_um2,7.17389e+06
 demod_top,excepted_endpoints,343
 demod_top,exceptions,28
-demod_top,hold_slack_ns,0.069468
+demod_top,hold_slack_ns,0.080855
 demod_top,max_delays_ns,49.523
 demod_top,period_ns,9.523
-demod_top,power_mw,50.5926
-demod_top,setup_slack_ns,1.00743
-demod_top,synth_cells,26246
-demod_top,timed_endpoints,37352
-demod_top,wire_length_um,3.06742e+06
+demod_top,power_mw,49.8453
+demod_top,setup_slack_ns,0.853332
+demod_top,synth_cells,25669
+demod_top,timed_endpoints,35051
+demod_top,wire_length_um,2.74995e+06
