@@ -357,7 +357,7 @@ BUDGET_RECORD  ?= runs/port_budgets_second.csv
 # Per-port table of both budgets and the flat slack under each, from the flat
 # check's table under the first budget (kept in runs/) and its present one
 BUDGET_BEFORE ?= runs/port_budgets_c03.csv
-BUDGET_RUNS   ?= C03 (first budget) and C05 (second budget)
+BUDGET_RUNS   ?= C03 (first budget, layouts R18 and R19 at 05e7a39) and C15 (second budget, release 1.7 layouts of run E09 at 62fc6b8)
 
 .PHONY: budget-table
 budget-table: runs/port_budgets.rst
@@ -537,8 +537,9 @@ trial-base:
 	$(MAKE) $(TRIAL_DIR)/base.check METAL_DIR=$(TRIAL_DIR) $(trial_base) $(addprefix -o ,$(released))
 	cat $(TRIAL_DIR)/base.check
 
-# The digest of the released top after its metal-only change, the base of
-# the next one (written after the release run)
+# The digest of the released routed top, after its metal-only change where
+# the release makes one, the base of the next change (written after the
+# release run)
 next-digest:
 	python3 flow/lib/layout_digest.py --def $(TRIAL_BASE).def > $(TRIAL_DIGEST)
 
