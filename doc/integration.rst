@@ -24,8 +24,21 @@ release whose views these are is named in the README.
 1.1  Outline and pins
 ---------------------
 
-The block is 3,026.88 x 2,441.88 um (7,391,278 um2, run R21); each partition
-is 1,463.04 x 979.02 um. The pins lie on the block's edges as listed below
+The block is 3,026.88 x 2,370.06 um (7,173,887 um2, release 1.7, run E09;
+3,026.88 x 2,441.88 um up to release 1.6); each partition is 1,463.04 x
+979.02 um. The partitions stand at the origins below, in the block's
+coordinates, with the spine of 366.66 um between the two rows.
+
+========  =========================  ===========
+Instance  Origin (um)                Orientation
+========  =========================  ===========
+u_ant0    (40.32, 1,368.36)          N
+u_ant1    (1,543.68, 1,368.36)       N
+u_ant2    (40.32, 22.68)             FS (MX)
+u_ant3    (1,543.68, 22.68)          FS (MX)
+========  =========================  ===========
+
+The pins lie on the block's edges as listed below
 (from the top's LEF). Pins on the west and east edges are on Metal3, pins on
 the north edge on Metal2 and Metal4.
 
@@ -211,9 +224,8 @@ the full-load window from 81,735 to 757,129 ns (four uplink zones back to
 back) and the idle window from 757,934 to 781,739 ns (no zone open, every
 partition's clock gated off; release 1.5's windows began 400 ns earlier,
 before the testbench's first ``STATUS`` read). The partitions are counted
-all four together; figures are the timer's power report. Release 1.5 is
-run C13 (run E07, commit c7e8e70); release 1.6 is run C14 (run E08,
-commit 5e8beae).
+all four together; figures are the timer's power report. Release 1.6 is run C14 (run E08,
+commit 5e8beae); release 1.7 is run C15 (run E09, commit 62fc6b8).
 ``make power-table`` writes the table from the two checks' tables.
 
 .. include:: ../runs/power_releases.rst
@@ -235,7 +247,11 @@ for the whole block (+0.200 mW), 50.670 mW at the fast corner, with an idle
 share of 6.1%; both targets still hold. Release 1.6's change adds 34 cells
 that draw 0.0044 mW in either window: the top's own cells draw 2.219 mW
 idle (+0.012 mW) and the whole block 40.629 mW at full load, as in release
-1.5 to the table's last digit.
+1.5 to the table's last digit. Release 1.7's new base of the top draws
+10.137 mW in the top's own cells at full load and 2.015 mW idle, 0.699 and
+0.204 mW less than release 1.6, most of it in the clock tree; the whole
+block draws 39.928 mW at full load (49.869 mW at the fast corner), with an
+idle share of 5.7% (``runs/power_units.rst`` gives the top by unit).
 
 Sign-off's own power figure for the top is made up differently (run S16,
 the same workload window, typical corner): the top's own cells over the
@@ -244,7 +260,8 @@ sign-off run (9.1 mW, run S20, the partition testbench's ``fft`` run, which
 transforms symbols back to back), four times, as macro power. For the top's
 own cells it reads 14.58 mW in release 1.4 (run S35), against the check's
 10.713 mW, 14.73 mW in release 1.5 (run S50) and 14.75 mW in release 1.6
-(run S61), against the check's 10.836 mW in both. Run C06 traced the difference: the
+(run S61), against the check's 10.836 mW in both, and 14.00 mW in release
+1.7 (run S66) against the check's 10.137 mW. Run C06 traced the difference: the
 activity of both agrees to 0.4%, and sign-off's power engine counts each
 scan flip-flop's clock-pin energy about twice (it adds the Liberty's default
 internal-power group at full weight to the groups of each state). That is listed as the pending row ``power_model``; the figures
@@ -255,12 +272,10 @@ the safer ones.
 =======
 
 Every flip-flop of the logic is on a scan chain, ``FFT_LATE``'s two
-registers included since release 1.4; spare flip-flops are not, until a
-metal change takes one, which stays outside the chains. In release 1.6 the
-two registers of ``TILE_STALL`` are such spares, so scan test neither loads
-nor observes them, and the faults on the change's cells are left to the
-functional tests (run record E08 counts them). There are 21
-chains, four in each
+registers included since release 1.4 and ``TILE_STALL``'s two since release
+1.7; spare flip-flops are not, until a metal change takes one, which stays
+outside the chains until the next base. In release 1.6 the two registers of
+``TILE_STALL`` were such spares. There are 21 chains, four in each
 partition, four for the top's ``clk`` registers and one for its ``rclk``
 registers, numbered on ``scan_in`` and ``scan_out`` as given in section 1.1 of
 the interface. The scan controls are listed below.
@@ -275,11 +290,13 @@ Signal          Use
 ==============  =================================================================
 
 Shift runs at 25 MHz on ``clk`` and ``rclk``. Chains never mix the two clocks.
-The top's own chains 16 to 19 hold 1,781 or 1,782 flip-flops each and chain
-20 holds 81; each partition chain (0 to 15, four a partition) holds 320 or
-321 (runs E05 and E07, unchanged in release 1.6). A shift simulation of the
+In release 1.7 the top's own chains 16 to 19 hold 1,666 or 1,667
+flip-flops each (1,781 or 1,782 up to release 1.6) and chain 20 holds 81;
+each partition chain (0 to 15, four a partition) holds 320 or 321, as since
+release 1.4. The top's patterns of release 1.6 do not fit release 1.7, and
+``ID`` does not tell the two apart (section 7.1). A shift simulation of the
 released netlists passed a pattern intact through every one of the 21
-chains (run C14).
+chains (run C15).
 SRAM writes are blocked while ``scan_mode`` is high. The SRAMs are not on any
 chain and their built-in test inputs are tied inactive, so the block provides
 no memory test.
@@ -290,8 +307,9 @@ no memory test.
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``,
 after ``make signoff`` has built and signed off both levels from a clean
-checkout. They are listed below, with LEVEL standing for ``demod_ant`` or
-``demod_top``.
+checkout (36 files for release 1.7, run H08; a release with a metal-only
+change adds that change's list, section 7.1). They are listed below, with
+LEVEL standing for ``demod_ant`` or ``demod_top``.
 
 =======  ==========================================  ====================================================================
 View     File                                        Notes
@@ -358,6 +376,20 @@ In ``demod_top.spares.csv`` a spare that the change took has its instance
 in ``taken_as`` and its new net in ``new_net``, and the reserved bit that
 it took has its read input and new net.
 
+Release 1.7 is a new base of the top in every layer: the top is laid out
+again from its RTL with ``TILE_STALL`` in it, with one tag a tile in the
+output queue and a spine of 97 rows in place of 116, so every mask of the
+top changes from release 1.6, base layers included, and the block's
+outline shrinks to 3,026.88 x 2,370.06 um (section 1.1). No mask of the
+partition changes: it is release 1.5's layout, rebuilt from its sources,
+and its routed DEF and GDS equal release 1.6's byte for byte (the GDS by
+plain SHA-256). The top's function at its ports is release 1.6's. The
+chip team must place the new abstract and take new scan patterns for the
+top's chains (section 6), because ``ID`` does not tell release 1.7 from
+1.6: the testbench of release 1.6, kept unchanged in this release, checks
+``ID`` against 0x0DE40003, so the revision pairs give 0x03. The next
+change sets 0x04.
+
 The identifier tells the releases apart as the following table gives.
 
 ===========  ========================  =========================================================
@@ -366,8 +398,10 @@ The identifier tells the releases apart as the following table gives.
 0x0DE40001   1.0, 1.1, 1.2             a layout of its own in each release
 0x0DE40002   1.3, 1.4, 1.5             1.3 is 1.2's base with a metal change; 1.4 and 1.5 are new
                                        bases, so the value does not tell the three apart
-0x0DE40003   1.6                       release 1.5's base layers with the ``TILE_STALL`` change in
-                                       the top's metal and via layers
+0x0DE40003   1.6, 1.7                  1.6 is release 1.5's base layers with the ``TILE_STALL``
+                                       change in the top's metal and via layers; 1.7 is a new base
+                                       of the top (every layer) around the same partition, so the
+                                       value does not tell the two apart
 ===========  ========================  =========================================================
 
 The next metal change sets a new revision by moving bits to the other cell
@@ -386,10 +420,10 @@ release's routed top in the steps below, in ``build/trial``.
 
 1. Base. The routed top must equal the committed digest of the release's
    in each of its sections: die, cells, places, pins, connections, wires
-   and supplies. For a trial this is release 1.6's top after its change
-   (``eco/base/demod_top.r16.digest``, ``make trial-base`` alone compares
-   it); release 1.6's own build compares its rebuilt base with release
-   1.5's (``eco/base/demod_top.digest``). The stage stops on any
+   and supplies. From release 1.7 this is release 1.7's routed top
+   (``eco/base/demod_top.r17.digest``, which ``make trial-base`` alone
+   compares and ``make metal`` reads); release 1.6's build compared its
+   rebuilt base with release 1.5's. The stage stops on any
    difference, and on RTL that is not the base's.
 2. Changed netlist. The changed RTL is synthesised as the base was, with
    the same script, settings and partition views.

@@ -229,7 +229,7 @@ measurement registers are as follows.
 =============  =====  ==============  ======  ======================================================================================
 Register       Bits   Field           Access  Meaning
 =============  =====  ==============  ======  ======================================================================================
-``ID``         7:0    REVISION        RO      0x03 (0x02 before release 1.6); each bit comes from a tie pair in the base layers, so that a metal change can set it
+``ID``         7:0    REVISION        RO      0x03 in releases 1.6 and 1.7 (0x02 before); each bit comes from a tie pair in the base layers, so that a metal change can set it
 ``ID``         31:8   DEVICE          RO      0x0DE400
 ``CTRL``       0      ENABLE          RW      a strobe may start a zone while set
 ``CTRL``       1      SWAP_ARM        W1S     writing 1 arms a bank swap, reads 1 while armed, writing 0 has no effect

@@ -472,9 +472,9 @@ sg13g2_xor2_1     1                                       0 in the first kind, 1
 sg13g2_tielo      7 tie-offs                              3 tie-offs
 ================  ======================================  =====================================
 
-Sizes. The top's 44 clusters come to 17,404 um2, 2.41% of its other
-standard cells, and the partition's 11 to 1,531 um2, 0.83% (release 1.5,
-run C13). The partition's routed utilisation must stay within 52% +- 1
+Sizes. The top's 44 clusters come to 17,404 um2, 2.54% of its other
+standard cells in release 1.7 (run S66; 2.41% in release 1.5), and the
+partition's 11 to 1,531 um2, 0.83% (release 1.5, run C13). The partition's routed utilisation must stay within 52% +- 1
 point (section 8.1), where one point is about 3,570 um2 of its 357,155 um2
 of free core, so its spares are held to less than half a point. Release
 1.4's partition routed at 53.05% (run C12), above that band; release 1.5's

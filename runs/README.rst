@@ -175,6 +175,18 @@ C14    both       5e8beae  own checks    +0.773    0         +0.069   --        
 S62    demod_ant  1ccac6d  release (25)  +0.773    0         +0.118   0         0    186,186      `E08 <E08-release-1.6.rst>`_
 S63    demod_top  1ccac6d  release (25)  +1.007    0         +0.069   0         0    743,761      `E08 <E08-release-1.6.rst>`_
 H07    both       1ccac6d  hand-off      --        --        --       --        --   --           `E08 <E08-release-1.6.rst>`_
+R30    demod_top  (26)     ECO (26)      +1.091    0         +0.072   0         0    708,425      `E09 <E09-release-1.7.rst>`_
+R31    demod_top  (26)     ECO (26)      +1.226    0         +0.082   0         0    708,128      `E09 <E09-release-1.7.rst>`_
+R32    demod_top  (26)     ECO (26)      +1.103    0         +0.090   0         0    704,156      `E09 <E09-release-1.7.rst>`_
+R33    demod_top  ac21724  ECO (26)      +0.851    0         +0.078   0         0    701,358      `E09 <E09-release-1.7.rst>`_
+S64    demod_top  ac21724  dev (27)      --        --        --       --        --   --           `E09 <E09-release-1.7.rst>`_
+E09    both       62fc6b8  build (28)    --        --        --       --        --   --           `E09 <E09-release-1.7.rst>`_
+S65    demod_ant  62fc6b8  sign-off      +0.773    0         +0.118   0         0    186,186      `E09 <E09-release-1.7.rst>`_
+S66    demod_top  62fc6b8  sign-off      +0.853    0         +0.081   0         0    701,358      `E09 <E09-release-1.7.rst>`_
+C15    both       62fc6b8  own checks    +0.773    0         +0.081   --        --   --           `E09 <E09-release-1.7.rst>`_
+S67    demod_ant  db6ffed  release (28)  +0.773    0         +0.118   0         0    186,186      `E09 <E09-release-1.7.rst>`_
+S68    demod_top  db6ffed  release (28)  +0.853    0         +0.081   0         0    701,358      `E09 <E09-release-1.7.rst>`_
+H08    both       db6ffed  hand-off      --        --        --       --        --   --           `E09 <E09-release-1.7.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -334,17 +346,37 @@ build: S60 and S61 are its sign-off runs, C14 its own checks. S62 and S63
 are the release runs of 1ccac6d (the record) on E08's build, into folders
 of their own, and H07 is ``make handoff`` there.
 
+(26) Development builds of release 1.7's top, on release 1.6's partition
+(E08's), in folders of their own; slack and hold are the ECO stage's own
+report, DRC the router's count after detailed routing, cell area that of
+``flow/lib/area_kinds.py``. R30 to R32 are working copies between 2323e76
+and ac21724: R30 has the queue with one tag a tile and the spine at 0.65
+row use; R31 adds clock clusters of 16 sinks, which the fanout limit of 8
+overrides; R32 adds the clock slew aim of 120 ps to R30. R33 is ac21724,
+with the pilot engine's register after the rounding as well (attempts 1 to
+3 are R30, R32 and R33).
+
+(27) S64 is the whole sign-off of R33's top in its own folder: 27 checks
+passed, among them ``slack``, ``routing``, ``lvs``, ``equiv``, ``rtl``,
+``gatesim``, ``coverage`` and ``mutants`` (29 of 30, control 14 of 20); it
+was stopped in its DRC when E09 started, so that one whole sign-off ran at a
+time.
+
+(28) E09 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+62fc6b8 beside ``../shared`` into an empty build folder, release 1.7's
+build (exit status 0): S65 and S66 are its sign-off runs, C15 its own
+checks. S67 and S68 are the release runs of db6ffed (the record) on E09's
+build, into folders of their own, and H08 is ``make handoff`` there.
+
 2. Pictures
 -----------
 
 ``demod_ant_layout.png`` and ``demod_top_layout.png`` show the cells of
-release 1.6's layouts as run E08 built them: the partition after its ECO
-stage and the top after its metal-only change, drawn by ``make
-layout-picture-LEVEL`` (``flow/lib/def_cells.py`` leaves out fill and
-wires, then ``flow/lib/picture.tcl``). ``demod_ant_placed.png`` and
-``demod_top_placed.png`` show the placed partition and top, drawn by ``make
-picture-LEVEL`` from the placed DEF; E08 drew both again, and each file is
-byte for byte the one before (the partition's from release 1.4, the top's
-from release 1.5), because no release since has changed either level's
-placement stage: the reset tree, the partition's area recovery and the
-metal change all come after it.
+release 1.7's layouts as run E09 built them, each after its ECO stage,
+drawn by ``make layout-picture-LEVEL`` (``flow/lib/def_cells.py`` leaves out
+fill and wires, then ``flow/lib/picture.tcl``). ``demod_ant_placed.png``
+and ``demod_top_placed.png`` show the placed partition and top, drawn by
+``make picture-LEVEL`` from the placed DEF. E09 drew all four. The
+partition's two are byte for byte the ones before, since its layout is
+release 1.5's (and its placement release 1.4's), and the top's show the
+new spine.
