@@ -333,7 +333,8 @@ the same checkout (``make layout-picture-LEVEL``, ``make picture-LEVEL``); the
 partition's two pictures are byte for byte the ones before.
 
 ``.ci/run`` from a fresh clone with an empty ``HOME`` passed 11 of 11
-steps at 62fc6b8 in 12 min 26 s, during E09's top sign-off.
+steps at 62fc6b8 in 12 min 26 s, during E09's top sign-off. At c0814f4, the
+commit that documents the release, it passed 11 of 11 in 12 min 14 s.
 
 9. Open
 -------
