@@ -91,14 +91,10 @@ module ant_buffers (
           first_shifts[2*b+:2] <= first_shift;
         end
 
-        // A buffer spoilt while it waits is never transformed, while one in
-        // transform finishes and then shows bad instead of ready.
+        // A buffer that closed good is transformed even if an extra sample
+        // spoils it later, and then shows bad instead of ready.
         if (closed_short || extra) begin
           bad[b] <= 1'b1;
-        end
-
-        if (extra && !transforming) begin
-          full[b] <= 1'b0;
         end
 
         if (transformed) begin
@@ -133,7 +129,8 @@ module ant_buffers (
       ctl_ready <= ready;
       ctl_bad <= bad;
       ctl_exp <= exponents;
-      ctl_idle <= !capture_open && !fft_busy && (full == 4'd0) && !gather_busy;
+      // The good close is one edge ahead of full, so it counts as busy too.
+      ctl_idle <= !capture_open && !good_event && !fft_busy && (full == 4'd0) && !gather_busy;
       ctl_err_short <= short_event;
       ctl_err_extra <= extra_event;
       ctl_err_clash <= clash_event;

@@ -7,7 +7,6 @@ module ant_fft_ctrl (
   input  logic        rst_n,
 
   input  logic [3:0]  full,
-  input  logic [3:0]  bad,
   input  logic [7:0]  first_shifts,
   input  logic        start_event,
   input  logic [1:0]  capture_buffer,
@@ -47,7 +46,7 @@ module ant_fft_ctrl (
   logic       abort;
   logic [1:0] chosen;
 
-  assign candidates = full & ~bad;
+  assign candidates = full;
   assign abort = busy && start_event && (capture_buffer == buffer);
 
   always_comb begin

@@ -186,7 +186,6 @@ module demod_ant #(
     .clk              (clk),
     .rst_n            (rst_n),
     .full             (full),
-    .bad              (bad),
     .first_shifts     (first_shifts),
     .start_event      (start_event),
     .capture_buffer   (capture_buffer),

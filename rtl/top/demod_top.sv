@@ -46,6 +46,7 @@ module demod_top (
 
   logic core_rst_n;
   logic reg_rst_n;
+  logic ack_rst_n;
 
   top_reset u_reset (
     .clk        (clk),
@@ -54,7 +55,8 @@ module demod_top (
     .rrst_n     (rrst_n),
     .scan_mode  (scan_mode),
     .core_rst_n (core_rst_n),
-    .reg_rst_n  (reg_rst_n)
+    .reg_rst_n  (reg_rst_n),
+    .ack_rst_n  (ack_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -77,6 +79,7 @@ module demod_top (
   top_regport_rclk u_regport_rclk (
     .rclk       (rclk),
     .rst_n      (reg_rst_n),
+    .ack_rst_n  (ack_rst_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),

@@ -58,7 +58,6 @@ module top_regport_clk (
     if (!rst_n) begin
       state <= PORT_IDLE;
       ack_level <= 1'b0;
-      held_rdata <= '0;
       access_we <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
@@ -76,7 +75,6 @@ module top_regport_clk (
           if (!req_sync) begin
             state <= PORT_IDLE;
           end else if (access_done) begin
-            held_rdata <= access_rdata;
             ack_level <= 1'b1;
             state <= PORT_ACK;
           end
@@ -88,6 +86,14 @@ module top_regport_clk (
           end
         end
       endcase
+    end
+  end
+
+  // The read data has no reset, because rclk may still be taking it when
+  // the core alone is reset.
+  always_ff @(posedge port_clk) begin
+    if (state == PORT_ACCESS && req_sync && access_done) begin
+      held_rdata <= access_rdata;
     end
   end
 

@@ -95,8 +95,25 @@ module top_sample_delay (
     end
   end
 
+  // A strobe stays pending until the top's copy of ctl_idle can show its
+  // capture: four edges after it leaves here (the partition's port register,
+  // capture_open, ctl_idle and the sequencer's copy).
+  localparam logic [2:0] PARTITION_EDGES = 3'd4;
+
+  logic [2:0] partition_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partition_wait <= '0;
+    end else if (ant_sym) begin
+      partition_wait <= PARTITION_EDGES;
+    end else if (partition_wait != 3'd0) begin
+      partition_wait <= partition_wait - 3'd1;
+    end
+  end
+
   // The sequencer acts on the strobe two cycles ahead of the partitions.
   assign strobe = input_sym;
-  assign strobe_pending = input_sym | delay_sym | ant_sym;
+  assign strobe_pending = input_sym | delay_sym | ant_sym | (partition_wait != 3'd0);
 
 endmodule

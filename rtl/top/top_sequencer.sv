@@ -156,6 +156,9 @@ module top_sequencer #(
   logic [5:0]  next_index;
   logic [1:0]  next_mod3;
   logic [4:0]  next_slot;
+  logic [1:0]  extra_buffer;
+  logic [3:0]  owned;
+  logic [4:0]  owner_slot [4];
 
   assign zone_start = strobe && !zone_active && enable;
   assign real_symbol = strobe && zone_active && accounting;
@@ -165,6 +168,7 @@ module top_sequencer #(
   assign next_index = symbol_index + 6'd1;
   assign next_mod3 = (symbol_mod3 == 2'd2) ? 2'd0 : symbol_mod3 + 2'd1;
   assign next_slot = (symbol_mod3 == 2'd2) ? symbol_slot + 5'd1 : symbol_slot;
+  assign extra_buffer = ctl_buf + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,6 +185,10 @@ module top_sequencer #(
       slots_armed <= '0;
       settle <= '0;
       ctl_buf <= '0;
+      owned <= '0;
+      for (int b = 0; b < 4; b++) begin
+        owner_slot[b] <= '0;
+      end
       event_missing <= 1'b0;
       event_extra_strobe <= 1'b0;
     end else begin
@@ -222,6 +230,8 @@ module top_sequencer #(
         slots_armed <= '0;
         settle <= '0;
         ctl_buf <= '0;
+        owned <= 4'b0001;
+        owner_slot[0] <= '0;
       end
 
       if (next_symbol) begin
@@ -229,6 +239,8 @@ module top_sequencer #(
         symbol_mod3 <= next_mod3;
         symbol_slot <= next_slot;
         missing[next_index[1:0]] <= missing_symbol;
+        owned[next_index[1:0]] <= 1'b1;
+        owner_slot[next_index[1:0]] <= next_slot;
         settle <= '0;
         accounting <= (next_index != zone_nz - 6'd1);
         if (real_symbol) begin
@@ -250,9 +262,11 @@ module top_sequencer #(
         end
       end
 
-      // Strobes after the zone still capture, into the buffer after the last.
+      // Strobes after the zone still capture, into the buffer after the last,
+      // which then belongs to no slot.
       if (extra_strobe) begin
-        ctl_buf <= ctl_buf + 2'd1;
+        ctl_buf <= extra_buffer;
+        owned[extra_buffer] <= 1'b0;
       end
 
       if (zone_close) begin
@@ -286,6 +300,8 @@ module top_sequencer #(
   logic [2:0]  symbol_resolved;
   logic [3:0]  decided_exp;
   logic [3:0]  release_mask;
+  logic [2:0]  symbol_held;
+  logic        slot_intact;
   logic        slot_pending;
   logic        slot_expired;
   logic        slot_gather;
@@ -309,7 +325,9 @@ module top_sequencer #(
     end
   end
 
-  // The slot's symbols sit in three consecutive buffers.
+  // The slot's symbols sit in three consecutive buffers. A buffer that a
+  // later symbol or an extra strobe has taken no longer holds the slot's
+  // symbol, and its release would clear the new capture's levels.
   always_comb begin
     decided_exp = '0;
     release_mask = '0;
@@ -317,7 +335,8 @@ module top_sequencer #(
       slot_buffer[i] = slot_base + 2'(i);
       symbol_ready[i] = buffer_ready[slot_buffer[i]] & ~missing[slot_buffer[i]];
       symbol_resolved[i] = buffer_resolved[slot_buffer[i]];
-      release_mask[slot_buffer[i]] = 1'b1;
+      symbol_held[i] = owned[slot_buffer[i]] && (owner_slot[slot_buffer[i]] == slot_decide);
+      release_mask[slot_buffer[i]] = symbol_held[i];
       if (buffer_exp[slot_buffer[i]] > decided_exp) begin
         decided_exp = buffer_exp[slot_buffer[i]];
       end
@@ -327,8 +346,10 @@ module top_sequencer #(
   assign slot_deadline = slot_decide[0] ? deadline[1] : deadline[0];
   assign slot_pending = zone_active && (state == SLOT_WAIT) && (slot_decide < slots_armed) && (settle == 4'hf);
   assign slot_expired = (slot_deadline == 15'd0);
-  assign slot_gather = slot_pending && (&symbol_ready);
-  assign slot_drop = slot_pending && !(&symbol_ready) && ((&symbol_resolved) || slot_expired);
+  assign slot_intact = &symbol_held;
+  assign slot_gather = slot_pending && slot_intact && (&symbol_ready);
+  assign slot_drop = slot_pending && !(slot_intact && (&symbol_ready))
+                     && (!slot_intact || (&symbol_resolved) || slot_expired);
   assign slot_buffers = {slot_buffer[2], slot_buffer[1], slot_buffer[0]};
   assign slot_number = slot_decide;
 
@@ -353,7 +374,10 @@ module top_sequencer #(
       pass_start <= 1'b0;
       walk_start <= 1'b0;
       event_slot_dropped <= slot_drop || (next_symbol && next_index == zone_nz - 6'd1 && next_mod3 != 2'd2);
-      time_ok <= (slot_deadline >= 15'(TILE_SPAN));
+      // A gather stops starting tiles once a buffer of its slot is taken.
+      // The new capture writes no useful sample for 128 samples, so every
+      // tile already started reads the slot's own symbol.
+      time_ok <= (slot_deadline >= 15'(TILE_SPAN)) && slot_intact;
 
       case (state)
         SLOT_WAIT: begin
