@@ -16,10 +16,9 @@ include tools/tools.mk
 
 # A change that a release makes in metal on a base (eco/CHANGE/). The top's
 # base stages then read the released RTL with that change taken out again,
-# which is written to BASE_RTL whenever make starts. Release 1.7 is a new
-# base of the top in every layer, built from the RTL as it stands, so no
-# change is named; release 1.6 made eco/status_stall in metal (CHANGE=status_stall
-# at its commit).
+# which is written to BASE_RTL whenever make starts. Both levels are laid out
+# from the RTL as it stands, so no change is named. Release 1.6 made
+# eco/status_stall in metal (CHANGE=status_stall at commit 1ccac6d).
 CHANGE   ?=
 BASE_RTL := $(BUILD)/base/rtl
 ifneq ($(CHANGE),)
@@ -34,7 +33,7 @@ endif
 METAL_DIR      ?= $(BUILD)/demod_top/metal
 METAL_RTL_LIST ?= rtl/top/files.f
 METAL_BASE     ?= $(BUILD)/demod_top/eco/final.def
-METAL_DIGEST   ?= eco/base/demod_top.r17.digest
+METAL_DIGEST   ?= eco/base/demod_top.r18.digest
 BASE_SYNTH     ?= $(BUILD)/demod_top/synth/synth.v
 METAL_CHANGE   ?= $(CHANGE)
 METAL_FROZEN   ?= $(if $(CHANGE),signoff/demod_top.frozen.toml)
@@ -389,11 +388,12 @@ SIGNOFF_FLAGS ?=
 signoff-%: $(BUILD)/%/final/final.gds
 	signoff run signoff/$*.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-# The partition is release 1.5's layout, reused: its routed DEF must be the
-# released one byte for byte and its GDS the released stream by plain
-# SHA-256 (flow/lib/gds_digest.py; streams carry no dates since release 1.6).
-PARTITION_DIGEST ?= eco/base/demod_ant.gds.digest
-PARTITION_DEF_DIGEST ?= eco/base/demod_ant.def.sha256
+# A build can be held to a released partition layout: its routed DEF byte
+# for byte and its GDS by plain SHA-256 (flow/lib/gds_digest.py). Releases
+# 1.5 to 1.7 shared one, whose digests are eco/base/demod_ant.gds.digest and
+# demod_ant.def.sha256 (checked by make signoff up to commit db6ffed).
+PARTITION_DIGEST ?=
+PARTITION_DEF_DIGEST ?=
 $(BUILD)/demod_ant/final/release.check: $(BUILD)/demod_ant/final/final.gds $(BUILD)/demod_ant/eco/final.def \
 		$(PARTITION_DIGEST) $(PARTITION_DEF_DIGEST) flow/lib/gds_digest.py
 	python3 flow/lib/gds_digest.py $< --expect $(PARTITION_DIGEST) --plain > $@.new || { cat $@.new; rm -f $@.new; false; }
@@ -520,7 +520,7 @@ TRIAL        ?=
 TRIAL_DIR    := $(BUILD)/trial
 TRIAL_FROM   ?= .
 TRIAL_BASE   ?= $(TOP_LAYOUT)
-TRIAL_DIGEST ?= eco/base/demod_top.r17.digest
+TRIAL_DIGEST ?= eco/base/demod_top.r18.digest
 TRIAL_STAMP  ?= $(if $(CHANGE),$(METAL_DIR),$(BUILD)/demod_top)/synth/inputs.sha
 trial_base   = METAL_BASE=$(TRIAL_BASE).def BASE_SYNTH=$(TRIAL_BASE).v METAL_DIGEST=$(TRIAL_DIGEST) METAL_FROZEN=
 

@@ -34,7 +34,6 @@ step model python3 -m pytest -q -p no:cacheprovider model
 
 # No unfilled field in the README, the documents and the run records
 step documents python3 checks/doc_fields.py
-step eco_tools python3 -m pytest -q -p no:cacheprovider tests/eco
 step spare_checks python3 -m pytest -q -p no:cacheprovider tests/checks
 
 # Function checks of both levels

@@ -11,7 +11,7 @@ import common
 from common import CheckError
 
 IDLE_LIMIT_PCT = 15.0
-# Release 1.7's power bars: release 1.6's figures (run C14), at the table's
+# Release power bars: release 1.6's figures (run C14), at the table's
 # resolution of 1 uW
 TOP_IDLE_LIMIT_MW = 2.219
 BLOCK_FULL_LIMIT_MW = 40.629

@@ -88,9 +88,10 @@ set_false_path -to [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Both resets are asserted asynchronously and released through a two-flop
-# synchroniser in their own domain, so only the wire to that synchroniser is
-# bounded, by one period of its clock, and it has no hold check.
+# Both resets are asserted asynchronously and released through two-flop
+# synchronisers, rst_n in clk and, joined with rrst_n for the register
+# port's acknowledge path, in rclk. Only the wires to the synchronisers are
+# bounded, by one period of clk for rst_n, and they have no hold check.
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $register_period -ignore_clock_latency -from [get_ports rrst_n]
@@ -113,7 +114,8 @@ set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to $acknowle
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # Write enable, address and write data are held in rclk from the edge that
-# raises the request level. The core takes them two clk edges after the
+# raises the request level, and have no reset, so a reset of rclk alone
+# never changes them while the core takes them. The core takes them two clk edges after the
 # request's first stage, so the same bound as the request keeps them ahead
 # of it. They have no hold check.
 set held_command [get_cells {u_regport_clk/access_we* u_regport_clk/access_addr* u_regport_clk/access_wdata*}]
@@ -121,7 +123,8 @@ set_max_delay $period -ignore_clock_latency -from [get_clocks rclk] -to $held_co
 set_false_path -hold -from [get_clocks rclk] -to $held_command
 
 # Read data is held in clk from the edge that raises the acknowledge level,
-# and rclk takes it one edge after the acknowledge's second stage. The same
+# without reset, and rclk takes it one edge after the acknowledge's second
+# stage. The same
 # bound keeps it ahead, with no hold check.
 set held_read_data [get_cells u_regport_rclk/reg_rdata*]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to $held_read_data

@@ -95,18 +95,18 @@ reason = "acknowledge level, registered in clk, returns to rclk through the two-
 [[crossing]]
 scheme = "qualified"
 from = ["*req_we", "*req_addr", "*req_wdata"]
-reason = "command held in rclk from the edge that raises the request level; clk takes it only once u_req_sync shows the request"
+reason = "command registers without reset, loaded in rclk only at the edge that raises the request level, so they hold through either reset while clk takes them; clk takes them only once u_req_sync shows the request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*held_rdata"]
-reason = "read data held in clk from the edge that raises the acknowledge level; rclk takes it only once u_ack_sync shows the acknowledge"
+reason = "read data registers without reset, loaded in clk only at the edge that raises the acknowledge level, so they hold through either reset while rclk takes them; rclk takes them only once u_ack_sync shows the acknowledge, and u_ack_sync is reset while either domain is"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "rrst_n"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in its own clock"
+reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in its own clock; the register port's acknowledge path in rclk has a third synchroniser, u_reset/u_ack_reset, asserted while either reset is low"
 
 # ----------------------------------------------------------------------------
 # Scan

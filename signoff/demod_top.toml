@@ -1,8 +1,7 @@
 # ============================================================================
 # demod_top.toml : sign-off configuration of the top level
 # ============================================================================
-# Release 1.7: a new base of the top in every layer, built from the RTL as
-# it stands (TILE_STALL included), around release 1.5's partition.
+# Both levels are laid out from the RTL as it stands, with no frozen start.
 include = "signoff/demod_top.common.toml"
 design = "designs/demod_top.json"
 
