@@ -97,7 +97,8 @@ Port               Dir  Width  Description
 ------------------
 
 The buffer levels change as listed below. A strobe into a buffer always
-clears its three levels and starts a new capture there.
+clears its three levels, starts a new capture there and abandons the
+buffer's transform, waiting or running.
 
 =============  ==================================================  ===============================================
 Level          Set when                                            Cleared when
@@ -240,11 +241,11 @@ Register       Bits   Field           Access  Meaning
 ``STATUS``     1      BUSY            RO      a gather is running
 ``STATUS``     2      TILE_STALL      RW1C    a tile word was held against a low ``tile_ready`` since the last clear (release 1.6)
 ``STATUS``     7:4    IDLE            RO      ``ctl_idle`` of partitions 3 to 0 (bit 4 + a for ``u_ant`` a)
-``STATUS``     15:8   SLOTS           RO      slots gathered in this zone
+``STATUS``     15:8   SLOTS           RO      slots gathered in the active zone, or in the last zone until the next one starts
 ``STATUS``     23:16  SYMBOL          RO      symbol counter k
 ``STATUS``     31:24  FRAME           RO      frame counter, incremented at each zone close
 ``ERRORS``     0      SLOT_DROPPED    RW1C    a slot was dropped whole
-``ERRORS``     1      OVERRUN         RW1C    tiles were dropped at a slot deadline
+``ERRORS``     1      OVERRUN         RW1C    tiles were dropped at a slot deadline, or after a strobe took a buffer of the slot
 ``ERRORS``     2      SHORT_CAPTURE   RW1C    a partition closed a capture short
 ``ERRORS``     3      EXTRA_SAMPLE    RW1C    a partition saw an extra sample
 ``ERRORS``     4      MISSING_STROBE  RW1C    a symbol was counted missing
@@ -312,15 +313,16 @@ the last tile has returned and updated its user.
 slope pass, and reads always return the value written. The outcomes are
 listed below.
 
-=============================================  ==============================================
-Write                                          Takes effect
-=============================================  ==============================================
-``FRAME_CFG`` during a zone                    from the next zone
-``FRAME_CFG`` done in the cycle a zone starts  order free, from this zone or the next
-``LOOP_GAIN`` during a zone                    from the next slope pass that starts after it
-``LOOP_GAIN`` done in the cycle a pass starts  order free, from this pass or the next
-``CTRL.ENABLE`` cleared during a zone          the zone runs to its close, no new zone starts
-=============================================  ==============================================
+====================================================================  ==============================================
+Write                                                                 Takes effect
+====================================================================  ==============================================
+``FRAME_CFG`` during a zone                                           from the next zone
+``FRAME_CFG`` done in the cycle a zone starts                         order free, from this zone or the next
+``LOOP_GAIN`` during a zone                                           from the next slope pass that starts after it
+``LOOP_GAIN`` done in the cycle a pass starts                         order free, from this pass or the next
+``CTRL.ENABLE`` cleared during a zone                                 the zone runs to its close, no new zone starts
+``CTRL.ENABLE`` written in the cycle of a strobe with no zone active  order free, the strobe starts a zone or not
+====================================================================  ==============================================
 
 6.3  Bank swap
 --------------
@@ -350,16 +352,17 @@ below for all four antennas, with c < 9 cycles and ``smp_valid`` low in the
 strobe's cycle. Every slot not named is gathered exactly as without the
 fault.
 
-=====================================  =========================================================  ============================
-Event                                  Buffers and slots                                          Flags set
-=====================================  =========================================================  ============================
-Strobe of k early by c = 1 to 5        no effect, k captured good                                 none
-Strobe of k early by c = 6 to 8        every (a, k) closes short at the capture limit             SHORT_CAPTURE, SLOT_DROPPED
-Strobe of k late by c, after sample 0  every (a, k) closes short at the next strobe or limit      SHORT_CAPTURE, SLOT_DROPPED
-Strobe of k missing                    k missing, k - 1 good, slot of k dropped                   MISSING_STROBE, SLOT_DROPPED
-Strobe inside a symbol                 counted as the next symbol, open captures short            SHORT_CAPTURE, SLOT_DROPPED
-Strobe after symbol NZ - 1, zone open  not counted, captured into a buffer outside the last slot  EXTRA_STROBE
-=====================================  =========================================================  ============================
+=====================================  ===================================================================  ================================================
+Event                                  Buffers and slots                                                    Flags set
+=====================================  ===================================================================  ================================================
+Strobe of k early by c = 1 to 5        no effect, k captured good                                           none
+Strobe of k early by c = 6 to 8        every (a, k) closes short at the capture limit                       SHORT_CAPTURE, SLOT_DROPPED
+Strobe of k late by c, after sample 0  every (a, k) closes short at the next strobe or limit                SHORT_CAPTURE, SLOT_DROPPED
+Strobe of k missing                    k missing, k - 1 good, slot of k dropped                             MISSING_STROBE, SLOT_DROPPED
+Strobe inside symbol k                 counted as k + 1, open captures short, slots of k and k + 1 dropped  SHORT_CAPTURE, SLOT_DROPPED, EXTRA_STROBE
+Strobe inside symbol 3j + 3            as inside symbol k, and slot j cut or dropped                        as inside symbol k, and OVERRUN if slot j is cut
+Strobe after symbol NZ - 1, zone open  not counted, captured into the buffer after the last one used        EXTRA_STROBE
+=====================================  ===================================================================  ================================================
 
 An early strobe starts the capture limit early, so the capture is cut before
 its last sample when that sample comes 10,796 or more cycles after the
@@ -369,13 +372,31 @@ strobe leaves sample 0 outside any capture, where it is ignored, so the
 capture counts one sample short. After a missing strobe the next strobe is
 counted as symbol k + 1 and uses buffer (k + 1) mod 4, so later slots stay
 aligned. When the missing strobe is that of symbol 3j + 3, slot j keeps the
-deadline counted from the due time. A strobe inside a symbol shifts the count
-for the rest of the zone, so the slots it touches are dropped and the zone's
-last symbols are then counted missing. For a strobe after the last symbol the
-top advances ``ctl_buf`` by one, so the partitions capture into buffer NZ mod 4
-(then the next one for a further strobe), which holds no symbol of the last
-slot while that slot can still be gathered. The zone closes once these
-captures and their transforms have ended.
+deadline counted from the due time.
+
+A strobe inside a symbol is counted as the next symbol, so the count runs
+one ahead for the rest of the zone. When the later strobes come on the grid,
+each later slot is gathered from the symbols one place earlier, the zone's
+last strobe comes after symbol NZ - 1 and sets ``EXTRA_STROBE``, and no
+symbol is counted missing. The capture counted as k + 1 takes the
+rest of symbol k's samples and closes short at the next strobe. A strobe
+inside symbol 3j + 3 is counted as 3j + 4 and takes buffer (3j + 4) mod 4,
+which still holds symbol 3j of slot j. Slot j is dropped if it is not yet decided. If it is being gathered,
+it starts no further tile from two cycles after the strobe reaches the top,
+so its received tiles are an exact prefix of its tiles and ``OVERRUN`` is set
+when a tile was not started. The new capture writes its useful samples from
+about 1,200 cycles after its strobe, long after the last started tile has
+been read. A burst of
+strobes costs in the same way every slot whose buffer it reaches, and a
+slot's release never clears the levels of a capture that took one of its
+buffers.
+
+For a strobe after the last symbol the top advances ``ctl_buf`` by one, so
+the partitions capture into buffer NZ mod 4 (then the next one for a further
+strobe), which then belongs to no slot. On the grid it holds no symbol of a
+slot that can still be gathered. A slot that still holds it is cut or
+dropped as above. The zone closes once these captures and their transforms
+have ended, and not before each strobe has reached the partitions.
 
 6.5  Lost and extra samples
 ---------------------------
@@ -416,14 +437,14 @@ bank swap.
 6.7  Gather request against a running transform
 -----------------------------------------------
 
-A partition starts a transform only after eight cycles without a gather
+A partition starts a transform only after nine cycles without a gather
 request, and a request that meets a running transform is not served. The
 outcomes are listed below.
 
 ==============================================  ================================================================
 Case                                            Outcome
 ==============================================  ================================================================
-Request while a full buffer waits to transform  served, the transform starts after eight quiet cycles
+Request while a full buffer waits to transform  served, the transform starts after nine quiet cycles
 Request while a transform runs                  no ``gth_valid``, ``ctl_err_clash`` pulses, ``GATHER_CLASH`` set
 ==============================================  ================================================================
 

@@ -80,7 +80,8 @@ While it writes, capture forms the OR of ``norm(I)`` and ``norm(Q)`` over the
 A capture closes good at n = 1,151. It closes short, and its buffer becomes
 bad, when a new strobe arrives while it is open or when the capture limit
 has passed since its strobe. A valid sample that arrives after a good close
-and before the extra-sample limit makes the buffer bad. Any other valid
+and before the extra-sample limit makes the buffer bad. The buffer stays full
+and is still transformed, and then shows bad in place of ready. Any other valid
 sample with no capture open is ignored without a flag, for example one from a
 symbol whose strobe was missing or from the gap after a zone. Both limits are
 given in section 5.4.
@@ -117,8 +118,9 @@ next stage reads its inputs. Every word of a stage must therefore be written
 before the next stage starts reading. The sum of the five shifts is the
 buffer's exponent.
 
-The engine takes a full buffer only after eight consecutive cycles with no
-gather request at the partition's input register, so that the gather
+The engine takes a full buffer only after nine consecutive cycles with no
+gather request at the partition's input register, the cycle of the start
+included, so that the gather
 pipeline is empty when it starts. A gather request that arrives while the
 engine runs is not served and pulses ``ctl_err_clash``.
 
@@ -194,7 +196,10 @@ flip-flops, the access is done in ``clk``, and the acknowledge level is
 synchronised back into ``rclk`` by two flip-flops. Address, write enable and
 write data cross as data held stable by the handshake, and the read data is
 held in a ``clk`` register that does not change while the acknowledge
-crosses. The register file in ``clk`` holds the control, frame configuration,
+crosses. Neither has a reset, so a reset of one domain never changes a word
+that the other is taking. The acknowledge path in ``rclk`` is reset while
+either domain is, so no acknowledge leaves the port while the core is in
+reset. The register file in ``clk`` holds the control, frame configuration,
 loop gain, status, sticky errors and measurements, with windows onto the
 next bank of the tile map and onto the user table. The sticky errors are set
 by events of the sequencer and the partitions, and ``FFT_LATE`` by the
@@ -226,8 +231,9 @@ Zone start
 
 Symbols
    The symbol counter k runs from 0 to NZ - 1 within the zone. Slot j holds
-   symbols 3j to 3j + 2, and a trailing partial slot is dropped with
-   ``SLOT_DROPPED``. At each strobe the top drives ``ctl_buf`` = k mod 4 to
+   symbols 3j to 3j + 2, and a trailing partial slot is dropped, with
+   ``SLOT_DROPPED``, when the zone's last symbol is counted, ahead of the
+   slots before it. At each strobe the top drives ``ctl_buf`` = k mod 4 to
    every partition. A due timer counts the cycles since the last symbol's due
    time. A strobe counts as the next symbol and restarts the timer. When no strobe has come by the
    missing-strobe limit, the next symbol is counted as missing, the sticky flag
@@ -236,15 +242,24 @@ Symbols
    the strobe accounting stops. A later strobe in the same zone is not
    counted and sets ``EXTRA_STROBE``. The partitions still capture it, but the
    top advances ``ctl_buf`` by one for each such strobe, so the capture goes
-   to a buffer that holds no symbol of the last slot and is never gathered.
+   to the buffer after the last one used, which then belongs to no slot and
+   is never gathered.
 
 Slot decision
    Slot j is decided once each of its 12 buffers (four partitions, three
    symbols) is ready or bad or belongs to a missing symbol, or once its
    deadline has passed. The slot is gathered only if all 12 buffers are ready,
    and otherwise it is dropped whole with the sticky flag ``SLOT_DROPPED``.
-   Slots are decided in order. When a slot's gather or drop ends, the top
-   pulses ``ctl_release`` for its three buffers in every partition.
+   Slots are decided in order. A buffer belongs to the slot of the last
+   symbol counted into it, or to no slot after an extra strobe, so a strobe
+   that comes early can take a buffer whose slot is not yet done. A slot
+   whose buffer has been taken is dropped when it is decided. A slot whose
+   buffer is taken during its gather starts no further tile, as at its
+   deadline, from two cycles after the strobe reaches the top's input
+   register. The tiles already started read the slot's own symbol, because
+   the new capture writes no useful sample before 128 valid samples have
+   come. When a slot's gather or drop ends, the top pulses ``ctl_release``
+   in every partition for those of its three buffers that it still holds.
 
 Deadline
    The deadline of slot j is counted from the strobe of symbol 3j + 3. When
@@ -259,9 +274,12 @@ Deadline
 Zone close
    The zone closes when the strobe accounting has ended, every slot has been
    gathered or dropped, every partition shows ``ctl_idle``, and the gather
-   pipeline and the pilot engine are empty. The output queue is not waited
+   pipeline and the pilot engine are empty. A strobe stays pending from the
+   top's input register for seven cycles, until the top's copy of
+   ``ctl_idle`` can show its capture, and no zone closes while one is
+   pending. The output queue is not waited
    for, so a stalled combiner cannot hold a zone open. At the close the root
-   gates close, the counters clear, the frame counter is incremented, and an
+   gates close, the symbol counter clears, the frame counter is incremented, and an
    armed bank swap is taken.
 
 3.3  Tile walker
@@ -286,7 +304,8 @@ angle rotation of [RingFFT]_ (section 2.2). The paper follows its coarse
 stage with a cascade of fixed sub-rotators. Here the residual angle is at most
 32 steps of 2 pi / 65,536, or 3.1 mrad, so a single first-order fine step is
 enough, with a second-order error of 0.15 LSB of a Q1.15 value. The octant fold
-uses the same symmetry as the twiddle table. The arithmetic is given in
+gives the phasor of phase word p + 1 in odd octants, one step of
+2 pi / 65,536 ahead. The arithmetic is given in
 section 4.7.
 
 3.5  Gather issue, return and tile assembler
@@ -665,7 +684,9 @@ bin - 1024 otherwise. With the user's signed 16-bit slope::
     c, s clamped to [-32767, 32767]
 
 The constant 6,434 is 2 pi / 65,536 scaled by 2^26. The pair (c, s) is
-unfolded into (cos phi, sin phi) by octant o as follows.
+unfolded into (cos phi, sin phi) by octant o as follows. In an odd octant
+the complement of the offset is 8192 - r, so the fold with 8191 - r gives
+the phasor of p + 1 there, one step of 2 pi / 65,536.
 
 ======  ==========  ======  ==========
 Octant  (cos, sin)  Octant  (cos, sin)
@@ -750,8 +771,9 @@ happens at that symbol's last useful sample, 10,790 cycles after its strobe.
 The deadline is set 10,600 cycles after the strobe of 3j + 3. This leaves 190
 cycles for the pin registers and the partition's interlock, and a window of
 at least 5,210 cycles (about 5,350 with the planned FFT). A full slot needs the slope pass (about 130 cycles, planned),
-256 x 12 = 3,072 issue cycles and the 9-cycle round trip, so about 2,000
-cycles of ``tile_ready`` low can be absorbed before tiles are dropped.
+256 x 12 = 3,072 issue cycles and the 9-cycle round trip, so a slot of 256
+tiles whose queue is empty at its gather's start absorbs at least 2,000
+cycles of ``tile_ready`` low without a dropped tile.
 
 When the strobe of 3j + 3 is missing or beyond the zone, the deadline is
 21,400 cycles after the due time of 3j + 2, which is 10,800 + 10,600, the
@@ -769,7 +791,7 @@ Constant                    Cycles  Reason
 ==========================  ======  =========================================================
 Symbol period T             10,800  1,152 samples at 9.375 cycles
 FFT bound (``fft_cycles``)  5,400   last useful sample at the pin to ``ctl_ready`` at the pin
-FFT interlock               8       cycles without a gather request before a transform starts
+FFT interlock               9       cycles without a gather request at a transform's start, its own included
 Capture limit               10,796  after the last sample at 10,790, before the next strobe
 Extra-sample limit          10,798  later samples with no capture open are ignored
 Missing-strobe limit        16,200  1.5 T after the last due time
@@ -863,7 +885,9 @@ synchronisers and the held address, data and read-data buses. In ``shift``
 mode every clock runs at 25 MHz.
 
 Each reset is asserted asynchronously and released through a ``reset_sync``
-(two flip-flops) in its own domain at the top. The partitions receive the
+(two flip-flops) in its own domain at the top. A third, in ``rclk``, resets
+the register port's acknowledge path while either reset is asserted
+(section 3.1). The partitions receive the
 top's synchronised core reset on their ``rst_n`` pins. The root gates are
 closed after a reset, and the partitions' registers are reset without a
 clock. In ``scan_mode`` every reset synchroniser passes its raw reset input,
@@ -888,8 +912,8 @@ partition's four.
 
 A tree was chosen over retiming the release through register stages near
 the loads. A tree changes no function, so the release still reaches every
-register in the cycle after ``u_core_sync`` rises, the locked testbenches
-and the scan chains are unchanged, and no reset register joins a chain.
+register in the cycle after ``u_core_sync`` rises, the testbenches and the
+scan chains are unchanged, and no reset register joins a chain.
 Its levels are bounded by the fanout limit rather than by repair, so its
 delay does not depend on the partitions' timing views. The release must
 keep at least 2.0 ns of recovery slack at the slow corner, at global route
