@@ -40,7 +40,10 @@
       "+test=fft",
       "+test=gather",
       "+test=errors",
-      "+test=reset"
+      "+test=reset",
+      "+test=idle",
+      "+test=extra_close",
+      "+test=extra_held"
     ]
   },
   "spec": "doc/spec.rst",
