@@ -271,7 +271,7 @@ check-floorplan: $(BUILD)/demod_ant/place/placed.def
 # database, which the checks then report as a failure.
 CHECK_STAGE ?=
 CHECKS := flat_timing clock_tree channels spares gather_round_trip ir_sum idle_power scan_shift xprop unit_compare \
-	gate_enables antenna_strict
+	gate_enables antenna_strict reset_crossing
 
 # Build folder whose merged GDS of both levels the antenna check reads
 ANTENNA_LAYOUTS ?= $(BUILD)
