@@ -214,6 +214,8 @@ TOP_CASES = {
     "stall":          dict(seed=0x3A1C, tiles=16,  symbols=6, gain=0, gains=(4, 5, 8, 6),
                            levels=(1500, 1500, 3000, 500, 900, 500),
                            event=(model.EVENT_BACKPRESSURE, 0, 0, 0), slots=(True, True)),
+    "strobe_burst":   dict(seed=0x3A1D, tiles=256, symbols=9, gain=0,
+                           event=(model.EVENT_MISSING_STROBE, 0, 6, 0), slots=(True, True, False)),
 }
 
 ANT_CASES = {

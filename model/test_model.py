@@ -280,3 +280,25 @@ def test_vectors_are_reproducible(tmp_path):
         assert names == sorted(os.listdir(os.path.join(CASES, case))), case
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / case, os.path.join(CASES, case), names, shallow=False)
         assert not mismatch and not errors, (case, mismatch, errors)
+
+
+def read_case(case, name):
+    with open(os.path.join(CASES, case, name)) as stream:
+        return [int(line, 16) for line in stream if not line.startswith("//")]
+
+
+def test_tiles_do_not_depend_on_nt_without_gain():
+    """take_release runs strobe_burst with NT 24 against the first 24 tiles of each slot."""
+    tiles, symbols, gain, _, kind, antenna, symbol, value = read_case("strobe_burst", "params.hex")[:8]
+    assert gain == 0
+    words = read_case("strobe_burst", "samples.hex")
+    samples = [[words[(4 * k + a) * model.SYMBOL_SAMPLES:(4 * k + a + 1) * model.SYMBOL_SAMPLES]
+                for a in range(model.ANTENNAS)] for k in range(symbols)]
+    users = [model.User.unpack(word) for word in read_case("strobe_burst", "users_in.hex")]
+    zone = model.Zone(24, symbols, gain, read_case("strobe_burst", "tilemap.hex"))
+    result = model.run_zone(zone, samples, users, model.Event(kind, antenna, symbol, value))
+    expected = read_case("strobe_burst", "expect_tiles.hex")
+    slot_words = tiles * model.TILE_POSITIONS
+    kept = [word for slot in range(len(expected) // slot_words)
+            for word in expected[slot * slot_words:slot * slot_words + 24 * model.TILE_POSITIONS]]
+    assert [(tag << 128) | data for tag, data in result.tiles] == kept
