@@ -70,16 +70,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=strobe_missing",
+      "+test=backpressure +then=take_gather",
+      "+test=strobe_missing +then=take_burst",
       "+test=strobe_early +then=deadline_early",
       "+test=strobe_late +then=deadline_late",
-      "+test=lost_sample",
-      "+test=extra_sample",
+      "+test=lost_sample +then=take_release",
+      "+test=extra_sample +then=close_race",
       "+test=reg_traffic +then=fft_late",
       "+test=bank_swap",
       "+test=reset_clk",
-      "+test=reset_rclk",
+      "+test=reset_rclk +then=reset_ack",
       "+test=stall +then=tile_stall"
     ]
   },
