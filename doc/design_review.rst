@@ -598,14 +598,12 @@ die. It found no fault in the function. Its findings are listed below.
        chains differ (1.6 leaves ``TILE_STALL`` out and keeps release
        1.5's chains of 1,781 and 1,782 flip-flops), so a tester that
        loads patterns by ``ID`` can load the wrong set.
-     - serious, open
-     - None in this release. The testbench of release 1.6 is kept
-       unchanged and checks ``ID`` against 0x0DE40003, so the revision
-       stays 0x03 (specification, section 3.10). The integration notes
-       tell the two releases apart by their GDS and chain lengths. The
-       next release in which the testbench may change sets 0x04 through
-       the revision pairs.
-     - run record E09; integration notes, section 7.1
+     - serious
+     - None in release 1.7, whose testbench, release 1.6's, was kept
+       unchanged and checks ``ID`` against 0x0DE40003. Release 1.8 sets
+       revision 0x04 (specification, section 3.10), and the integration
+       notes give each release's ``ID`` and chain lengths.
+     - run records E09 and E10; integration notes, section 7.1
    * - Z2
      - The credit loop's parts added up to 17 cycles, one less than the
        loop of 18 that sets 29 entries, because the phasor generator has

@@ -209,7 +209,7 @@ acknowledged. ``RW1C`` bits are cleared by writing 1.
 ============  =============  ======  ===========  =================================================
 Address       Name           Access  Reset        Contents
 ============  =============  ======  ===========  =================================================
-0x000         ``ID``         RO      0x0DE40003   identifier
+0x000         ``ID``         RO      0x0DE40004   identifier
 0x001         ``CTRL``       RW      0x00000000   enable, swap and bank (section 5.3)
 0x002         ``FRAME_CFG``  RW      0x00060100   tiles per slot and symbols per zone
 0x003         ``LOOP_GAIN``  RW      0x00000000   slope loop gain in bits 15 to 0, unsigned
@@ -230,7 +230,7 @@ measurement registers are as follows.
 =============  =====  ==============  ======  ======================================================================================
 Register       Bits   Field           Access  Meaning
 =============  =====  ==============  ======  ======================================================================================
-``ID``         7:0    REVISION        RO      0x03 in releases 1.6 and 1.7 (0x02 before); each bit comes from a tie pair in the base layers, so that a metal change can set it
+``ID``         7:0    REVISION        RO      0x04 from release 1.8 (0x03 in 1.6 and 1.7, 0x02 before); each bit comes from a tie pair in the base layers, so that a metal change can set it
 ``ID``         31:8   DEVICE          RO      0x0DE400
 ``CTRL``       0      ENABLE          RW      a strobe may start a zone while set
 ``CTRL``       1      SWAP_ARM        W1S     writing 1 arms a bank swap, reads 1 while armed, writing 0 has no effect

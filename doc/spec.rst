@@ -554,7 +554,7 @@ The pairs are fixed side by side at the floorplan by the register file, and
 are dont-touch with their nets, so that no repair replaces them. A metal
 change that moves a bit's loads to the other cell of its pair sets any
 revision. Equivalence and LVS read each bit as the constant that its tie
-gives (0x02 from release 1.3, 0x03 from release 1.6 on).
+gives (0x02 from release 1.3, 0x03 from release 1.6, 0x04 from release 1.8).
 
 Releases. Release 1.3 made ``FFT_LATE`` (section 5.5) and revision 0x02 in
 metal alone on release 1.2's base, from spare cells of the top. Release 1.4
@@ -567,9 +567,9 @@ are spare flip-flops, outside the scan chains. Release 1.7 is a new base of
 the top in every layer, from the RTL with ``TILE_STALL`` in it, around
 release 1.5's partition: the two registers are ordinary scanned logic, and
 the spares are placed again over the shorter spine (section 8.3). Its
-revision stays 0x03, because the testbench of release 1.6, which this
-release keeps unchanged, checks ``ID`` against 0x0DE40003. A later metal
-change or release sets 0x04 through the pairs.
+revision stays 0x03, because the testbench of release 1.6, kept unchanged
+in that release, checks ``ID`` against 0x0DE40003. Release 1.8 is a new
+layout of both levels with revision 0x04.
 
 
 4  Arithmetic

@@ -81,7 +81,7 @@ module top_regfile (
   localparam logic [9:0] ADDR_STATUS    = 10'h004;
   localparam logic [9:0] ADDR_ERRORS    = 10'h005;
   localparam logic [9:0] ADDR_MEASURE   = 10'h006;
-  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0003;
+  localparam logic [31:0] ID_VALUE      = 32'h0DE4_0004;
 
   typedef enum logic [2:0] {
     ACCESS_IDLE,
