@@ -28,9 +28,11 @@ set pin_track_pitch  0.48
 # growth that the flow added in run S03: 185,709.3 um2 routed over
 # 166,454.9 um2 after the scan swap (placement repair, the clock tree, tie
 # cells, hold buffers, antenna diodes and port buffers; runs/R15).
-# An outline written here as {width height} in um takes precedence.
+# An outline written here as {width height} in um takes precedence. The
+# outline is held at the one fixed at RTL freeze (run R15), because the
+# derivation moves it by a site when the netlist's area changes.
 set area_growth      1.1157
-set outline          {}
+set outline          {1463.04 979.02}
 
 # Spare cells: at each point of a 220 x 200 um grid that has free rows
 # within reach (the band's and the spine gap's), a cluster of 161.5 um2 with
