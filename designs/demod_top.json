@@ -77,7 +77,7 @@
       "+test=lost_sample +then=take_release",
       "+test=extra_sample +then=close_race",
       "+test=reg_traffic +then=fft_late",
-      "+test=bank_swap",
+      "+test=bank_swap +then=measure_events",
       "+test=reset_clk",
       "+test=reset_rclk +then=reset_ack",
       "+test=stall +then=tile_stall"
