@@ -157,6 +157,7 @@ module top_sequencer #(
   logic [1:0]  next_mod3;
   logic [4:0]  next_slot;
   logic [1:0]  extra_buffer;
+  logic [1:0]  symbol_buffer;
   logic [3:0]  owned;
   logic [4:0]  owner_slot [4];
 
@@ -168,7 +169,7 @@ module top_sequencer #(
   assign next_index = symbol_index + 6'd1;
   assign next_mod3 = (symbol_mod3 == 2'd2) ? 2'd0 : symbol_mod3 + 2'd1;
   assign next_slot = (symbol_mod3 == 2'd2) ? symbol_slot + 5'd1 : symbol_slot;
-  assign extra_buffer = ctl_buf + 2'd1;
+  assign extra_buffer = symbol_buffer + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,7 +185,7 @@ module top_sequencer #(
       deadline[1] <= '0;
       slots_armed <= '0;
       settle <= '0;
-      ctl_buf <= '0;
+      symbol_buffer <= '0;
       owned <= '0;
       for (int b = 0; b < 4; b++) begin
         owner_slot[b] <= '0;
@@ -229,7 +230,7 @@ module top_sequencer #(
         deadline[1] <= '0;
         slots_armed <= '0;
         settle <= '0;
-        ctl_buf <= '0;
+        symbol_buffer <= '0;
         owned <= 4'b0001;
         owner_slot[0] <= '0;
       end
@@ -244,7 +245,7 @@ module top_sequencer #(
         settle <= '0;
         accounting <= (next_index != zone_nz - 6'd1);
         if (real_symbol) begin
-          ctl_buf <= next_index[1:0];
+          symbol_buffer <= next_index[1:0];
           due_timer <= '0;
         end else begin
           due_timer <= MISSING_REBASE;
@@ -265,7 +266,7 @@ module top_sequencer #(
       // Strobes after the zone still capture, into the buffer after the last,
       // which then belongs to no slot.
       if (extra_strobe) begin
-        ctl_buf <= extra_buffer;
+        symbol_buffer <= extra_buffer;
         owned[extra_buffer] <= 1'b0;
       end
 
@@ -273,6 +274,17 @@ module top_sequencer #(
         accounting <= 1'b0;
         symbol_index <= '0;
       end
+    end
+  end
+
+  // The strobe reaches the partitions two edges after the sequencer sees it,
+  // so ctl_buf follows one edge behind the count. A partition then samples
+  // each strobe's own buffer even when strobes come in consecutive cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_buf <= '0;
+    end else begin
+      ctl_buf <= symbol_buffer;
     end
   end
 
