@@ -78,7 +78,7 @@
       "+test=extra_sample +then=close_race",
       "+test=reg_traffic +then=fft_late",
       "+test=bank_swap +then=measure_events",
-      "+test=reset_clk",
+      "+test=reset_clk +then=strobe_pair",
       "+test=reset_rclk +then=reset_ack",
       "+test=stall +then=tile_stall"
     ]
