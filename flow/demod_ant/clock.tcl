@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 # Register tree
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds clock nets too.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $dir/clock.cts.rpt
 
 # ----------------------------------------------------------------------------

@@ -89,8 +89,12 @@ set reset_buffers       {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_cluster_size 8
-set hold_margin        0.1
+# Leaves take eight registers within a span of up to 300 um. The tree's own
+# span limit split them to four on release 1.8's placement, with 125 more
+# buffers and 0.2 mW more each partition at full load.
+set clock_cluster_size     8
+set clock_cluster_diameter 300.0
+set hold_margin            0.1
 
 # ----------------------------------------------------------------------------
 # Routing
