@@ -54,6 +54,19 @@ def voltages(level, net):
     return by_instance
 
 
+SUPPLY_LINE = re.compile(r"^Supply voltage\s*:\s*([0-9.eE+-]+)\s*V", re.M)
+
+
+def supply_volts(level, net):
+    """Supply that sign-off's analysis of one net was run at, from its log."""
+    path = os.path.join(common.signoff_dir(level), "ir", f"{net}.log")
+    with open(common.need(path)) as handle:
+        match = SUPPLY_LINE.search(handle.read())
+    if not match:
+        raise CheckError(f"{path} gives no supply voltage")
+    return float(match.group(1))
+
+
 def body(tally):
     partition = read_report("demod_ant")
     top = read_report("demod_top")
@@ -63,10 +76,10 @@ def body(tally):
     for net in sorted(top):
         # The top's drop to the partitions' pins, against the supply that the
         # top's own worst drop was counted on
+        # The supply comes from the analysis log, because the report's
+        # millivolts are rounded to three figures (1.06 mV would give 1.194 V).
         nodes = voltages("demod_top", net)
-        supply = top[net]["supply"] or partition[net]["supply"]
-        if supply is None:
-            raise CheckError(f"no supply voltage can be read for {net}")
+        supply = supply_volts("demod_top", "VDD" if net.upper().startswith("VSS") else net)
         nominal = supply if net.upper().startswith("VDD") else 0.0
         at_pins = {instance: max(abs(value - nominal) for value in nodes[instance])
                    for instance in common.PARTITIONS if instance in nodes}
