@@ -297,12 +297,12 @@ antenna-probe:
 	CHECK_KLAYOUT='$(KLAYOUT)' BUILD=$(BUILD) python3 checks/antenna_strict.py --gds $(PROBE_GDS) \
 		--top antenna_probe --threads $(THREADS)
 
-# Power by level of release 1.5 (run C13, kept in runs/) and of the present
+# Power by level of the earlier release (its check's table, kept in runs/) and of the present
 # build's idle-power check, side by side
-POWER_BEFORE     ?= runs/power_table_r16.csv
-POWER_BEFORE_RUN ?= run C14 (release 1.6, commit 5e8beae)
-POWER_BEFORE_RELEASE ?= 1.6
-POWER_AFTER_RELEASE  ?= 1.7
+POWER_BEFORE     ?= runs/power_table_r17.csv
+POWER_BEFORE_RUN ?= run C15 (release 1.7, commit 62fc6b8)
+POWER_BEFORE_RELEASE ?= 1.7
+POWER_AFTER_RELEASE  ?= 1.8
 POWER_AFTER_RUN  ?= the build's own idle-power check
 
 .PHONY: power-table
@@ -317,8 +317,8 @@ runs/power_releases.rst: $(POWER_BEFORE) $(BUILD)/checks/power_table.csv flow/li
 # power check: activity and engine apart (runs/C06). Needs both sign-off runs.
 .PHONY: power-trace
 # The top's cell area by unit (synthesis and routed) and by kind against the
-# earlier release's (runs/area_r16.csv, release 1.6's top)
-AREA_BEFORE ?= runs/area_r16.csv
+# earlier release's (runs/area_r17.csv, release 1.7's top)
+AREA_BEFORE ?= runs/area_r17.csv
 .PHONY: area-table
 area-table: runs/area_units.rst
 runs/area_units.rst: $(AREA_BEFORE) $(BUILD)/demod_top/eco/final.def $(BUILD)/demod_top/synth/cells_by_unit.rpt \
@@ -330,7 +330,7 @@ runs/area_units.rst: $(AREA_BEFORE) $(BUILD)/demod_top/eco/final.def $(BUILD)/de
 	mv $@.new $@
 
 # The top's own power by unit and kind against the earlier release's sums
-POWER_UNITS_BEFORE ?= runs/power_units_r16.csv
+POWER_UNITS_BEFORE ?= runs/power_units_r17.csv
 .PHONY: power-units
 power-units: runs/power_units.rst
 runs/power_units.rst: $(POWER_UNITS_BEFORE) $(BUILD)/checks/idle_power/idle/branches.tsv flow/lib/power_units.py \
@@ -356,7 +356,7 @@ BUDGET_RECORD  ?= runs/port_budgets_second.csv
 # Per-port table of both budgets and the flat slack under each, from the flat
 # check's table under the first budget (kept in runs/) and its present one
 BUDGET_BEFORE ?= runs/port_budgets_c03.csv
-BUDGET_RUNS   ?= C03 (first budget, layouts R18 and R19 at 05e7a39) and C15 (second budget, release 1.7 layouts of run E09 at 62fc6b8)
+BUDGET_RUNS   ?= C03 (first budget, layouts R18 and R19 at 05e7a39) and C16 (second budget, release 1.8 layouts of run E10 at 8b419f1)
 
 .PHONY: budget-table
 budget-table: runs/port_budgets.rst
