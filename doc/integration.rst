@@ -24,8 +24,8 @@ release whose views these are is named in the README.
 1.1  Outline and pins
 ---------------------
 
-The block is 3,026.88 x 2,370.06 um (7,173,887 um2, release 1.7, run E09;
-3,026.88 x 2,441.88 um up to release 1.6); each partition is 1,463.04 x
+The block is 3,026.88 x 2,370.06 um (7,173,887 um2, releases 1.7 and 1.8,
+runs E09 and E10; 3,026.88 x 2,441.88 um up to release 1.6); each partition is 1,463.04 x
 979.02 um. The partitions stand at the origins below, in the block's
 coordinates, with the spine of 366.66 um between the two rows.
 
@@ -96,25 +96,26 @@ shift     25 MHz      40 ns     on both clock pins in scan shift
 ========  ==========  ========  ====================================================
 
 The insertion delay of ``clk`` is balanced so that the neighbouring blocks can
-be balanced to it. The figures of release 1.6's layout (run C14, flat across
-both levels with sign-off's extraction; runs S61 and S60, each level's
+be balanced to it. The figures of release 1.8's layout (run C16, flat across
+both levels with sign-off's extraction; runs S77 and S76, each level's
 sign-off, the top with the partitions by their timing views):
 
 ====================================================  ==========================  ==========================
 Figure                                                Slow, 1.08 V 125 C          Fast, 1.32 V -40 C
 ====================================================  ==========================  ==========================
-Insertion from the ``clk`` pin, latest register       2.680 ns                    1.237 ns
-Top registers (7,127), arrival                        2.517 to 2.680 ns           1.151 to 1.237 ns
-Partition registers (1,283 each), arrival             2.491 to 2.602 ns           1.150 to 1.201 ns
-Register skew, late arrivals, all 12,259 registers    0.190 ns                    0.087 ns
-Top tree in sign-off (S61): latency, skew, port skew  2.460, 0.155, 0.076 ns      --
-Partition tree alone (S60): latency, skew             1.287, 0.080 ns             --
+Insertion from the ``clk`` pin, latest register       2.561 ns                    1.162 ns
+Top registers (6,695), arrival                        2.370 to 2.561 ns           1.048 to 1.162 ns
+Partition registers (1,283 each), arrival             2.213 to 2.341 ns           0.950 to 1.048 ns
+Register skew, late arrivals, all 11,827 registers    0.348 ns                    0.212 ns
+Top tree in sign-off (S77): latency, skew, port skew  2.356, 0.181, 0.079 ns      --
+Partition tree alone (S76): latency, skew             1.243, 0.099 ns             --
 ====================================================  ==========================  ==========================
 
-The partitions are clocked within 0.1 ns of each other; the top's own
+The partitions are clocked within 0.13 ns of each other; the top's own
 registers spread further, over the free branch and its fifteen gated
 branches (run record R23 gives each branch's arrival). ``rst_n`` and ``rrst_n`` are asynchronous, active low, and
-released inside the block through two flip-flops in their own clocks, so the
+released inside the block through two flip-flops in their own clocks (and
+``rst_n`` also in ``rclk``, for the register port's acknowledge), so the
 chip needs no reset synchronisers for them. Either can be asserted alone. A
 ``clk`` reset leaves ``ENABLE`` clear, so the host must set it again before the
 next uplink zone. What each reset does at the ports is given in section 6.8
@@ -122,41 +123,35 @@ of the interface.
 
 Since release 1.5 the core reset's release reaches its registers through a
 planned buffer tree at each level (specification, section 6): five buffer
-levels at the top to its 7,123 registers and the four partitions' ``rst_n``
+levels at the top to its registers and the four partitions' ``rst_n``
 pins, and four inside each partition to its 1,283 registers. The tree
 depends on no timing view, so a change of the partitions' views does not
 move the release. The table gives its recovery and removal slack in release
-1.6's layout (release 1.5's base, whose global routes E07 timed), in the
-functional mode: each level at global route in its
-own flow and at sign-off (the top with the partitions by their timing
-views, the partition against its ``rst_n`` budget of 6.28 ns input delay),
-and flat across both levels into each partition with sign-off's extraction.
+1.8's layout, in the functional mode: each level at sign-off (the top with
+the partitions by their timing views, the partition against its ``rst_n``
+budget of 6.28 ns input delay), and flat across both levels into each
+partition with sign-off's extraction. Removal at the top's own sign-off is
+not listed, because its reports list the register port's resets ahead of
+it (at least +0.648 and +0.224 ns).
 
 ==================================================  ======  ===========  ===========  ===========  ===========
 Level and stage                                     Levels  Recovery,    Removal,     Recovery,    Removal,
                                                             slow (ns)    slow (ns)    fast (ns)    fast (ns)
 ==================================================  ======  ===========  ===========  ===========  ===========
-Top, global route (E07)                             5       +5.372       +2.066       +7.437       +0.919
-Top, sign-off (S61)                                 5       +6.012       +1.790       +7.854       +0.735
-Top, the change's two registers, sign-off (S61)     5       +6.672       +2.101       +8.057       +0.926
-Top at the partitions' rst_n pins, sign-off (S61)   5       +5.391       +2.801       +7.512       +1.262
-Partition against its budget, global route (E07)    4       +1.368       +1.224       +2.263       +0.710
-Partition against its budget, sign-off (S60)        4       +1.466       +1.141       +2.318       +0.677
-Flat, both levels, every register (C14)             5 to 9  +5.369       +1.791       +7.505       +0.736
-Flat into u_ant0 through rst_n (C14)                9       +5.390       +2.848       +7.527       +1.265
-Flat into u_ant1 through rst_n (C14)                9       +5.413       +2.822       +7.513       +1.276
-Flat into u_ant2 through rst_n (C14)                9       +5.369       +2.867       +7.505       +1.286
-Flat into u_ant3 through rst_n (C14)                9       +5.430       +2.809       +7.526       +1.266
+Top, sign-off (S77)                                 5       +6.289       --           +7.940       --
+Partition against its budget, sign-off (S76)        4       +1.470       +1.121       +2.280       +0.669
+Flat, both levels, every register (C16)             5 to 9  +5.366       +1.683       +7.480       +0.718
+Flat into u_ant0 through rst_n (C16)                9       +5.366       --           --           --
+Flat into u_ant1 through rst_n (C16)                9       +5.472       --           --           --
+Flat into u_ant2 through rst_n (C16)                9       +5.370       --           --           --
+Flat into u_ant3 through rst_n (C16)                9       +5.445       --           --           --
 ==================================================  ======  ===========  ===========  ===========  ===========
 
 Levels count the buffers from the synchroniser to a register, nine flat
 into a partition. The partition alone is timed against its ``rst_n``
 budget of 6.28 ns input delay, set from flat run C03 when the top's repair
 chain took most of the cycle; the flat figures are the release's own (run
-records E07, section 3, and E08). The change's two registers take their
-resets from the leaves ``core_reset_1_575`` (``u_out_queue/tile_stall``) and
-``core_reset_1_362`` (``u_regfile/tile_stall_flag``), which the tree left
-with room for one load each.
+record E10).
 
 
 3  Register port and clock crossing
@@ -169,7 +164,10 @@ must not raise a new request before ``reg_ack`` has fallen. The request is
 synchronised into ``clk`` and the acknowledge back into ``rclk`` by two
 flip-flops each. The held address, data and read-data buses are bounded by
 maximum-delay constraints instead of synchronisers, which is safe because the
-handshake keeps them stable for longer than those bounds. The port's I/O is
+handshake keeps them stable for longer than those bounds. They have no
+reset, so a reset of either domain never changes a word that the other
+domain is taking, and no acknowledge leaves the port while the core is in
+reset. The port's I/O is
 budgeted at 18 ns against ``rclk`` both ways, so the host's logic may use up to
 18 ns of the 40 ns period.
 
@@ -224,8 +222,8 @@ the full-load window from 81,735 to 757,129 ns (four uplink zones back to
 back) and the idle window from 757,934 to 781,739 ns (no zone open, every
 partition's clock gated off; release 1.5's windows began 400 ns earlier,
 before the testbench's first ``STATUS`` read). The partitions are counted
-all four together; figures are the timer's power report. Release 1.6 is run C14 (run E08,
-commit 5e8beae); release 1.7 is run C15 (run E09, commit 62fc6b8).
+all four together; figures are the timer's power report. Release 1.7 is run C15 (run E09,
+commit 62fc6b8); release 1.8 is run C16 (run E10, commit 8b419f1).
 ``make power-table`` writes the table from the two checks' tables.
 
 .. include:: ../runs/power_releases.rst
@@ -251,7 +249,12 @@ idle (+0.012 mW) and the whole block 40.629 mW at full load, as in release
 10.137 mW in the top's own cells at full load and 2.015 mW idle, 0.699 and
 0.204 mW less than release 1.6, most of it in the clock tree; the whole
 block draws 39.928 mW at full load (49.869 mW at the fast corner), with an
-idle share of 5.7% (``runs/power_units.rst`` gives the top by unit).
+idle share of 5.7%. Release 1.8's new layout of both levels draws 10.500
+mW in the top's own cells at full load and 2.175 mW idle, 0.363 and 0.160
+mW more than release 1.7, and 25.444 mW in the four partitions at full
+load; the whole block draws 40.228 mW at full load (50.270 mW at the fast
+corner), with an idle share of 6.1% (``runs/power_units.rst`` gives the
+top by unit).
 
 Sign-off's own power figure for the top is made up differently (run S16,
 the same workload window, typical corner): the top's own cells over the
@@ -260,8 +263,9 @@ sign-off run (9.1 mW, run S20, the partition testbench's ``fft`` run, which
 transforms symbols back to back), four times, as macro power. For the top's
 own cells it reads 14.58 mW in release 1.4 (run S35), against the check's
 10.713 mW, 14.73 mW in release 1.5 (run S50) and 14.75 mW in release 1.6
-(run S61), against the check's 10.836 mW in both, and 14.00 mW in release
-1.7 (run S66) against the check's 10.137 mW. Run C06 traced the difference: the
+(run S61), against the check's 10.836 mW in both, 14.00 mW in release
+1.7 (run S66) against the check's 10.137 mW, and 14.40 mW in release 1.8
+(run S77) against the check's 10.500 mW. Run C06 traced the difference: the
 activity of both agrees to 0.4%, and sign-off's power engine counts each
 scan flip-flop's clock-pin energy about twice (it adds the Liberty's default
 internal-power group at full weight to the groups of each state). That is listed as the pending row ``power_model``; the figures
@@ -290,13 +294,13 @@ Signal          Use
 ==============  =================================================================
 
 Shift runs at 25 MHz on ``clk`` and ``rclk``. Chains never mix the two clocks.
-In release 1.7 the top's own chains 16 to 19 hold 1,666 or 1,667
-flip-flops each (1,781 or 1,782 up to release 1.6) and chain 20 holds 81;
-each partition chain (0 to 15, four a partition) holds 320 or 321, as since
-release 1.4. The top's patterns of release 1.6 do not fit release 1.7, and
-``ID`` does not tell the two apart (section 7.1). A shift simulation of the
-released netlists passed a pattern intact through every one of the 21
-chains (run C15).
+In release 1.8 the top's own chains 16 to 19 hold 1,673 or 1,674
+flip-flops each (1,666 or 1,667 in release 1.7, 1,781 or 1,782 up to
+release 1.6) and chain 20 holds 83 (81 in release 1.7); each partition
+chain (0 to 15, four a partition) holds 320 or 321, as since release 1.4,
+in a new order. Patterns of an earlier release fit neither level. A shift
+simulation of the released netlists passed a pattern intact through every
+one of the 21 chains (run C16).
 SRAM writes are blocked while ``scan_mode`` is high. The SRAMs are not on any
 chain and their built-in test inputs are tied inactive, so the block provides
 no memory test.
@@ -307,7 +311,7 @@ no memory test.
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``,
 after ``make signoff`` has built and signed off both levels from a clean
-checkout (36 files for release 1.7, run H08; a release with a metal-only
+checkout (36 files for release 1.8, run H09; a release with a metal-only
 change adds that change's list, section 7.1). They are listed below, with
 LEVEL standing for ``demod_ant`` or ``demod_top``.
 
@@ -386,9 +390,17 @@ and its routed DEF and GDS equal release 1.6's byte for byte (the GDS by
 plain SHA-256). The top's function at its ports is release 1.6's. The
 chip team must place the new abstract and take new scan patterns for the
 top's chains (section 6), because ``ID`` does not tell release 1.7 from
-1.6: the testbench of release 1.6, kept unchanged in this release, checks
-``ID`` against 0x0DE40003, so the revision pairs give 0x03. The next
-change sets 0x04.
+1.6: the testbench of release 1.6, kept unchanged in that release, checks
+``ID`` against 0x0DE40003, so the revision pairs give 0x03.
+
+Release 1.8 is a new layout of both levels, from RTL that mends six
+defects of release 1.7 at the ports (README): every mask of the block
+changes, the partition's included, within the same outlines and
+placements (section 1.1). The pins of the block and of the partition stay
+on the edges and layers of section 1.1 but are placed again along them, so
+the block's abstract and timing views are new. The chip team must place the new GDS and abstract
+and take new scan patterns for both levels' chains (section 6). ``ID``
+reads 0x0DE40004.
 
 The identifier tells the releases apart as the following table gives.
 
@@ -402,6 +414,7 @@ The identifier tells the releases apart as the following table gives.
                                        change in the top's metal and via layers; 1.7 is a new base
                                        of the top (every layer) around the same partition, so the
                                        value does not tell the two apart
+0x0DE40004   1.8                       a new layout of both levels
 ===========  ========================  =========================================================
 
 The next metal change sets a new revision by moving bits to the other cell
@@ -420,10 +433,10 @@ release's routed top in the steps below, in ``build/trial``.
 
 1. Base. The routed top must equal the committed digest of the release's
    in each of its sections: die, cells, places, pins, connections, wires
-   and supplies. From release 1.7 this is release 1.7's routed top
-   (``eco/base/demod_top.r17.digest``, which ``make trial-base`` alone
-   compares and ``make metal`` reads); release 1.6's build compared its
-   rebuilt base with release 1.5's. The stage stops on any
+   and supplies. This is release 1.8's routed top
+   (``eco/base/demod_top.r18.digest``, which ``make trial-base`` alone
+   compares and ``make metal`` reads); release 1.7's build made
+   ``demod_top.r17.digest`` the same way. The stage stops on any
    difference, and on RTL that is not the base's.
 2. Changed netlist. The changed RTL is synthesised as the base was, with
    the same script, settings and partition views.
@@ -502,16 +515,16 @@ pins, so the chip's own drop comes on top of it.
 - The SRAMs' insides (black boxes in LVS) and their built-in test (its
   inputs are tied inactive).
 - The partitions' insides at the top's DRC and LVS: each partition was
-  checked in its own sign-off run (S60, S62), and both levels' merged GDS
-  were checked for antennas with only diodes counted (C14), but the top's
+  checked in its own sign-off run (S76, S78), and both levels' merged GDS
+  were checked for antennas with only diodes counted (C16), but the top's
   DRC and LVS read the partitions by their abstracts.
 - Glitch power, since the activity comes from simulations without cell
   delays.
 - IR drop from the chip's own grid and bumps: the block's figures count
   from ideal supplies at its TopMetal2 straps.
-- The proofs of the final netlists against the RTL leave 204 compare points
-  of the partition's multiplier and 150 of the top's phasor generator to
-  20,000 random cycles (sign-off's notes in S60 and S61).
+- The proofs of the final netlists against the RTL leave 139 compare points
+  of the partition's multiplier and 151 of the top's phasor generator to
+  20,000 random cycles (sign-off's notes in S76 and S77).
 
 
 10  Status

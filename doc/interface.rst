@@ -119,7 +119,8 @@ their limits are given in sections 2.1 and 5.4 of the specification.
 A request is one cycle with ``gth_req`` high. When ``gth_req`` is high at the
 pin in cycle c, ``gth_valid`` is high with the corrected bin on ``gth_data``
 in cycle c + 8 (the output register loads at edge 8 of the pipeline), and the
-top registers it at edge 9. Requests may follow each other in every cycle. The arithmetic is in
+top registers it at edge 9. ``gth_data`` holds its value while ``gth_valid``
+is low. Requests may follow each other in every cycle. The arithmetic is in
 section 4.6 of the specification.
 
 

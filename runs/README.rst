@@ -187,6 +187,22 @@ C15    both       62fc6b8  own checks    +0.773    0         +0.081   --        
 S67    demod_ant  db6ffed  release (28)  +0.773    0         +0.118   0         0    186,186      `E09 <E09-release-1.7.rst>`_
 S68    demod_top  db6ffed  release (28)  +0.853    0         +0.081   0         0    701,358      `E09 <E09-release-1.7.rst>`_
 H08    both       db6ffed  hand-off      --        --        --       --        --   --           `E09 <E09-release-1.7.rst>`_
+R34    demod_ant  942da26  ECO (29)      +0.766    0         +0.132   0         0    --           `E10 <E10-release-1.8.rst>`_
+R35    demod_top  942da26  ECO (29)      +0.629    0         +0.074   0         0    --           `E10 <E10-release-1.8.rst>`_
+S69    demod_ant  (29)     sign-off      +0.766    0         +0.132   0         0    185,992      `E10 <E10-release-1.8.rst>`_
+S70    demod_top  (29)     dev (29)      --        --        --       --        --   --           `E10 <E10-release-1.8.rst>`_
+S71    demod_ant  8503bae  stopped (30)  +0.766    0         +0.132   0         0    185,992      `E10 <E10-release-1.8.rst>`_
+S72    demod_top  8503bae  stopped (30)  +0.907    0         +0.087   0         0    707,137      `E10 <E10-release-1.8.rst>`_
+S73    demod_ant  1597c0c  stopped (30)  +0.722    0         +0.147   0         0    187,273      `E10 <E10-release-1.8.rst>`_
+S74    demod_top  1597c0c  stopped (30)  +1.120    0         +0.092   0         0    720,598      `E10 <E10-release-1.8.rst>`_
+S75    demod_ant  bcbe9e6  release (30)  +0.722    0         +0.147   0         0    187,273      `E10 <E10-release-1.8.rst>`_
+E10    both       8b419f1  build (31)    --        --        --       --        --   --           `E10 <E10-release-1.8.rst>`_
+S76    demod_ant  8b419f1  sign-off      +0.804    0         +0.135   0         0    186,457      `E10 <E10-release-1.8.rst>`_
+S77    demod_top  8b419f1  sign-off      +0.550    0         +0.077   0         0    708,589      `E10 <E10-release-1.8.rst>`_
+C16    both       8b419f1  own checks    +0.550    0         +0.078   --        --   --           `E10 <E10-release-1.8.rst>`_
+S78    demod_ant  3f63d1e  release (31)  +0.804    0         +0.135   0         0    186,457      `E10 <E10-release-1.8.rst>`_
+S79    demod_top  3f63d1e  release (31)  +0.550    0         +0.077   0         0    708,589      `E10 <E10-release-1.8.rst>`_
+H09    both       3f63d1e  hand-off      --        --        --       --        --   --           `E10 <E10-release-1.8.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -368,15 +384,41 @@ build (exit status 0): S65 and S66 are its sign-off runs, C15 its own
 checks. S67 and S68 are the release runs of db6ffed (the record) on E09's
 build, into folders of their own, and H08 is ``make handoff`` there.
 
+(29) Development builds of release 1.8's RTL (942da26) in the working
+checkout's build, before the partition's outline was held: slack and hold
+of R34 and R35 are sign-off's ``slack`` check on each level's routed
+database, the partition at its derived outline of 1,463.52 x 979.02 um.
+S69 is the whole sign-off of the partition with the testbenches of 9d4a860
+(SIGNOFF PASS, 30 checks). S70, the top's, was stopped after ``placement``,
+``antenna`` and ``grid`` had passed, so that E10 could start.
+
+(30) Release builds of release 1.8 that were stopped, each ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout into an empty build folder.
+One of a9e602d was stopped in the partition's sign-off for the ``ID``
+change. S71 and S72 (8503bae) gave SIGNOFF PASS at both levels, but the
+partition's outline, derived from the new netlist's area, was one site
+group wider (1,463.52 um) and the block 3,027.84 um wide, so the build was
+stopped in its own checks and the outline held (4c47fb9). One of 4c47fb9
+was stopped in the top's sign-off when the ``ctl_buf`` defect was found
+(aab54e2). S73 and S74 (1597c0c) gave SIGNOFF PASS at both levels, and
+their record was committed (bcbe9e6); S75, the partition's release run of
+it, gave SIGNOFF PASS, but the build's own checks failed the release bar of
+the whole block at full load (40.829 mW against 40.629), so the top's
+release run was stopped and the partition's clock tree mended (8b419f1).
+
+(31) E10 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+8b419f1 beside ``../shared`` into an empty build folder, release 1.8's
+build (exit status 0): S76 and S77 are its sign-off runs, C16 its own
+checks. S78 and S79 are the release runs of 3f63d1e (the record) on E10's
+build, into folders of their own, and H09 is ``make handoff`` there.
+
 2. Pictures
 -----------
 
 ``demod_ant_layout.png`` and ``demod_top_layout.png`` show the cells of
-release 1.7's layouts as run E09 built them, each after its ECO stage,
+release 1.8's layouts as run E10 built them, each after its ECO stage,
 drawn by ``make layout-picture-LEVEL`` (``flow/lib/def_cells.py`` leaves out
 fill and wires, then ``flow/lib/picture.tcl``). ``demod_ant_placed.png``
 and ``demod_top_placed.png`` show the placed partition and top, drawn by
-``make picture-LEVEL`` from the placed DEF. E09 drew all four. The
-partition's two are byte for byte the ones before, since its layout is
-release 1.5's (and its placement release 1.4's), and the top's show the
-new spine.
+``make picture-LEVEL`` from the placed DEF. All four were drawn from E10's
+databases in its own checkout.
