@@ -332,7 +332,7 @@ The pictures in the README and ``runs/`` were drawn from E10's databases
 (``make layout-picture-LEVEL``, ``make picture-LEVEL``).
 
 ``.ci/run`` from a fresh clone with an empty ``HOME`` passed 10 of 10
-steps at a9e602d in 9 min 30 s; at 7d0e742, the last commit before the documents of the release, it passed 10 of 10 in 9 min 33 s, during the top's release run.
+steps at a9e602d in 9 min 30 s; at 7d0e742, the last commit before the documents of the release, it passed 10 of 10 in 9 min 33 s, during the top's release run. At 7bf4e59, the commit that documents the release, it passed 10 of 10 in 8 min 12 s.
 
 8. Open
 -------
