@@ -393,11 +393,13 @@ slot's release never clears the levels of a capture that took one of its
 buffers.
 
 For a strobe after the last symbol the top advances ``ctl_buf`` by one, so
-the partitions capture into buffer NZ mod 4 (then the next one for a further
-strobe), which then belongs to no slot. On the grid it holds no symbol of a
-slot that can still be gathered. A slot that still holds it is cut or
-dropped as above. The zone closes once these captures and their transforms
-have ended, and not before each strobe has reached the partitions.
+the partitions capture into the buffer after that of the last symbol whose
+strobe came (buffer NZ mod 4 when the strobe of NZ - 1 came), then the next
+one for a further strobe. That buffer then belongs to no slot. On the grid it
+holds no symbol of a slot that can still be gathered. A slot that still holds
+it is cut or dropped as above. The zone closes once these captures and their
+transforms have ended, and not before each strobe has reached the
+partitions.
 
 6.5  Lost and extra samples
 ---------------------------

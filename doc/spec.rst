@@ -242,23 +242,25 @@ Symbols
    the strobe accounting stops. A later strobe in the same zone is not
    counted and sets ``EXTRA_STROBE``. The partitions still capture it, but the
    top advances ``ctl_buf`` by one for each such strobe, so the capture goes
-   to the buffer after the last one used, which then belongs to no slot and
-   is never gathered.
+   to the buffer after that of the last symbol whose strobe came, then the
+   next one for a further strobe. That buffer then belongs to no slot and is
+   never gathered.
 
 Slot decision
    Slot j is decided once each of its 12 buffers (four partitions, three
-   symbols) is ready or bad or belongs to a missing symbol, or once its
-   deadline has passed. The slot is gathered only if all 12 buffers are ready,
-   and otherwise it is dropped whole with the sticky flag ``SLOT_DROPPED``.
-   Slots are decided in order. A buffer belongs to the slot of the last
-   symbol counted into it, or to no slot after an extra strobe, so a strobe
-   that comes early can take a buffer whose slot is not yet done. A slot
-   whose buffer has been taken is dropped when it is decided. A slot whose
-   buffer is taken during its gather starts no further tile, as at its
-   deadline, from two cycles after the strobe reaches the top's input
-   register. The tiles already started read the slot's own symbol, because
-   the new capture writes no useful sample before 128 valid samples have
-   come. When a slot's gather or drop ends, the top pulses ``ctl_release``
+   symbols) is ready or bad or belongs to a missing symbol, once one of them
+   has been taken, or once its deadline has passed. The slot is gathered
+   only if all 12 buffers are ready and none has been taken, and otherwise
+   it is dropped whole with the sticky flag ``SLOT_DROPPED``. Slots are
+   decided in order. A buffer belongs to the slot of the last symbol counted
+   into it, or to no slot after an extra strobe, so a strobe that comes
+   early can take a buffer whose slot is not yet done. A slot whose buffer
+   has been taken is decided in its turn, as soon as the slots before it are
+   done, and dropped. A slot whose buffer is taken during its gather starts
+   no further tile, as at its deadline, from two cycles after the strobe
+   reaches the top's input register. The tiles already started read the
+   slot's own symbol, because the new capture writes no useful sample before
+   128 valid samples have come. When a slot's gather or drop ends, the top pulses ``ctl_release``
    in every partition for those of its three buffers that it still holds.
 
 Deadline
