@@ -334,6 +334,22 @@ The pictures in the README and ``runs/`` were drawn from E10's databases
 ``.ci/run`` from a fresh clone with an empty ``HOME`` passed 10 of 10
 steps at a9e602d in 9 min 30 s; at 7d0e742, the last commit before the documents of the release, it passed 10 of 10 in 9 min 33 s, during the top's release run. At 7bf4e59, the commit that documents the release, it passed 10 of 10 in 8 min 12 s.
 
+Commit 7878865 corrects two statements on strobes that take a buffer,
+read against the sequencer's RTL: specification 3.2 and interface 6.4 now
+say that an extra strobe captures into the buffer after that of the last
+symbol whose strobe came, and that a slot with a taken buffer is decided
+in its turn and dropped. The RTL, constraints, testbenches and layout are
+unchanged, so no layout or sign-off run was made for it. ``.ci/run`` passed
+10 of 10 at 7878865 in 8 min 6 s. A first attempt there, started with the
+whole environment cleared rather than only ``HOME``, stopped at synthesis
+because the flow's home folder was no longer set (5 of 10 failed), and was
+not a run of CI as it stands.
+
+Sign-off's power check alone (S80, ``--only power``, sign-off 1.6d, on
+E10's build from a clean checkout of 7878865) passed its four items with
+50.204 mW, and the top's own cells read 14.40 mW, as in S77, so the
+``power_model`` row stays.
+
 8. Open
 -------
 

@@ -203,6 +203,7 @@ C16    both       8b419f1  own checks    +0.550    0         +0.078   --        
 S78    demod_ant  3f63d1e  release (31)  +0.804    0         +0.135   0         0    186,457      `E10 <E10-release-1.8.rst>`_
 S79    demod_top  3f63d1e  release (31)  +0.550    0         +0.077   0         0    708,589      `E10 <E10-release-1.8.rst>`_
 H09    both       3f63d1e  hand-off      --        --        --       --        --   --           `E10 <E10-release-1.8.rst>`_
+S80    demod_top  7878865  power (32)    --        --        --       --        --   --           `E10 <E10-release-1.8.rst>`_
 =====  =========  =======  ============  ========  ========  =======  ========  ===  ===========  ======================
 
 (1) Standard cells after the scan swap, before placement repair.
@@ -411,6 +412,10 @@ release run was stopped and the partition's clock tree mended (8b419f1).
 build (exit status 0): S76 and S77 are its sign-off runs, C16 its own
 checks. S78 and S79 are the release runs of 3f63d1e (the record) on E10's
 build, into folders of their own, and H09 is ``make handoff`` there.
+
+(32) S80 is sign-off's power check alone (``--only power``) on E10's build
+from a clean checkout of 7878865, to try the ``power_model`` row again:
+50.204 mW, the top's own cells 14.40 mW, as in S77.
 
 2. Pictures
 -----------
