@@ -348,7 +348,8 @@ not a run of CI as it stands.
 Sign-off's power check alone (S80, ``--only power``, sign-off 1.6d, on
 E10's build from a clean checkout of 7878865) passed its four items with
 50.204 mW, and the top's own cells read 14.40 mW, as in S77, so the
-``power_model`` row stays.
+``power_model`` row stays. At c445f6f, which records S80, ``.ci/run``
+passed 10 of 10 in 8 min 14 s.
 
 8. Open
 -------
